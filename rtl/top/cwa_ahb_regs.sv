@@ -1,0 +1,221 @@
+module cwa_ahb_regs (
+  input  logic hclk,
+  input  logic fabric_rst_n,
+  input  logic core_seen_rst_n,
+
+  input  logic ahb_sel,
+  input  logic [31:0] ahb_addr,
+  input  logic [1:0] ahb_trans,
+  input  logic ahb_write,
+  input  logic [2:0] ahb_size,
+  input  logic [2:0] ahb_burst,
+  input  logic [3:0] ahb_prot,
+  input  logic [31:0] ahb_wdata,
+  input  logic ahb_ready,
+  output logic ahb_readyout,
+  output logic [31:0] ahb_rdata,
+  output logic ahb_resp,
+
+  output logic enable,
+  output logic drain,
+  output logic [4:0] threshold,
+  output logic [15:0] timeout,
+  output logic [39:3] meta_base,
+  output logic [4:0] clear,
+  output logic send,
+  input  logic launch,
+
+  input  logic status_busy,
+  input  logic [4:0] status_error,
+  input  logic [31:0] status_writes,
+  input  logic [31:0] status_blocks,
+  input  logic [31:0] status_fills,
+  input  logic [31:0] status_probes
+);
+
+  localparam logic [7:0] OFFSET_CTRL = 8'h00;
+  localparam logic [7:0] OFFSET_THRESHOLD = 8'h04;
+  localparam logic [7:0] OFFSET_TIMEOUT = 8'h08;
+  localparam logic [7:0] OFFSET_META_BASE_LO = 8'h0C;
+  localparam logic [7:0] OFFSET_META_BASE_HI = 8'h10;
+  localparam logic [7:0] OFFSET_STATUS = 8'h14;
+  localparam logic [7:0] OFFSET_ERROR = 8'h18;
+  localparam logic [7:0] OFFSET_WRITES = 8'h20;
+  localparam logic [7:0] OFFSET_BLOCKS = 8'h24;
+  localparam logic [7:0] OFFSET_FILLS = 8'h28;
+  localparam logic [7:0] OFFSET_PROBES = 8'h2C;
+
+  localparam logic RESET_ENABLE = 1'b1;
+  localparam logic [4:0] RESET_THRESHOLD = 5'd8;
+  localparam logic [15:0] RESET_TIMEOUT = 16'd1024;
+
+  // upper address bits, SEQ against NONSEQ, burst and protection change no register access
+  logic unused;
+  assign unused = ^{ahb_addr[31:8], ahb_trans[0], ahb_burst, ahb_prot};
+
+  // address phase
+  logic [7:0] offset;
+  logic access;
+  logic config_offset;
+  logic core_offset;
+  logic refuse;
+
+  assign offset = ahb_addr[7:0];
+  assign access = ahb_sel && ahb_ready && ahb_trans[1];
+
+  always_comb begin
+    config_offset = 1'b0;
+    core_offset = 1'b0;
+    case (offset)
+      OFFSET_CTRL,
+      OFFSET_THRESHOLD,
+      OFFSET_TIMEOUT,
+      OFFSET_META_BASE_LO,
+      OFFSET_META_BASE_HI: config_offset = 1'b1;
+      OFFSET_STATUS,
+      OFFSET_ERROR,
+      OFFSET_WRITES,
+      OFFSET_BLOCKS,
+      OFFSET_FILLS,
+      OFFSET_PROBES: core_offset = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // core registers answer ERROR while the core is seen in reset
+  assign refuse = ahb_size != 3'b010 || !(config_offset || core_offset) || (core_offset && !core_seen_rst_n);
+
+  // data phase of a write
+  logic write_q;
+  logic write_config_q;
+  logic [7:0] write_offset_q;
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      write_q <= 1'b0;
+      write_config_q <= 1'b0;
+      write_offset_q <= '0;
+    end else begin
+      write_q <= access && ahb_write && !refuse;
+      write_config_q <= access && ahb_write && !refuse && config_offset;
+      if (access) begin
+        write_offset_q <= offset;
+      end
+    end
+  end
+
+  // register values after this cycle's write, so that a read right behind a write sees it
+  logic write_error;
+  logic enable_next;
+  logic drain_next;
+  logic [4:0] threshold_next;
+  logic [15:0] timeout_next;
+  logic [39:3] meta_base_next;
+
+  always_comb begin
+    enable_next = enable;
+    drain_next = drain;
+    threshold_next = threshold;
+    timeout_next = timeout;
+    meta_base_next = meta_base;
+    if (write_q) begin
+      case (write_offset_q)
+        OFFSET_CTRL: begin
+          enable_next = ahb_wdata[0];
+          drain_next = ahb_wdata[1];
+        end
+        OFFSET_THRESHOLD: threshold_next = ahb_wdata[4:0];
+        OFFSET_TIMEOUT: timeout_next = ahb_wdata[15:0];
+        OFFSET_META_BASE_LO: meta_base_next[31:3] = ahb_wdata[31:3];
+        OFFSET_META_BASE_HI: meta_base_next[39:32] = ahb_wdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign write_error = write_q && write_offset_q == OFFSET_ERROR;
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      enable <= RESET_ENABLE;
+      drain <= 1'b0;
+      threshold <= RESET_THRESHOLD;
+      timeout <= RESET_TIMEOUT;
+      meta_base <= '0;
+    end else begin
+      enable <= enable_next;
+      drain <= drain_next;
+      threshold <= threshold_next;
+      timeout <= timeout_next;
+      meta_base <= meta_base_next;
+    end
+  end
+
+  // send to the core after a write, and again when the core leaves reset
+  logic core_seen_q;
+  logic core_released;
+
+  assign core_released = core_seen_rst_n && !core_seen_q;
+
+  // resets to 1, so that hresetn alone sends nothing
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      core_seen_q <= 1'b1;
+      send <= 1'b0;
+    end else begin
+      core_seen_q <= core_seen_rst_n;
+      send <= (send && !launch) || write_config_q || write_error || core_released;
+    end
+  end
+
+  // error bits to clear, dropped while the core is in reset
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n || !core_seen_rst_n) begin
+      clear <= '0;
+    end else begin
+      clear <= (launch ? 5'd0 : clear) | (write_error ? ahb_wdata[4:0] : 5'd0);
+    end
+  end
+
+  // read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (offset)
+      OFFSET_CTRL: read_value = {30'd0, drain_next, enable_next};
+      OFFSET_THRESHOLD: read_value = {27'd0, threshold_next};
+      OFFSET_TIMEOUT: read_value = {16'd0, timeout_next};
+      OFFSET_META_BASE_LO: read_value = {meta_base_next[31:3], 3'b000};
+      OFFSET_META_BASE_HI: read_value = {24'd0, meta_base_next[39:32]};
+      OFFSET_STATUS: read_value = {31'd0, status_busy};
+      OFFSET_ERROR: read_value = {27'd0, status_error};
+      OFFSET_WRITES: read_value = status_writes;
+      OFFSET_BLOCKS: read_value = status_blocks;
+      OFFSET_FILLS: read_value = status_fills;
+      OFFSET_PROBES: read_value = status_probes;
+      default: read_value = '0;
+    endcase
+  end
+
+  // ERROR takes two cycles, the first one with readyout low
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      ahb_readyout <= 1'b1;
+      ahb_resp <= 1'b0;
+      ahb_rdata <= '0;
+    end else begin
+      if (!ahb_readyout) begin
+        ahb_readyout <= 1'b1;
+        ahb_resp <= 1'b1;
+      end else if (access && refuse) begin
+        ahb_readyout <= 1'b0;
+        ahb_resp <= 1'b1;
+      end else begin
+        ahb_readyout <= 1'b1;
+        ahb_resp <= 1'b0;
+      end
+      ahb_rdata <= access && !ahb_write && !refuse ? read_value : 32'd0;
+    end
+  end
+
+endmodule

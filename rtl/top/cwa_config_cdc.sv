@@ -1,0 +1,112 @@
+module cwa_config_cdc (
+  input  logic hclk,
+  input  logic fabric_rst_n,
+  input  logic core_seen_rst_n,
+  input  logic send,
+  output logic launch,
+  input  logic enable_in,
+  input  logic drain_in,
+  input  logic [4:0] threshold_in,
+  input  logic [15:0] timeout_in,
+  input  logic [39:3] meta_base_in,
+  input  logic [4:0] clear_in,
+
+  input  logic clk,
+  input  logic rst_n,
+  output logic cfg_enable,
+  output logic cfg_drain,
+  output logic [4:0] cfg_threshold,
+  output logic [15:0] cfg_timeout,
+  output logic [39:3] cfg_meta_base,
+  output logic [4:0] error_clear
+);
+
+  localparam logic RESET_ENABLE = 1'b1;
+  localparam logic [4:0] RESET_THRESHOLD = 5'd8;
+  localparam logic [15:0] RESET_TIMEOUT = 16'd1024;
+
+  logic request_q;
+  logic request_sync;
+  logic request_seen_q;
+  logic acknowledge_sync;
+  logic capture;
+
+  logic hold_enable_q;
+  logic hold_drain_q;
+  logic [4:0] hold_threshold_q;
+  logic [15:0] hold_timeout_q;
+  logic [39:3] hold_meta_base_q;
+  logic [4:0] hold_clear_q;
+
+  // four-phase request, a new transfer only after the acknowledge has fallen
+  assign launch = send && !request_q && !acknowledge_sync && core_seen_rst_n;
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n || !core_seen_rst_n) begin
+      request_q <= 1'b0;
+    end else if (launch) begin
+      request_q <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  // held data survives hresetn, so a transfer cut short by it can only deliver values already sent
+  always_ff @(posedge hclk) begin
+    if (!core_seen_rst_n) begin
+      hold_enable_q <= RESET_ENABLE;
+      hold_drain_q <= 1'b0;
+      hold_threshold_q <= RESET_THRESHOLD;
+      hold_timeout_q <= RESET_TIMEOUT;
+      hold_meta_base_q <= '0;
+      hold_clear_q <= '0;
+    end else if (launch) begin
+      hold_enable_q <= enable_in;
+      hold_drain_q <= drain_in;
+      hold_threshold_q <= threshold_in;
+      hold_timeout_q <= timeout_in;
+      hold_meta_base_q <= meta_base_in;
+      hold_clear_q <= clear_in;
+    end
+  end
+
+  cwa_sync u_acknowledge_sync (
+    .clk(hclk),
+    .rst_n(fabric_rst_n),
+    .d(request_seen_q),
+    .q(acknowledge_sync)
+  );
+
+  // capture on the rising synchronized request only
+  cwa_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request_q),
+    .q(request_sync)
+  );
+
+  assign capture = request_sync && !request_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen_q <= 1'b0;
+      cfg_enable <= RESET_ENABLE;
+      cfg_drain <= 1'b0;
+      cfg_threshold <= RESET_THRESHOLD;
+      cfg_timeout <= RESET_TIMEOUT;
+      cfg_meta_base <= '0;
+      error_clear <= '0;
+    end else begin
+      request_seen_q <= request_sync;
+      error_clear <= capture ? hold_clear_q : 5'd0;
+      if (capture) begin
+        cfg_enable <= hold_enable_q;
+        cfg_drain <= hold_drain_q;
+        cfg_threshold <= hold_threshold_q;
+        cfg_timeout <= hold_timeout_q;
+        cfg_meta_base <= hold_meta_base_q;
+      end
+    end
+  end
+
+endmodule

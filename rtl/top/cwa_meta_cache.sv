@@ -1,0 +1,329 @@
+module cwa_meta_cache (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [39:3] meta_base,
+
+  input  logic apply_valid,
+  input  logic [31:0] apply_block,
+  input  logic [2:0] apply_code,
+  output logic apply_done,
+
+  input  logic meta_req,
+  input  logic [31:0] meta_req_block,
+  output logic meta_rsp_valid,
+  output logic [2:0] meta_rsp_code,
+
+  output logic writeback_valid,
+  output logic [39:3] writeback_addr,
+  output logic [63:0] writeback_row,
+  input  logic writeback_taken,
+  input  logic writeback_done,
+
+  output logic meta_read_valid,
+  output logic [39:5] meta_read_addr,
+  input  logic meta_read_taken,
+  input  logic meta_beat_valid,
+  input  logic meta_beat_error,
+  input  logic [255:0] meta_beat_data,
+
+  output logic meta_read_error,
+  output logic reserved_code,
+  output logic busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    READ,
+    CAPTURE,
+    EVICT,
+    FETCH,
+    AWAIT
+  } state_t;
+
+  state_t state_q;
+
+  // operation in progress
+  logic op_lookup_q;
+  logic [31:0] op_block_q;
+  logic [2:0] op_code_q;
+  logic lookup_pending_q;
+  logic [31:0] lookup_block_q;
+
+  // the open row equals the SRAM row at row_set_q once loaded
+  logic [7:0] row_set_q;
+  logic [19:0] row_tag_q;
+  logic [63:0] row_data_q;
+
+  logic [255:0] valid_q;
+  logic [255:0] dirty_q;
+
+  // CHECK's valid and dirty writes land one cycle later, while op_set still holds. Nothing reads them sooner.
+  logic mark_dirty_q;
+  logic drop_valid_q;
+
+  // SRAM controls
+  logic data_enable_q;
+  logic data_write_q;
+  logic tag_enable_q;
+  logic tag_write_q;
+  logic [7:0] ram_addr_q;
+  logic [63:0] data_rdata;
+  logic [31:0] tag_rdata;
+
+  // memory side
+  logic writeback_valid_q;
+  logic writeback_pending_q;
+  logic [39:3] writeback_addr_q;
+  logic [63:0] writeback_row_q;
+  logic [27:0] writeback_line_q;
+  logic meta_read_valid_q;
+  logic [39:3] fetch_addr_q;
+
+  logic meta_rsp_valid_q;
+  logic [2:0] meta_rsp_code_q;
+  logic meta_read_error_q;
+  logic reserved_code_q;
+
+  // block address fields: code nibble [3:0], set [11:4], tag [31:12], memory row [31:4]
+  logic [7:0] op_set;
+  logic [19:0] op_tag;
+  logic [27:0] op_line;
+  logic [3:0] op_nibble;
+  logic set_valid;
+  logic set_dirty;
+  logic row_here;
+  logic tag_match;
+  logic [3:0] stored_code;
+  logic fetch_blocked;
+  logic [63:0] beat_row;
+
+  assign op_set = op_block_q[11:4];
+  assign op_tag = op_block_q[31:12];
+  assign op_line = op_block_q[31:4];
+  assign op_nibble = op_block_q[3:0];
+  assign set_valid = valid_q[op_set];
+  assign set_dirty = dirty_q[op_set];
+  assign row_here = row_set_q == op_set;
+  assign tag_match = row_tag_q == op_tag;
+  assign stored_code = row_data_q[4*op_nibble +: 4];
+  assign fetch_blocked = writeback_pending_q && writeback_line_q == op_line;
+  assign beat_row = meta_beat_data[64*fetch_addr_q[4:3] +: 64];
+
+  // an update is done on a hit, or dropped when its row read fails
+  assign apply_done = !op_lookup_q
+                      && ((state_q == CHECK && set_valid && row_here && tag_match)
+                          || (state_q == AWAIT && meta_beat_valid && meta_beat_error));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      op_lookup_q <= 1'b0;
+      op_block_q <= '0;
+      op_code_q <= '0;
+      lookup_pending_q <= 1'b0;
+      lookup_block_q <= '0;
+      row_set_q <= '0;
+      row_tag_q <= '0;
+      row_data_q <= '0;
+      valid_q <= '0;
+      dirty_q <= '0;
+      mark_dirty_q <= 1'b0;
+      drop_valid_q <= 1'b0;
+      data_enable_q <= 1'b0;
+      data_write_q <= 1'b0;
+      tag_enable_q <= 1'b0;
+      tag_write_q <= 1'b0;
+      ram_addr_q <= '0;
+      writeback_valid_q <= 1'b0;
+      writeback_pending_q <= 1'b0;
+      writeback_addr_q <= '0;
+      writeback_row_q <= '0;
+      writeback_line_q <= '0;
+      meta_read_valid_q <= 1'b0;
+      fetch_addr_q <= '0;
+      meta_rsp_valid_q <= 1'b0;
+      meta_rsp_code_q <= '0;
+      meta_read_error_q <= 1'b0;
+      reserved_code_q <= 1'b0;
+    end else begin
+      data_enable_q <= 1'b0;
+      data_write_q <= 1'b0;
+      tag_enable_q <= 1'b0;
+      tag_write_q <= 1'b0;
+      meta_rsp_valid_q <= 1'b0;
+      meta_read_error_q <= 1'b0;
+      reserved_code_q <= 1'b0;
+      mark_dirty_q <= 1'b0;
+      drop_valid_q <= 1'b0;
+
+      if (mark_dirty_q) begin
+        dirty_q[op_set] <= 1'b1;
+      end
+      if (drop_valid_q) begin
+        valid_q[op_set] <= 1'b0;
+      end
+
+      if (meta_req) begin
+        lookup_pending_q <= 1'b1;
+        lookup_block_q <= meta_req_block;
+      end
+      if (writeback_taken) begin
+        writeback_valid_q <= 1'b0;
+      end
+      if (writeback_done) begin
+        writeback_pending_q <= 1'b0;
+      end
+      if (meta_read_taken) begin
+        meta_read_valid_q <= 1'b0;
+      end
+
+      case (state_q)
+        // lookups first, they hold up a fill
+        IDLE: begin
+          if (lookup_pending_q) begin
+            op_lookup_q <= 1'b1;
+            op_block_q <= lookup_block_q;
+            lookup_pending_q <= 1'b0;
+            state_q <= CHECK;
+          end else if (apply_valid) begin
+            op_lookup_q <= 1'b0;
+            op_block_q <= apply_block;
+            op_code_q <= apply_code;
+            state_q <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (!set_valid) begin
+            state_q <= FETCH;
+          end else if (!row_here) begin
+            data_enable_q <= 1'b1;
+            tag_enable_q <= 1'b1;
+            ram_addr_q <= op_set;
+            state_q <= READ;
+          end else if (tag_match) begin
+            if (op_lookup_q) begin
+              meta_rsp_valid_q <= 1'b1;
+              meta_rsp_code_q <= stored_code > 4'd4 ? cwa_pkg::CODE_RAW : stored_code[2:0];
+              reserved_code_q <= stored_code > 4'd4;
+            end else begin
+              row_data_q[4*op_nibble +: 4] <= {1'b0, op_code_q};
+              mark_dirty_q <= 1'b1;
+              data_enable_q <= 1'b1;
+              data_write_q <= 1'b1;
+              ram_addr_q <= op_set;
+            end
+            state_q <= IDLE;
+          end else if (set_dirty) begin
+            state_q <= EVICT;
+          end else begin
+            drop_valid_q <= 1'b1;
+            state_q <= FETCH;
+          end
+        end
+
+        READ: begin
+          state_q <= CAPTURE;
+        end
+
+        CAPTURE: begin
+          row_set_q <= op_set;
+          row_tag_q <= tag_rdata[19:0];
+          row_data_q <= data_rdata;
+          state_q <= CHECK;
+        end
+
+        // one write-back outstanding at a time
+        EVICT: begin
+          if (!writeback_pending_q) begin
+            writeback_valid_q <= 1'b1;
+            writeback_pending_q <= 1'b1;
+            writeback_addr_q <= meta_base + {9'd0, row_tag_q, row_set_q};
+            writeback_row_q <= row_data_q;
+            writeback_line_q <= {row_tag_q, row_set_q};
+            valid_q[op_set] <= 1'b0;
+            dirty_q[op_set] <= 1'b0;
+            state_q <= FETCH;
+          end
+        end
+
+        // never read a row whose write-back has not been answered
+        FETCH: begin
+          if (!fetch_blocked) begin
+            meta_read_valid_q <= 1'b1;
+            fetch_addr_q <= meta_base + {9'd0, op_line};
+            state_q <= AWAIT;
+          end
+        end
+
+        // a failed read leaves the set invalid
+        AWAIT: begin
+          if (meta_beat_valid) begin
+            if (meta_beat_error) begin
+              meta_read_error_q <= 1'b1;
+              meta_rsp_valid_q <= op_lookup_q;
+              meta_rsp_code_q <= cwa_pkg::CODE_RAW;
+              state_q <= IDLE;
+            end else begin
+              row_set_q <= op_set;
+              row_tag_q <= op_tag;
+              row_data_q <= beat_row;
+              valid_q[op_set] <= 1'b1;
+              data_enable_q <= 1'b1;
+              data_write_q <= 1'b1;
+              tag_enable_q <= 1'b1;
+              tag_write_q <= 1'b1;
+              ram_addr_q <= op_set;
+              state_q <= CHECK;
+            end
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  cwa_ram256x64 u_data_ram (
+    .clk(clk),
+    .enable(data_enable_q),
+    .write(data_write_q),
+    .addr(ram_addr_q),
+    .wdata(row_data_q),
+    .rdata(data_rdata)
+  );
+
+  // tags are 20 bits, the upper 12 bits of a row are written as zero and never read
+  cwa_ram256x32 u_tag_ram (
+    .clk(clk),
+    .enable(tag_enable_q),
+    .write(tag_write_q),
+    .addr(ram_addr_q),
+    .wdata({12'd0, row_tag_q}),
+    .rdata(tag_rdata)
+  );
+
+  logic unused;
+  assign unused = ^tag_rdata[31:20];
+
+  assign meta_rsp_valid = meta_rsp_valid_q;
+  assign meta_rsp_code = meta_rsp_code_q;
+  assign writeback_valid = writeback_valid_q;
+  assign writeback_addr = writeback_addr_q;
+  assign writeback_row = writeback_row_q;
+  assign meta_read_valid = meta_read_valid_q;
+  assign meta_read_addr = fetch_addr_q[39:5];
+  assign meta_read_error = meta_read_error_q;
+  assign reserved_code = reserved_code_q;
+  assign busy = state_q != IDLE || lookup_pending_q || writeback_pending_q;
+
+  // a tag is only written with its row
+  tag_with_row: assert property (@(posedge clk) disable iff (!rst_n) tag_write_q |-> data_write_q);
+  op_held: assert property (@(posedge clk) disable iff (!rst_n) (mark_dirty_q || drop_valid_q) |-> $stable(op_block_q));
+  one_lookup: assert property (@(posedge clk) disable iff (!rst_n) !(meta_req && lookup_pending_q));
+  beat_awaited: assert property (@(posedge clk) disable iff (!rst_n) meta_beat_valid |-> state_q == AWAIT);
+
+endmodule

@@ -1,0 +1,52 @@
+module cwa_steer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pair_waiting,
+  input  logic [1:0]   issue_valid,
+  input  logic         issue_probe,
+  input  logic [29:0]  issue_block,
+  input  logic [1:0]   issue_line,
+  input  logic [511:0] issue_data,
+  input  logic [63:0]  issue_strb,
+  output logic [1:0]   in_valid,
+  output logic         in_probe,
+  output logic [29:0]  in_block,
+  output logic [1:0]   in_line,
+  output logic [511:0] in_data,
+  output logic [63:0]  in_strb
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+      in_probe <= 1'b0;
+    end else begin
+      in_valid <= issue_valid;
+      in_probe <= issue_probe;
+    end
+  end
+
+  // the bank takes the fields one cycle after they load, so any waiting
+  // operation of the pair may reload them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_block <= '0;
+      in_line <= '0;
+      in_data <= '0;
+      in_strb <= '0;
+    end else if (pair_waiting) begin
+      in_block <= issue_block;
+      in_line <= issue_line;
+      in_data <= issue_data;
+      in_strb <= issue_strb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(&issue_valid));
+      assert (!(|issue_valid & ~pair_waiting));
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+module cwa_write_buffer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in_valid,
+  input  logic in_first,
+  input  logic in_last,
+  input  logic [31:0] in_block,
+  input  logic [2:0] in_len,
+  input  logic [255:0] in_data,
+  output logic head_valid,
+  output logic head_first,
+  output logic head_last,
+  output logic [31:0] head_block,
+  output logic [2:0] head_len,
+  output logic [255:0] head_data,
+  input  logic pop,
+  output logic credit
+);
+
+  localparam int DEPTH = 8;
+
+  logic slot_first [DEPTH];
+  logic slot_last [DEPTH];
+  logic [31:0] slot_block [DEPTH];
+  logic [2:0] slot_len [DEPTH];
+  logic [255:0] slot_data [DEPTH];
+  // a one-hot write slot keeps the decode off the codec's valid, and the pointers carry a wrap bit
+  logic [DEPTH-1:0] write_slot;
+  logic [3:0] write_ptr;
+  logic [3:0] read_ptr;
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_first[i] <= 1'b0;
+        slot_last[i] <= 1'b0;
+        slot_block[i] <= '0;
+        slot_len[i] <= '0;
+        slot_data[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (in_valid && write_slot[i]) begin
+          slot_first[i] <= in_first;
+          slot_last[i] <= in_last;
+          slot_block[i] <= in_block;
+          slot_len[i] <= in_len;
+          slot_data[i] <= in_data;
+        end
+      end
+    end
+  end
+
+  // pointers and credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      write_ptr <= '0;
+      read_ptr <= '0;
+      credit <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+        write_ptr <= write_ptr + 4'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 4'd1;
+      end
+      credit <= pop;
+    end
+  end
+
+  assign head_valid = write_ptr != read_ptr;
+  assign head_first = slot_first[read_ptr[2:0]];
+  assign head_last = slot_last[read_ptr[2:0]];
+  assign head_block = slot_block[read_ptr[2:0]];
+  assign head_len = slot_len[read_ptr[2:0]];
+  assign head_data = slot_data[read_ptr[2:0]];
+
+  // the codec holds one credit per slot
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && write_ptr == {~read_ptr[3], read_ptr[2:0]}));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  slot_matches_pointer: assert property (@(posedge clk) disable iff (!rst_n) write_slot == DEPTH'(1) << write_ptr[2:0]);
+
+endmodule
