@@ -6,13 +6,13 @@ module cwa_evict_arbiter (
   output logic [3:0] ev_grant
 );
 
-  // two codec block buffers
-  localparam logic [1:0] CREDITS = 2'd2;
+  // four codec block buffers
+  localparam logic [2:0] CREDITS = 3'd4;
 
   // one block per 4 cycles through the stream muxes
   localparam logic [1:0] SPACING = 2'd3;
 
-  logic [1:0] credits;
+  logic [2:0] credits;
   logic [1:0] hold;
   logic [1:0] last;
   logic       pick_valid;
@@ -32,7 +32,7 @@ module cwa_evict_arbiter (
   end
 
   // a returned credit is used in the cycle it arrives to shorten the loop to the codec
-  assign grant = pick_valid & ((credits != 2'd0) | ln_free) & (hold == 2'd0);
+  assign grant = pick_valid & ((credits != 3'd0) | ln_free) & (hold == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,7 +44,7 @@ module cwa_evict_arbiter (
       for (int b = 0; b < 4; b++) begin
         ev_grant[b] <= grant & (pick == b[1:0]);
       end
-      credits <= credits - {1'b0, grant} + {1'b0, ln_free};
+      credits <= credits - {2'b0, grant} + {2'b0, ln_free};
       if (grant) begin
         hold <= SPACING;
         last <= pick;
