@@ -1,0 +1,39 @@
+# outline, from the first synthesis at 50 % utilization
+set die_width 118.314
+set die_height 59.94
+set core_margin 0.54
+
+# register files
+set macro_master fakeregfile_64x64
+set macro_halo 1.08
+set valid_ram_pattern *valid*
+
+# pins
+# each register file's lane of the line buses lies below it, the masks lie below the byte-valid file
+set line_buses {in_data fill_data ev_data fwd_data}
+set mask_buses {in_strb fill_mask ev_mask fwd_mask}
+set pin_edge bottom
+set pin_layers {M3 M5}
+set clock_port clk
+set spine_band_layer M6
+set spine_band_share 0.34
+
+# power grid
+set rail_layers {M1}
+set strap_m5_width 0.12
+set strap_m5_pitch 2.7
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_chains 8
+set scan_sync_pattern {*_sync.first*}
+
+# placement and routing
+set place_density 0.60
+set signal_layers M2-M6
+set clock_layers M4-M6
