@@ -1,0 +1,64 @@
+{
+  "top": "cwa_codec",
+  "files": [
+    "rtl/cwa_pkg.sv",
+    "rtl/codec/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cwa_top_tb",
+    "files": [
+      "rtl/common/*.sv",
+      "rtl/bank/*.sv",
+      "rtl/top/*.sv",
+      "model/cwa_model_pkg.sv",
+      "tb/cwa_tb_pkg.sv",
+      "tb/cwa_cache_port.sv",
+      "tb/cwa_axi_memory.sv",
+      "tb/cwa_ahb_master.sv",
+      "tb/cwa_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_codec",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cwa_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cwa_codec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Sinter-CWA requirements",
+      "Sinter-CWA architecture",
+      "Sinter-CWA design review",
+      "XiangShan store buffer (Sbuffer.scala)"
+    ]
+  }
+}

@@ -1,0 +1,41 @@
+include = "signoff/cwa_bank.limits.toml"
+design = "designs/cwa_bank.json"
+
+[files]
+synth = "build/cwa_bank/1_synth.v"
+def = "build/cwa_bank/6_final.def"
+gds = "build/cwa_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cwa_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cwa_bank.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# every port is driven by a top flop beside the partition or feeds one
+[[timing.port]]
+name = "*"
+input_ns = [0.044, 0.266]
+output_ns = [0.0, 0.577]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

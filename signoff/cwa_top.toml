@@ -1,0 +1,33 @@
+include = "signoff/cwa_top.limits.toml"
+design = "designs/cwa_top.json"
+
+[files]
+synth = "build/cwa_top/1_synth.v"
+def = "build/cwa_top/6_final.def"
+gds = "build/cwa_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cwa_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cwa_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
