@@ -99,3 +99,5 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 top-synth: $(TOP)/1_synth.v
 
 FORCE:
+
+include mk/equiv.mk
