@@ -94,13 +94,15 @@ module cwa_ahb_regs (
     if (!fabric_rst_n) begin
       write_q <= 1'b0;
       write_config_q <= 1'b0;
-      write_offset_q <= '0;
     end else begin
       write_q <= access && ahb_write && !refuse;
       write_config_q <= access && ahb_write && !refuse && config_offset;
-      if (access) begin
-        write_offset_q <= offset;
-      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (access) begin
+      write_offset_q <= offset;
     end
   end
 

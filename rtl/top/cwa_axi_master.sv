@@ -163,16 +163,18 @@ module cwa_axi_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_hold_valid_q <= 1'b0;
-      aw_hold_meta_q <= 1'b0;
-      aw_hold_addr_q <= '0;
-      aw_hold_len_q <= '0;
     end else if (aw_push && !aw_direct) begin
       aw_hold_valid_q <= 1'b1;
+    end else if (aw_free) begin
+      aw_hold_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_push && !aw_direct) begin
       aw_hold_meta_q <= start_writeback;
       aw_hold_addr_q <= aw_push_addr;
       aw_hold_len_q <= aw_push_len;
-    end else if (aw_free) begin
-      aw_hold_valid_q <= 1'b0;
     end
   end
 
@@ -215,14 +217,17 @@ module cwa_axi_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pending_q <= 1'b0;
-      fill_block_q <= '0;
-      fill_len_q <= '0;
     end else if (rsec_req) begin
       fill_pending_q <= 1'b1;
-      fill_block_q <= rsec_block;
-      fill_len_q <= rsec_len;
     end else if (fill_taken) begin
       fill_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsec_req) begin
+      fill_block_q <= rsec_block;
+      fill_len_q <= rsec_len;
     end
   end
 
@@ -270,28 +275,27 @@ module cwa_axi_master (
       rready_q <= 1'b0;
       b_sector_q <= 1'b0;
       b_meta_q <= 1'b0;
-      b_error_q <= 1'b0;
       r_fill_q <= 1'b0;
       r_meta_q <= 1'b0;
-      r_error_q <= 1'b0;
-      r_last_q <= 1'b0;
     end else begin
       bready_q <= 1'b1;
       rready_q <= 1'b1;
       b_sector_q <= b_fire && m_axi_bid == cwa_pkg::ID_SECTOR_WRITE;
       b_meta_q <= b_fire && m_axi_bid == cwa_pkg::ID_META_WRITE;
-      b_error_q <= m_axi_bresp != 2'b00;
       r_fill_q <= r_fire && m_axi_rid == cwa_pkg::ID_FILL_READ;
       r_meta_q <= r_fire && m_axi_rid == cwa_pkg::ID_META_READ;
-      r_error_q <= m_axi_rresp != 2'b00;
-      r_last_q <= m_axi_rlast;
     end
   end
 
+  // response fields
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_data_q <= '0;
-    end else if (r_fire) begin
+    b_error_q <= m_axi_bresp != 2'b00;
+    r_error_q <= m_axi_rresp != 2'b00;
+    r_last_q <= m_axi_rlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_fire) begin
       r_data_q <= m_axi_rdata;
     end
   end

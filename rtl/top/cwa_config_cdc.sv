@@ -53,14 +53,7 @@ module cwa_config_cdc (
 
   // held data survives hresetn, so a transfer cut short by it can only deliver values already sent
   always_ff @(posedge hclk) begin
-    if (!core_seen_rst_n) begin
-      hold_enable_q <= RESET_ENABLE;
-      hold_drain_q <= 1'b0;
-      hold_threshold_q <= RESET_THRESHOLD;
-      hold_timeout_q <= RESET_TIMEOUT;
-      hold_meta_base_q <= '0;
-      hold_clear_q <= '0;
-    end else if (launch) begin
+    if (launch) begin
       hold_enable_q <= enable_in;
       hold_drain_q <= drain_in;
       hold_threshold_q <= threshold_in;

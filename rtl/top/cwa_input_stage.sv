@@ -161,13 +161,7 @@ module cwa_input_stage (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_bank[s] <= '0;
-        slot_block[s] <= '0;
-        slot_line[s] <= '0;
-        slot_data[s] <= '0;
-        slot_strb[s] <= '0;
-      end else if (load_slot[s]) begin
+      if (load_slot[s]) begin
         slot_bank[s] <= cw_bank;
         slot_block[s] <= cw_addr[39:10];
         slot_line[s] <= cw_addr[7:6];
@@ -198,11 +192,7 @@ module cwa_input_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      probe_bank <= '0;
-      probe_block <= '0;
-      probe_line <= '0;
-    end else if (cr_fire) begin
+    if (cr_fire) begin
       probe_bank <= cr_bank;
       probe_block <= cr_addr[39:10];
       probe_line <= cr_addr[7:6];

@@ -119,13 +119,7 @@ module cwa_meta_cache (
     if (!rst_n) begin
       state_q <= IDLE;
       op_lookup_q <= 1'b0;
-      op_block_q <= '0;
-      op_code_q <= '0;
       lookup_pending_q <= 1'b0;
-      lookup_block_q <= '0;
-      row_set_q <= '0;
-      row_tag_q <= '0;
-      row_data_q <= '0;
       valid_q <= '0;
       dirty_q <= '0;
       mark_dirty_q <= 1'b0;
@@ -134,16 +128,10 @@ module cwa_meta_cache (
       data_write_q <= 1'b0;
       tag_enable_q <= 1'b0;
       tag_write_q <= 1'b0;
-      ram_addr_q <= '0;
       writeback_valid_q <= 1'b0;
       writeback_pending_q <= 1'b0;
-      writeback_addr_q <= '0;
-      writeback_row_q <= '0;
-      writeback_line_q <= '0;
       meta_read_valid_q <= 1'b0;
-      fetch_addr_q <= '0;
       meta_rsp_valid_q <= 1'b0;
-      meta_rsp_code_q <= '0;
       meta_read_error_q <= 1'b0;
       reserved_code_q <= 1'b0;
     end else begin
@@ -166,7 +154,6 @@ module cwa_meta_cache (
 
       if (meta_req) begin
         lookup_pending_q <= 1'b1;
-        lookup_block_q <= meta_req_block;
       end
       if (writeback_taken) begin
         writeback_valid_q <= 1'b0;
@@ -183,13 +170,10 @@ module cwa_meta_cache (
         IDLE: begin
           if (lookup_pending_q) begin
             op_lookup_q <= 1'b1;
-            op_block_q <= lookup_block_q;
             lookup_pending_q <= 1'b0;
             state_q <= CHECK;
           end else if (apply_valid) begin
             op_lookup_q <= 1'b0;
-            op_block_q <= apply_block;
-            op_code_q <= apply_code;
             state_q <= CHECK;
           end
         end
@@ -200,19 +184,15 @@ module cwa_meta_cache (
           end else if (!row_here) begin
             data_enable_q <= 1'b1;
             tag_enable_q <= 1'b1;
-            ram_addr_q <= op_set;
             state_q <= READ;
           end else if (tag_match) begin
             if (op_lookup_q) begin
               meta_rsp_valid_q <= 1'b1;
-              meta_rsp_code_q <= stored_code > 4'd4 ? cwa_pkg::CODE_RAW : stored_code[2:0];
               reserved_code_q <= stored_code > 4'd4;
             end else begin
-              row_data_q[4*op_nibble +: 4] <= {1'b0, op_code_q};
               mark_dirty_q <= 1'b1;
               data_enable_q <= 1'b1;
               data_write_q <= 1'b1;
-              ram_addr_q <= op_set;
             end
             state_q <= IDLE;
           end else if (set_dirty) begin
@@ -228,9 +208,6 @@ module cwa_meta_cache (
         end
 
         CAPTURE: begin
-          row_set_q <= op_set;
-          row_tag_q <= tag_rdata[19:0];
-          row_data_q <= data_rdata;
           state_q <= CHECK;
         end
 
@@ -239,9 +216,6 @@ module cwa_meta_cache (
           if (!writeback_pending_q) begin
             writeback_valid_q <= 1'b1;
             writeback_pending_q <= 1'b1;
-            writeback_addr_q <= meta_base + {9'd0, row_tag_q, row_set_q};
-            writeback_row_q <= row_data_q;
-            writeback_line_q <= {row_tag_q, row_set_q};
             valid_q[op_set] <= 1'b0;
             dirty_q[op_set] <= 1'b0;
             state_q <= FETCH;
@@ -252,7 +226,6 @@ module cwa_meta_cache (
         FETCH: begin
           if (!fetch_blocked) begin
             meta_read_valid_q <= 1'b1;
-            fetch_addr_q <= meta_base + {9'd0, op_line};
             state_q <= AWAIT;
           end
         end
@@ -263,18 +236,13 @@ module cwa_meta_cache (
             if (meta_beat_error) begin
               meta_read_error_q <= 1'b1;
               meta_rsp_valid_q <= op_lookup_q;
-              meta_rsp_code_q <= cwa_pkg::CODE_RAW;
               state_q <= IDLE;
             end else begin
-              row_set_q <= op_set;
-              row_tag_q <= op_tag;
-              row_data_q <= beat_row;
               valid_q[op_set] <= 1'b1;
               data_enable_q <= 1'b1;
               data_write_q <= 1'b1;
               tag_enable_q <= 1'b1;
               tag_write_q <= 1'b1;
-              ram_addr_q <= op_set;
               state_q <= CHECK;
             end
           end
@@ -285,6 +253,73 @@ module cwa_meta_cache (
         end
       endcase
     end
+  end
+
+  // operation, row and request fields
+  always_ff @(posedge clk) begin
+    if (meta_req) begin
+      lookup_block_q <= meta_req_block;
+    end
+
+    case (state_q)
+      IDLE: begin
+        if (lookup_pending_q) begin
+          op_block_q <= lookup_block_q;
+        end else if (apply_valid) begin
+          op_block_q <= apply_block;
+          op_code_q <= apply_code;
+        end
+      end
+
+      CHECK: begin
+        if (set_valid && !row_here) begin
+          ram_addr_q <= op_set;
+        end
+        if (set_valid && row_here && tag_match) begin
+          if (op_lookup_q) begin
+            meta_rsp_code_q <= stored_code > 4'd4 ? cwa_pkg::CODE_RAW : stored_code[2:0];
+          end else begin
+            row_data_q[4*op_nibble +: 4] <= {1'b0, op_code_q};
+            ram_addr_q <= op_set;
+          end
+        end
+      end
+
+      CAPTURE: begin
+        row_set_q <= op_set;
+        row_tag_q <= tag_rdata[19:0];
+        row_data_q <= data_rdata;
+      end
+
+      EVICT: begin
+        if (!writeback_pending_q) begin
+          writeback_addr_q <= meta_base + {9'd0, row_tag_q, row_set_q};
+          writeback_row_q <= row_data_q;
+          writeback_line_q <= {row_tag_q, row_set_q};
+        end
+      end
+
+      FETCH: begin
+        if (!fetch_blocked) begin
+          fetch_addr_q <= meta_base + {9'd0, op_line};
+        end
+      end
+
+      AWAIT: begin
+        if (meta_beat_valid) begin
+          if (meta_beat_error) begin
+            meta_rsp_code_q <= cwa_pkg::CODE_RAW;
+          end else begin
+            row_set_q <= op_set;
+            row_tag_q <= op_tag;
+            row_data_q <= beat_row;
+            ram_addr_q <= op_set;
+          end
+        end
+      end
+
+      default: ;
+    endcase
   end
 
   cwa_ram256x64 u_data_ram (

@@ -19,9 +19,7 @@ module cwa_retire_path (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ret_entry <= '0;
-    end else if (ret_valid) begin
+    if (ret_valid) begin
       bank_ret_entry <= ret_entry;
     end
   end

@@ -40,22 +40,21 @@ module cwa_status_cdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
-      hold_busy_q <= 1'b0;
-      hold_error_q <= '0;
-      hold_writes_q <= '0;
-      hold_blocks_q <= '0;
-      hold_fills_q <= '0;
-      hold_probes_q <= '0;
     end else if (launch) begin
       request_q <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
       hold_busy_q <= busy_in;
       hold_error_q <= error_in;
       hold_writes_q <= writes_in;
       hold_blocks_q <= blocks_in;
       hold_fills_q <= fills_in;
       hold_probes_q <= probes_in;
-    end else if (acknowledge_sync) begin
-      request_q <= 1'b0;
     end
   end
 

@@ -29,12 +29,7 @@ module cwa_steer (
   // the bank takes the fields one cycle after they load, so any waiting
   // operation of the pair may reload them
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_block <= '0;
-      in_line <= '0;
-      in_data <= '0;
-      in_strb <= '0;
-    end else if (pair_waiting) begin
+    if (pair_waiting) begin
       in_block <= issue_block;
       in_line <= issue_line;
       in_data <= issue_data;

@@ -22,10 +22,7 @@ module cwa_stream_mux #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_second <= 1'b0;
-      out_payload <= '0;
-    end else if (first_valid | second_valid) begin
+    if (first_valid | second_valid) begin
       out_second <= second_valid;
       out_payload <= second_valid ? second_payload : first_payload;
     end

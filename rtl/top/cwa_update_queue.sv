@@ -47,33 +47,23 @@ module cwa_update_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
-      update_block <= '0;
-      update_code <= '0;
-      update_bank <= '0;
-      update_entry <= '0;
-      update_write <= 1'b0;
     end else begin
       update_valid <= meta_upd_valid;
-      if (meta_upd_valid) begin
-        update_block <= meta_upd_block;
-        update_code <= meta_upd_code;
-        update_bank <= meta_upd_bank;
-        update_entry <= meta_upd_entry;
-        update_write <= meta_upd_write;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_block[i] <= '0;
-        slot_code[i] <= '0;
-        slot_bank[i] <= '0;
-        slot_entry[i] <= '0;
-        slot_write[i] <= 1'b0;
-      end
-    end else if (update_valid) begin
+    if (meta_upd_valid) begin
+      update_block <= meta_upd_block;
+      update_code <= meta_upd_code;
+      update_bank <= meta_upd_bank;
+      update_entry <= meta_upd_entry;
+      update_write <= meta_upd_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
       slot_block[tail_q[3:0]] <= update_block;
       slot_code[tail_q[3:0]] <= update_code;
       slot_bank[tail_q[3:0]] <= update_bank;
@@ -116,16 +106,17 @@ module cwa_update_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
-      ret_bank <= '0;
-      ret_entry <= '0;
       meta_upd_credit <= 1'b0;
     end else begin
       ret_valid <= retire;
       meta_upd_credit <= retire;
-      if (retire) begin
-        ret_bank <= slot_bank[head];
-        ret_entry <= slot_entry[head];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      ret_bank <= slot_bank[head];
+      ret_entry <= slot_entry[head];
     end
   end
 

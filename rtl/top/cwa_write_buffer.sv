@@ -29,25 +29,30 @@ module cwa_write_buffer (
   logic [3:0] write_ptr;
   logic [3:0] read_ptr;
 
-  // slots
+  // the last flags keep their reset because the W port register copies the
+  // head slot in every free cycle, which keeps m_axi_wlast known after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
-        slot_first[i] <= 1'b0;
         slot_last[i] <= 1'b0;
-        slot_block[i] <= '0;
-        slot_len[i] <= '0;
-        slot_data[i] <= '0;
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (in_valid && write_slot[i]) begin
-          slot_first[i] <= in_first;
           slot_last[i] <= in_last;
-          slot_block[i] <= in_block;
-          slot_len[i] <= in_len;
-          slot_data[i] <= in_data;
         end
+      end
+    end
+  end
+
+  // slots
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (in_valid && write_slot[i]) begin
+        slot_first[i] <= in_first;
+        slot_block[i] <= in_block;
+        slot_len[i] <= in_len;
+        slot_data[i] <= in_data;
       end
     end
   end
