@@ -21,7 +21,8 @@ LAYOUT_COMMON = flow/open.tcl flow/cwa_bank.tcl $(BANK_SDC)
 
 .PHONY: ci bank-synth bank-floorplan bank-place bank-check bank-ci bank-early codec-synth top-synth clean-bank FORCE
 
-ci: bank-ci
+ci:
+	bash mk/ci.sh
 
 # a stage runs again when the content of its inputs changes, not their dates: each stage keeps the sums of its inputs,
 # and the file of sums is rewritten only when they differ.
@@ -101,3 +102,4 @@ top-synth: $(TOP)/1_synth.v
 FORCE:
 
 include mk/equiv.mk
+include mk/codec.mk

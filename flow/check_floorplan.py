@@ -8,9 +8,12 @@ import sys
 # targets from the Sinter-CWA requirements (Targets) and architecture (Floorplan; Power, clock and scan)
 TOP_LAYER = "M6"
 SUPPLY_PIN_LAYER = "M6"
-SIGNAL_PIN_LAYERS = {"M3", "M5"}
+SIGNAL_PIN_LAYERS = {"cwa_bank": {"M3", "M5"}, "cwa_codec": {"M4", "M6"}}
 BAND_SHARE = 1 / 3
-ASPECT = (1.8, 2.2)
+SPINE_EDGE = {"cwa_bank": "bottom", "cwa_codec": "left"}
+ASPECT = {"cwa_bank": (1.8, 2.2), "cwa_codec": (0.9, 1.1)}
+# edge of each port group, where a level's pins stand on more than one; other ports may stand on any of them
+PIN_SIDES = {"cwa_codec": {"ln_": "left", "fill_": "left", "wsec_": "right", "rsec_": "right", "meta_": "right"}}
 UTILIZATION = {"cwa_bank": 0.50, "cwa_codec": 0.50}
 UTILIZATION_SLACK = (0.03, 0.05)
 CLOCK_OFFSET_UM = 1.0
@@ -165,11 +168,13 @@ def main():
     # settings
     signal_top = settings["signal_layers"].split("-")[1]
     report.check(signal_top == TOP_LAYER, f"signal routing ends on {signal_top} (target {TOP_LAYER})")
-    report.check(set(settings["pin_layers"]) <= SIGNAL_PIN_LAYERS, f"pin layers {settings['pin_layers']}")
+    report.check(set(settings["pin_layers"]) <= SIGNAL_PIN_LAYERS[level], f"pin layers {settings['pin_layers']}")
+    spine = SPINE_EDGE[level]
+    across = "height" if spine in ("bottom", "top") else "width"
     share = float(settings["spine_band_share"])
     report.check(
         settings["spine_band_layer"] == TOP_LAYER and share >= BAND_SHARE,
-        f"band of {settings['spine_band_layer']} kept free along the spine edge: {share:.2f} of the height",
+        f"band of {settings['spine_band_layer']} kept free along the spine edge: {share:.2f} of the {across}",
     )
     report.check(int(settings["scan_chains"]) == SCAN_CHAINS[level], f"{settings['scan_chains']} scan chains set")
 
@@ -177,7 +182,8 @@ def main():
     die = design["die"]
     width = (die[2] - die[0]) / unit
     height = (die[3] - die[1]) / unit
-    report.check(ASPECT[0] <= width / height <= ASPECT[1], f"outline {width:.2f} x {height:.2f} um, {width / height:.2f}:1")
+    aspect = ASPECT[level]
+    report.check(aspect[0] <= width / height <= aspect[1], f"outline {width:.2f} x {height:.2f} um, {width / height:.2f}:1")
     core = (
         min(row[0] for row in design["rows"]),
         min(row[1] for row in design["rows"]),
@@ -265,23 +271,57 @@ def main():
                 intruders.append(name)
     report.check(not intruders, f"{len(intruders)} cells inside the halo of a macro {intruders[:3]}")
     band = [box for layer, box in design["blockages"] if layer == TOP_LAYER]
-    band_height = max((box[3] - box[1] for box in band if box[1] == die[1] and box[0] <= die[0] and box[2] >= die[2]), default=0)
+    if spine == "left":
+        span = die[2] - die[0]
+        band_depth = max((box[2] - box[0] for box in band if box[0] == die[0] and box[1] <= die[1] and box[3] >= die[3]), default=0)
+        band_limit = die[0] + band_depth
+        inward = 0
+    else:
+        span = die[3] - die[1]
+        band_depth = max((box[3] - box[1] for box in band if box[1] == die[1] and box[0] <= die[0] and box[2] >= die[2]), default=0)
+        band_limit = die[1] + band_depth
+        inward = 1
     report.check(
-        band_height >= BAND_SHARE * (die[3] - die[1]) - 1,
-        f"routing blockage on {TOP_LAYER} along the spine edge, {band_height / (die[3] - die[1]):.2f} of the height",
+        band_depth >= BAND_SHARE * span - 1,
+        f"routing blockage on {TOP_LAYER} along the spine edge, {band_depth / span:.2f} of the {across}",
     )
+
+    # a wire's half width counts across it, not at its ends
+    def low_side(points, width, axis):
+        values = points[axis::2]
+        lengthwise = len(set(values)) > 1 and len(set(points[1 - axis :: 2])) == 1
+        return min(values) - (0 if lengthwise else width // 2)
+
     in_band = [
         item
         for item in design["special"]
-        if item[0] == "supply" and item[1] == TOP_LAYER and min(item[2][1::2]) - item[3] // 2 < die[1] + band_height
+        if item[0] == "supply" and item[1] == TOP_LAYER and low_side(item[2], item[3], inward) < band_limit
     ]
     report.check(not in_band, f"{len(in_band)} supply shapes on {TOP_LAYER} inside the band")
+    if TOP_LAYER in settings["pin_layers"]:
+        pins_in_band = [
+            name
+            for name, pin in design["pins"].items()
+            if TOP_LAYER in pin["layers"] and any(place[inward] < band_limit for place in pin["places"])
+        ]
+        report.check(not pins_in_band, f"{len(pins_in_band)} pins on {TOP_LAYER} inside the band {pins_in_band[:3]}")
     too_high = {item[1] for item in design["special"] if layer_above(item[1], TOP_LAYER)}
     report.check(not too_high, f"no wire above {TOP_LAYER} {sorted(too_high)}")
 
     # pins
-    edge = settings["pin_edge"]
-    side = {"bottom": lambda x, y: y <= die[1] + unit, "top": lambda x, y: y >= die[3] - unit}[edge]
+    on_edge = {
+        "bottom": lambda x, y: y <= die[1] + unit,
+        "top": lambda x, y: y >= die[3] - unit,
+        "left": lambda x, y: x <= die[0] + unit,
+        "right": lambda x, y: x >= die[2] - unit,
+    }
+    sides = PIN_SIDES.get(level, {"": settings.get("pin_edge")})
+    edges = sorted(set(sides.values()))
+
+    def side(name, x, y):
+        wanted = [edge for prefix, edge in sides.items() if prefix and name.startswith(prefix)] or edges
+        return any(on_edge[edge](x, y) for edge in wanted)
+
     wrong_side = []
     wrong_layer = []
     supply_layers = set()
@@ -289,18 +329,21 @@ def main():
         if pin["use"] in ("POWER", "GROUND"):
             supply_layers.update(pin["layers"])
             continue
-        if not pin["places"] or not all(side(x, y) for x, y in pin["places"]):
+        if not pin["places"] or not all(side(name, x, y) for x, y in pin["places"]):
             wrong_side.append(name)
         if not set(pin["layers"]) <= set(settings["pin_layers"]):
             wrong_layer.append(name)
     signals = sum(1 for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
-    report.check(not wrong_side, f"{signals - len(wrong_side)} of {signals} signal pins on the {edge} edge {wrong_side[:3]}")
+    where = f"the {edges[0]} edge" if len(edges) == 1 else f"their edges ({', '.join(edges)})"
+    report.check(not wrong_side, f"{signals - len(wrong_side)} of {signals} signal pins on {where} {wrong_side[:3]}")
     report.check(not wrong_layer, f"signal pins on {settings['pin_layers']} {wrong_layer[:3]}")
     report.check(supply_layers == {SUPPLY_PIN_LAYER}, f"supply pins on {sorted(supply_layers)}")
     clock = design["pins"].get(settings["clock_port"])
-    middle = (die[0] + die[2]) / 2
-    offset = abs(clock["places"][0][0] - middle) / unit if clock and clock["places"] else float("inf")
-    report.check(offset <= CLOCK_OFFSET_UM, f"clock pin {offset:.2f} um from the middle of the edge")
+    along = 1 - inward
+    middle = (die[along] + die[along + 2]) / 2
+    offset = abs(clock["places"][0][along] - middle) / unit if clock and clock["places"] else float("inf")
+    clock_side = clock and clock["places"] and on_edge[spine](*clock["places"][0])
+    report.check(clock_side and offset <= CLOCK_OFFSET_UM, f"clock pin {offset:.2f} um from the middle of the edge")
 
     # scan chains
     drivers = {}

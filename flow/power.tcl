@@ -23,9 +23,11 @@ foreach layer [concat [lrange $rail_layers 1 end] M5 M6] {
 }
 
 # register files: their supply pins run along M4, so the M5 straps over them take them up
-define_pdn_grid -name rams -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
+if {[info exists macro_master]} {
+  define_pdn_grid -name rams -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid rams -layers {M4 M5}
+  add_pdn_connect -grid rams -layers {M5 M6}
+}
 
 pdngen
 save_stage 2_3_power

@@ -68,30 +68,43 @@ proc by_y {a b} {
   expr {[y_of $a] - [y_of $b]}
 }
 
-# stripes by x, each chain up its left half and down its right half
+# stripes along the edge of the scan pins, each chain out from that edge along one half of its stripe and back along
+# the other
+set across by_x
+set along by_y
+set away -increasing
+set back -decreasing
+if {[info exists scan_edge] && $scan_edge eq "right"} {
+  set across by_y
+  set along by_x
+  set away -decreasing
+  set back -increasing
+}
 set chains {}
 foreach clock [lsort [dict keys $flops]] {
-  set insts [lsort -command by_x [dict get $flops $clock]]
+  set insts [lsort -command $across [dict get $flops $clock]]
   set count [dict get $shares $clock]
   for {set stripe 0} {$stripe < $count} {incr stripe} {
     set first [expr {$stripe * [llength $insts] / $count}]
     set last [expr {($stripe + 1) * [llength $insts] / $count - 1}]
     set part [lrange $insts $first $last]
     set middle [expr {[llength $part] / 2}]
-    set up [lsort -command by_y [lrange $part 0 $middle-1]]
-    set down [lsort -decreasing -command by_y [lrange $part $middle end]]
-    lappend chains [concat $up $down]
+    set out [lsort $away -command $along [lrange $part 0 $middle-1]]
+    set in [lsort $back -command $along [lrange $part $middle end]]
+    lappend chains [concat $out $in]
   }
 }
 
 # a chain never ends on the first stage of a synchronizer
-set chains [lmap chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [string match $scan_sync_pattern [[lindex $chain $last] getName]]} {
-    incr last -1
-  }
-  concat [lrange $chain 0 $last] [lrange $chain $last+1 end]
-}]
+if {[info exists scan_sync_pattern]} {
+  set chains [lmap chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    while {$last > 0 && [string match $scan_sync_pattern [[lindex $chain $last] getName]]} {
+      incr last -1
+    }
+    concat [lrange $chain 0 $last] [lrange $chain $last+1 end]
+  }]
+}
 
 # wiring: scan_in to SI, QN to the next SI, the last QN to scan_out
 set report [open $results/scan_chains.txt w]

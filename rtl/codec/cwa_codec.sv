@@ -7,9 +7,9 @@ module cwa_codec
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       scan_en,
   input  logic                       test_mode,
-  input  logic [7:0]                 scan_in,
+  input  logic [27:0]                scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]                 scan_out,
+  output logic [27:0]                scan_out,
 
   input  logic                       ln_valid,
   input  logic [1:0]                 ln_bank,

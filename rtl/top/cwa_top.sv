@@ -60,8 +60,8 @@ module cwa_top (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out
+  input  logic [81:0]  scan_in,
+  output logic [81:0]  scan_out
 );
 
   logic         core_rst_n;
@@ -186,12 +186,12 @@ module cwa_top (
   // the line offset is ignored, and the top's own scan chains are stitched by the flow
   logic [5:0]   unused_cw_offset;
   logic [5:0]   unused_cr_offset;
-  logic [15:0]  unused_scan_in;
+  logic [21:0]  unused_scan_in;
 
   assign unused_cw_offset = cw_addr[5:0];
   assign unused_cr_offset = cr_addr[5:0];
-  assign unused_scan_in = scan_in[55:40];
-  assign scan_out[55:40] = '0;
+  assign unused_scan_in = scan_in[81:60];
+  assign scan_out[81:60] = '0;
 
   assign fwd_data = '0;
   assign fwd_mask = '0;
@@ -492,8 +492,8 @@ module cwa_top (
     .rst_n           (codec_rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[39:32]),
-    .scan_out        (scan_out[39:32]),
+    .scan_in         (scan_in[59:32]),
+    .scan_out        (scan_out[59:32]),
     .ln_valid        (ln_valid),
     .ln_bank         (ln_bank),
     .ln_entry        (ln_entry),
