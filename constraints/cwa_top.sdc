@@ -49,15 +49,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# resets
-# rst_n and hresetn assert asynchronously through the reset synchronizers and gate the ready and valid outputs, so
-# their paths are bounded by one core period in place of a clock, with no hold check.
-set_max_delay -ignore_clock_latency 888 -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
-
 # port budgets against the mean clock arrival at the port flops
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
+
+# resets
+# rst_n and hresetn assert asynchronously through the reset synchronizers, and rst_n also gates the ready and valid
+# outputs, so their paths are bounded by one core period with no hold check. The zero input delays only give the
+# timer a start.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_max_delay -ignore_clock_latency 888 -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # cache write channel and read probe
 set cache_inputs [get_ports {cw_valid cw_addr[*] cw_data[*] cw_strb[*] cr_valid cr_addr[*]}]
@@ -92,13 +95,13 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # test
-# scan_en and test_mode are held steady through each mode, so they count as arriving with the clock edge. Chain 55 is
-# the top's own chain on hclk, and the other 55 shift on clk.
+# scan_en and test_mode are held steady through each mode, so they count as arriving with the clock edge. Chain 81 is
+# the top's own chain on hclk, and the other 81 shift on clk.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 55} {incr chain} {
+for {set chain 0} {$chain < 81} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -106,10 +109,10 @@ set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[55]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[55]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[55]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[55]}]
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[81]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[81]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[81]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
 
 # functional ports in shift
 if {$mode eq "shift"} {
