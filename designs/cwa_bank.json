@@ -36,10 +36,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 9,
     "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge +seed=1",
+      "+test=fill +seed=2",
+      "+test=evict +seed=3",
+      "+test=probe +seed=4",
+      "+test=metadata +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=errors +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=fabric_reset +seed=9",
+      "+test=inflight +seed=10",
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
