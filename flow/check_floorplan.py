@@ -11,13 +11,15 @@ SUPPLY_PIN_LAYER = "M6"
 SIGNAL_PIN_LAYERS = {"cwa_bank": {"M3", "M5"}, "cwa_codec": {"M4", "M6"}}
 BAND_SHARE = 1 / 3
 SPINE_EDGE = {"cwa_bank": "bottom", "cwa_codec": "left"}
+# the top's buses pass along the bank's spine edge and straight across the codec, at the spine's height
+BAND_POSITION = {"cwa_bank": "bottom", "cwa_codec": "middle"}
 ASPECT = {"cwa_bank": (1.8, 2.2), "cwa_codec": (0.9, 1.1)}
 # edge of each port group, where a level's pins stand on more than one; other ports may stand on any of them
 PIN_SIDES = {"cwa_codec": {"ln_": "left", "fill_": "left", "wsec_": "right", "rsec_": "right", "meta_": "right"}}
 UTILIZATION = {"cwa_bank": 0.50, "cwa_codec": 0.50}
 UTILIZATION_SLACK = (0.03, 0.05)
 CLOCK_OFFSET_UM = 1.0
-SCAN_CHAINS = {"cwa_bank": 8, "cwa_codec": 8}
+SCAN_CHAINS = {"cwa_bank": 8, "cwa_codec": 28}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -99,6 +101,19 @@ def read_def(path):
     return design
 
 
+def turned(x, y, orient):
+    return {
+        "N": (x, y),
+        "S": (-x, -y),
+        "E": (y, -x),
+        "W": (-y, x),
+        "FN": (-x, y),
+        "FS": (x, -y),
+        "FE": (y, x),
+        "FW": (-y, -x),
+    }[orient]
+
+
 def parse_section(design, section, body):
     for statement in statements(body):
         words = statement.split()
@@ -111,11 +126,23 @@ def parse_section(design, section, body):
             use = re.search(r"\+ USE (\w+)", statement)
             layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             places = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            shapes = []
+            for port in statement.split("+ PORT"):
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+                if not place:
+                    continue
+                x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+                for layer, *box in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                    corners = [turned(int(box[0]), int(box[1]), orient), turned(int(box[2]), int(box[3]), orient)]
+                    xs = sorted(x + corner[0] for corner in corners)
+                    ys = sorted(y + corner[1] for corner in corners)
+                    shapes.append((layer, (xs[0], ys[0], xs[1], ys[1])))
             design["pins"][words[1]] = {
                 "net": net,
                 "use": use.group(1) if use else "SIGNAL",
                 "layers": [layer[0] for layer in layers],
                 "places": [(int(x), int(y)) for x, y, _ in places],
+                "shapes": shapes,
             }
         elif section == "BLOCKAGES":
             layer = re.search(r"LAYER (\w+)", statement)
@@ -170,11 +197,11 @@ def main():
     report.check(signal_top == TOP_LAYER, f"signal routing ends on {signal_top} (target {TOP_LAYER})")
     report.check(set(settings["pin_layers"]) <= SIGNAL_PIN_LAYERS[level], f"pin layers {settings['pin_layers']}")
     spine = SPINE_EDGE[level]
-    across = "height" if spine in ("bottom", "top") else "width"
+    position = settings.get("spine_band_position")
     share = float(settings["spine_band_share"])
     report.check(
-        settings["spine_band_layer"] == TOP_LAYER and share >= BAND_SHARE,
-        f"band of {settings['spine_band_layer']} kept free along the spine edge: {share:.2f} of the {across}",
+        settings["spine_band_layer"] == TOP_LAYER and share >= BAND_SHARE and position == BAND_POSITION[level],
+        f"band of {settings['spine_band_layer']} kept free at the {position}: {share:.2f} of the height",
     )
     report.check(int(settings["scan_chains"]) == SCAN_CHAINS[level], f"{settings['scan_chains']} scan chains set")
 
@@ -270,39 +297,44 @@ def main():
             if x < box[2] and box[0] < x1 and y < box[3] and box[1] < y1:
                 intruders.append(name)
     report.check(not intruders, f"{len(intruders)} cells inside the halo of a macro {intruders[:3]}")
-    band = [box for layer, box in design["blockages"] if layer == TOP_LAYER]
-    if spine == "left":
-        span = die[2] - die[0]
-        band_depth = max((box[2] - box[0] for box in band if box[0] == die[0] and box[1] <= die[1] and box[3] >= die[3]), default=0)
-        band_limit = die[0] + band_depth
-        inward = 0
+    # the band runs across the whole width, along the rows as the layer does
+    span = die[3] - die[1]
+    rows = [
+        (box[1], box[3])
+        for layer, box in design["blockages"]
+        if layer == TOP_LAYER and box[0] <= die[0] and box[2] >= die[2]
+    ]
+    band = max(rows, key=lambda row: row[1] - row[0], default=(die[1], die[1]))
+    height = band[1] - band[0]
+    if BAND_POSITION[level] == "middle":
+        placed = abs(band[0] + band[1] - die[1] - die[3]) <= unit
     else:
-        span = die[3] - die[1]
-        band_depth = max((box[3] - box[1] for box in band if box[1] == die[1] and box[0] <= die[0] and box[2] >= die[2]), default=0)
-        band_limit = die[1] + band_depth
-        inward = 1
+        placed = band[0] == die[1]
     report.check(
-        band_depth >= BAND_SHARE * span - 1,
-        f"routing blockage on {TOP_LAYER} along the spine edge, {band_depth / span:.2f} of the {across}",
+        placed and height >= BAND_SHARE * span - 1,
+        f"routing blockage on {TOP_LAYER} from {band[0] / unit:.2f} to {band[1] / unit:.2f} um,"
+        f" {height / span:.2f} of the height",
     )
 
     # a wire's half width counts across it, not at its ends
-    def low_side(points, width, axis):
-        values = points[axis::2]
-        lengthwise = len(set(values)) > 1 and len(set(points[1 - axis :: 2])) == 1
-        return min(values) - (0 if lengthwise else width // 2)
+    def rows_of(points, width):
+        values = points[1::2]
+        lengthwise = len(set(values)) > 1 and len(set(points[0::2])) == 1
+        half = 0 if lengthwise else width // 2
+        return min(values) - half, max(values) + half
 
-    in_band = [
-        item
-        for item in design["special"]
-        if item[0] == "supply" and item[1] == TOP_LAYER and low_side(item[2], item[3], inward) < band_limit
-    ]
+    in_band = []
+    for item in design["special"]:
+        if item[0] == "supply" and item[1] == TOP_LAYER:
+            low, high = rows_of(item[2], item[3])
+            if band[0] < high and low < band[1]:
+                in_band.append(item)
     report.check(not in_band, f"{len(in_band)} supply shapes on {TOP_LAYER} inside the band")
     if TOP_LAYER in settings["pin_layers"]:
         pins_in_band = [
             name
             for name, pin in design["pins"].items()
-            if TOP_LAYER in pin["layers"] and any(place[inward] < band_limit for place in pin["places"])
+            if any(layer == TOP_LAYER and band[0] < box[3] and box[1] < band[1] for layer, box in pin["shapes"])
         ]
         report.check(not pins_in_band, f"{len(pins_in_band)} pins on {TOP_LAYER} inside the band {pins_in_band[:3]}")
     too_high = {item[1] for item in design["special"] if layer_above(item[1], TOP_LAYER)}
@@ -338,8 +370,33 @@ def main():
     report.check(not wrong_side, f"{signals - len(wrong_side)} of {signals} signal pins on {where} {wrong_side[:3]}")
     report.check(not wrong_layer, f"signal pins on {settings['pin_layers']} {wrong_layer[:3]}")
     report.check(supply_layers == {SUPPLY_PIN_LAYER}, f"supply pins on {sorted(supply_layers)}")
+
+    # a signal pin in line with a supply pin of its layer faces the end of a strap; the pin's own width stands for the
+    # spacing across, as both are the same on these layers
+    supply_shapes = [
+        shape for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND") for shape in pin["shapes"]
+    ]
+    in_line = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, box in pin["shapes"]:
+            width = min(box[2] - box[0], box[3] - box[1])
+            for supply_layer, strap in supply_shapes:
+                lengthwise = strap[2] - strap[0] >= strap[3] - strap[1]
+                reach_x, reach_y = (unit, width) if lengthwise else (width, unit)
+                if (
+                    supply_layer == layer
+                    and box[0] - reach_x < strap[2]
+                    and strap[0] < box[2] + reach_x
+                    and box[1] - reach_y < strap[3]
+                    and strap[1] < box[3] + reach_y
+                ):
+                    in_line.append(name)
+                    break
+    report.check(not in_line, f"{len(in_line)} signal pins in line with a supply pin of their layer {in_line[:3]}")
     clock = design["pins"].get(settings["clock_port"])
-    along = 1 - inward
+    along = 0 if spine in ("bottom", "top") else 1
     middle = (die[along] + die[along + 2]) / 2
     offset = abs(clock["places"][0][along] - middle) / unit if clock and clock["places"] else float("inf")
     clock_side = clock and clock["places"] and on_edge[spine](*clock["places"][0])

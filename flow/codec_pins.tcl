@@ -66,9 +66,51 @@ for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
   set east [linsert $east $at "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 
+# rows closed to pins: the band, and the M6 straps, which run out to both edges a quarter pitch above the core and
+# every half pitch after it (power.tcl). Each range holds the track centres too near for a pin of that layer.
+proc clearance {layer} {
+  set layer [[ord::get_db_tech] findLayer $layer]
+  ord::dbu_to_microns [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+}
+
+set closed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  set margin [clearance $layer]
+  dict lappend closed $layer [list [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+}
+set core [$block getCoreArea]
+set margin [expr {$strap_m6_width / 2 + [clearance M6]}]
+set strap [expr {[ord::dbu_to_microns [$core yMin]] + $strap_m6_pitch / 4}]
+while {$strap < [ord::dbu_to_microns [$core yMax]]} {
+  dict lappend closed M6 [list [expr {$strap - $margin}] [expr {$strap + $margin}]]
+  set strap [expr {$strap + $strap_m6_pitch / 2}]
+}
+
 # evenly up an edge, each pin on the layer whose free track lies nearest, two tracks from the last pin of that layer
 proc next_track {origin pitch least} {
   expr {$origin + ceil(($least - $origin) / $pitch - 1e-6) * $pitch}
+}
+
+proc free_track {layer origin pitch least} {
+  set track [next_track $origin $pitch $least]
+  if {![dict exists $::closed $layer]} {
+    return $track
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach range [dict get $::closed $layer] {
+      lassign $range low high
+      if {$track > $low && $track < $high} {
+        set track [next_track $origin $pitch $high]
+        set moved 1
+      }
+    }
+  }
+  return $track
 }
 
 proc place_column {pins x bottom top layers} {
@@ -89,13 +131,13 @@ proc place_column {pins x bottom top layers} {
     set best ""
     foreach layer $layers {
       set least [expr {max($y - 0.2, [dict get $last $layer] + 2 * [dict get $pitch $layer])}]
-      set track [next_track [dict get $origin $layer] [dict get $pitch $layer] $least]
-      if {$best eq "" || abs($track - $y) < abs($at - $y)} {
+      set track [free_track $layer [dict get $origin $layer] [dict get $pitch $layer] $least]
+      if {$track <= $top && ($best eq "" || abs($track - $y) < abs($at - $y))} {
         set best $layer
         set at $track
       }
     }
-    if {$at > $top} {
+    if {$best eq ""} {
       error "pins: no track left for $port at x $x"
     }
     place_pin -pin_name $port -layer $best -location [list $x $at] -force_to_die_boundary
@@ -104,7 +146,6 @@ proc place_column {pins x bottom top layers} {
   }
 }
 
-# pins on the spine edge stay off the band's layer, whose keep-out reaches the edge
 suppress_message PPL 70
 set die [$block getDieArea]
 set west_x [ord::dbu_to_microns [$die xMin]]
@@ -113,11 +154,10 @@ set edge_bottom [expr {[ord::dbu_to_microns [$die yMin]] + 1.0}]
 set edge_top [expr {[ord::dbu_to_microns [$die yMax]] - 1.0}]
 set middle [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set clock_gap 0.5
-set spine_layers [lsearch -all -inline -not -exact $pin_layers $spine_band_layer]
 
-place_column $west_below $west_x $edge_bottom [expr {$middle - $clock_gap}] $spine_layers
-place_column [list $clock_port] $west_x [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}] $spine_layers
-place_column $west_above $west_x [expr {$middle + $clock_gap}] $edge_top $spine_layers
+place_column $west_below $west_x $edge_bottom [expr {$middle - $clock_gap}] $pin_layers
+place_column [list $clock_port] $west_x [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}] $pin_layers
+place_column $west_above $west_x [expr {$middle + $clock_gap}] $edge_top $pin_layers
 place_column $east $east_x $edge_bottom $edge_top $pin_layers
 puts "pins: [llength $west_below] below and [llength $west_above] above $clock_port on the west edge,\
   [llength $east] on the east edge"

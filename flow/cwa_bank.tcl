@@ -17,6 +17,7 @@ set pin_layers {M3 M5}
 set clock_port clk
 set spine_band_layer M6
 set spine_band_share 0.34
+set spine_band_position bottom
 
 # power grid
 set rail_layers {M1}

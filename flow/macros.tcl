@@ -57,16 +57,18 @@ if {[info exists macro_master]} {
   puts "macros: [llength $order] register files, pin channels [format %.2f $channel] um"
 }
 
-# band along the spine edge left to the top's buses
+# band left to the top's buses
+# the band lies along the rows, as the M6 straps do, so the straps above and below it keep their full length and the
+# M5 straps pass under it.
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer $spine_band_layer]
-if {[info exists spine_edge] && $spine_edge eq "left"} {
-  set band_right [expr {[$die xMin] + round([$die dx] * $spine_band_share)}]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $band_right [$die yMax]
+set band_height [expr {round([$die dy] * $spine_band_share)}]
+if {$spine_band_position eq "middle"} {
+  set band_bottom [expr {([$die yMin] + [$die yMax] - $band_height) / 2}]
 } else {
-  set band_top [expr {[$die yMin] + round([$die dy] * $spine_band_share)}]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $band_top
+  set band_bottom [$die yMin]
 }
+odb::dbObstruction_create $block $layer [$die xMin] $band_bottom [$die xMax] [expr {$band_bottom + $band_height}]
 
 if {[info exists pin_script]} {
   source $flow_dir/$pin_script

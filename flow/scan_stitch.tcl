@@ -96,13 +96,17 @@ foreach clock [lsort [dict keys $flops]] {
 }
 
 # a chain never ends on the first stage of a synchronizer
+# when first stages close a chain, the flop just before them takes the end and they move up one place
 if {[info exists scan_sync_pattern]} {
   set chains [lmap chain $chains {
     set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [string match $scan_sync_pattern [[lindex $chain $last] getName]]} {
+    while {$last >= 0 && [string match $scan_sync_pattern [[lindex $chain $last] getName]]} {
       incr last -1
     }
-    concat [lrange $chain 0 $last] [lrange $chain $last+1 end]
+    if {$last < 0} {
+      error "scan stitch: a chain of [llength $chain] synchronizer first stages alone"
+    }
+    concat [lrange $chain 0 $last-1] [lrange $chain $last+1 end] [list [lindex $chain $last]]
   }]
 }
 

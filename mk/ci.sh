@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# checks of every landing; prints one line a check and a closing count
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off run passes unless its verdict is FAIL or ERROR
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log.out" && [ $status -eq 0 ]
+}
+
+# the floorplan check must reject a bank with one register file flipped, and for that file's orientation
+flipped_macro() {
+  local good=build/cwa_bank/3_3_place.def
+  local bad=build/ci/flipped.def
+  local report=build/ci/flipped.txt
+  local name
+  name=$(awk '/fakeregfile_64x64/ && / FN / { print $2; exit }' "$good")
+  if [ -z "$name" ]; then
+    echo "no mirrored register file to flip"
+    return 1
+  fi
+  awk -v name="$name" '$2 == name { sub(/ FN /, " N ") } { print }' "$good" > "$bad"
+  python3 flow/check_floorplan.py --settings flow/cwa_bank.tcl --def "$bad" > "$report"
+  local status=$?
+  grep -v '^ok' "$report"
+  if [ "$status" -ne 1 ]; then
+    echo "the check ended with status $status, not 1"
+    return 1
+  fi
+  if ! grep -qF "FAIL $name (N) has its pins on a channel" "$report"; then
+    echo "the check did not fault the orientation of $name"
+    return 1
+  fi
+}
+
+mkdir -p build/ci
+
+for level in cwa_top cwa_bank cwa_codec; do
+  checks=lock,design,bench
+  if [ "$level" = cwa_top ] && [ -z "${CI_NO_MUTANTS:-}" ]; then
+    checks=$checks,mutants
+  fi
+  step "function-$level" signoff_step "build/ci/function-$level" "signoff/$level.toml" --only "$checks" --out "build/signoff/ci-$level" -j "$threads"
+done
+
+step bank-flow make bank-ci THREADS="$threads"
+step bank-equivalence make bank-equiv THREADS="$threads"
+step bank-floorplan-rejects-flip flipped_macro
+step bank-early signoff_step build/ci/bank-early signoff/cwa_bank.toml --early build/cwa_bank/3_3_place.def --out build/signoff/early-cwa_bank -j "$threads"
+step codec-flow make codec-ci THREADS="$threads"
+step codec-equivalence make codec-equiv THREADS="$threads"
+step codec-early signoff_step build/ci/codec-early signoff/cwa_codec.toml --early build/cwa_codec/3_3_place.def --out build/signoff/early-cwa_codec -j "$threads"
+step top-synthesis make top-synth THREADS="$threads"
+step top-early signoff_step build/ci/top-early signoff/cwa_top.toml --early build/cwa_top/1_synth.v --out build/signoff/early-cwa_top -j "$threads"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
