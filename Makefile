@@ -103,3 +103,4 @@ FORCE:
 
 include mk/equiv.mk
 include mk/codec.mk
+include mk/top.mk

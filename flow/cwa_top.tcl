@@ -1,0 +1,65 @@
+# partitions
+# the banks sit in two columns above and below the spine, the lower row mirrored so that every bank's pin edge faces
+# the spine, and the codec closes the spine's east end.
+set bank_master cwa_bank
+set codec_master cwa_codec
+set banks_north {u_bank0 u_bank1}
+set banks_south {u_bank2 u_bank3}
+set codec_instance u_codec
+set partition_channel 12.0
+set partition_halo 1.08
+
+# outline
+# the die is derived from the partition outlines: two bank columns, the codec and a column for the memory port east
+# of the codec along x, two bank rows and the spine along y. The spine keeps the height that the final revision's
+# buses need.
+set spine_height 80.0
+set memory_port_column 14.0
+# the margin is a whole number of rows, sites and M3 and M5 pitches, so that the banks' pins land on tracks
+set core_margin 2.16
+
+# metadata memories
+# they stand in the column east of the banks above the codec, flush with the core's north edge, pins facing east.
+# The tag memory's pins get a channel of their own between the two.
+set ram_masters {fakeram7_256x32 fakeram_256x64}
+set ram_channel 8.4
+set ram_halo 1.08
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_port clk
+set fabric_clock_port hclk
+# these outputs fall with rst_n through logic alone, within the port budget, so they sit at the north end of their
+# edge. rst_n comes in over the channel east of the banks: its run down to the spine and west to the cache side
+# (400 ps) is then about as long as the one east to the memory port (445 ps) less the difference in budget.
+set reset_gated_outputs {cw_ready cr_ready m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_axi_rready}
+
+# power grid
+# the top's rows get M1 rails and M5 and M6 straps like the partitions, M7 straps cross everything and join the
+# partitions' M6 supply pins, and M8 and M9 form the mesh under the bumps.
+set rail_layers {M1}
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 10.8
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+set via_m6_m7_cut_pitch 0.078
+set via_m8_m9_cut_pitch 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+# the top's own chains take the scan ports that no partition takes, and the last of them shifts on hclk
+set scan_chains_fabric 1
+set scan_sync_pattern {*_sync.first*}
+
+# placement and routing
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
