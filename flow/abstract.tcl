@@ -1,49 +1,52 @@
 set stage_in $::env(ABSTRACT_STAGE)
 source [file dirname [info script]]/open.tcl
 
-# closed layers
-# the abstract of a placed partition stands for the routed one, so every layer that the partition routes on is closed
-# over the whole outline. The band along the spine edge stays open on its layer for the top's buses.
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set band_layer [$tech findLayer $spine_band_layer]
-set bands {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $band_layer} {
-    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# the LEF comes from the slow corner's session, the timing views from one session a corner
+if {$corner eq "SS"} {
+  # closed layers
+  # the abstract of a placed partition stands for the routed one, so every layer that the partition routes on is closed
+  # over the whole outline. The band along the spine edge stays open on its layer for the top's buses.
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set band_layer [$tech findLayer $spine_band_layer]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $band_layer} {
+      lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbObstruction_destroy $obstruction
   }
-  odb::dbObstruction_destroy $obstruction
-}
-if {[llength $bands] != 1} {
-  error "abstract: [llength $bands] obstructions on $spine_band_layer, expected the band alone"
-}
-lassign [lindex $bands 0] band_left band_bottom band_right band_top
-
-set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  set type [$layer getType]
-  if {$type eq "IMPLANT" || ($type eq "ROUTING" && [$layer getRoutingLevel] <= $top_level && $layer ne $band_layer)} {
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  if {[llength $bands] != 1} {
+    error "abstract: [llength $bands] obstructions on $spine_band_layer, expected the band alone"
   }
-}
+  lassign [lindex $bands 0] band_left band_bottom band_right band_top
 
-# the band layer closed around the band
-set open {}
-lappend open [list [$die xMin] [$die yMin] [$die xMax] $band_bottom]
-lappend open [list [$die xMin] $band_top [$die xMax] [$die yMax]]
-lappend open [list [$die xMin] $band_bottom $band_left $band_top]
-lappend open [list $band_right $band_bottom [$die xMax] $band_top]
-foreach box $open {
-  lassign $box left bottom right top
-  if {$right > $left && $top > $bottom} {
-    odb::dbObstruction_create $block $band_layer $left $bottom $right $top
+  set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set type [$layer getType]
+    if {$type eq "IMPLANT" || ($type eq "ROUTING" && [$layer getRoutingLevel] <= $top_level && $layer ne $band_layer)} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
   }
-}
-write_abstract_lef $results/$level.lef
 
-# timing view, slow corner
+  # the band layer closed around the band
+  set open {}
+  lappend open [list [$die xMin] [$die yMin] [$die xMax] $band_bottom]
+  lappend open [list [$die xMin] $band_top [$die xMax] [$die yMax]]
+  lappend open [list [$die xMin] $band_bottom $band_left $band_top]
+  lappend open [list $band_right $band_bottom [$die xMax] $band_top]
+  foreach box $open {
+    lassign $box left bottom right top
+    if {$right > $left && $top > $bottom} {
+      odb::dbObstruction_create $block $band_layer $left $bottom $right $top
+    }
+  }
+  write_abstract_lef $results/$level.lef
+}
+
+# timing view of this corner
+set view ${level}_[string tolower $corner]
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_ss -cell_name $level $results/${level}_ss.lib
-puts "abstract: $results/$level.lef, $results/${level}_ss.lib, band on $spine_band_layer\
-  [format {%.2f %.2f %.2f %.2f} {*}[lmap value [lindex $bands 0] {ord::dbu_to_microns $value}]]"
+write_timing_model -library_name $view -cell_name $level $results/$view.lib
+puts "abstract: $results/$view.lib"

@@ -5,10 +5,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(THREADS)
 source $flow_dir/$level.tcl
 
-# slow corner
+# one corner a session, the slow one unless CORNER says otherwise
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
   }
 }
 foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} {

@@ -76,8 +76,8 @@ step bank-early signoff_step build/ci/bank-early signoff/cwa_bank.toml --early b
 step codec-flow make codec-ci THREADS="$threads"
 step codec-equivalence make codec-equiv THREADS="$threads"
 step codec-early signoff_step build/ci/codec-early signoff/cwa_codec.toml --early build/cwa_codec/3_3_place.def --out build/signoff/early-cwa_codec -j "$threads"
-step top-synthesis make top-synth THREADS="$threads"
-step top-early signoff_step build/ci/top-early signoff/cwa_top.toml --early build/cwa_top/1_synth.v --out build/signoff/early-cwa_top -j "$threads"
+step top-flow make top-check bank-abstract codec-abstract THREADS="$threads"
+step top-early signoff_step build/ci/top-early signoff/cwa_top.toml --early build/cwa_top/3_3_place.def --out build/signoff/early-cwa_top -j "$threads"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

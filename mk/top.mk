@@ -22,8 +22,18 @@ $(eval $(call stage_inputs,$(CODEC)/abstract,$(CODEC)/3_3_place.odb $(CODEC)/abs
 $(CODEC)/cwa_codec.lef $(CODEC)/cwa_codec_ss.lib &: $(CODEC)/abstract.inputs
 	ABSTRACT_STAGE=3_3_place $(call layout,cwa_codec,abstract,$(CODEC)/abstract.sdc,$(CODEC),abstract)
 
-bank-abstract: $(BANK_LEF) $(BANK_LIB)
-codec-abstract: $(CODEC)/cwa_codec.lef $(CODEC)/cwa_codec_ss.lib
+# typical and fast views, each from a session that loads that corner alone
+define corner_view
+$$($(1))/$(2)_$(3).lib: $$($(1))/abstract.inputs $$($(1))/$(2).lef
+	CORNER=$(4) ABSTRACT_STAGE=3_3_place $$(call layout,$(2),abstract,$$($(1))/abstract.sdc,$$($(1)),abstract_$(3))
+endef
+$(eval $(call corner_view,BANK,cwa_bank,tt,TT))
+$(eval $(call corner_view,BANK,cwa_bank,ff,FF))
+$(eval $(call corner_view,CODEC,cwa_codec,tt,TT))
+$(eval $(call corner_view,CODEC,cwa_codec,ff,FF))
+
+bank-abstract: $(BANK_LEF) $(BANK_LIB) $(BANK)/cwa_bank_tt.lib $(BANK)/cwa_bank_ff.lib
+codec-abstract: $(CODEC)/cwa_codec.lef $(CODEC)/cwa_codec_ss.lib $(CODEC)/cwa_codec_tt.lib $(CODEC)/cwa_codec_ff.lib
 
 # top, with the partitions as hard macros
 TOP_VIEWS = $(BANK_LEF) $(BANK_LIB) $(CODEC_LEF) $(CODEC_LIB)

@@ -31,3 +31,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "cwa_bank"
+lef = "build/cwa_bank/cwa_bank.lef"
+lib = { slow = "build/cwa_bank/cwa_bank_ss.lib", typical = "build/cwa_bank/cwa_bank_tt.lib", fast = "build/cwa_bank/cwa_bank_ff.lib" }
+
+[[macro]]
+name = "cwa_codec"
+lef = "build/cwa_codec/cwa_codec.lef"
+lib = { slow = "build/cwa_codec/cwa_codec_ss.lib", typical = "build/cwa_codec/cwa_codec_tt.lib", fast = "build/cwa_codec/cwa_codec_ff.lib" }
