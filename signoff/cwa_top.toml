@@ -41,3 +41,9 @@ lib = { slow = "build/cwa_bank/cwa_bank_ss.lib", typical = "build/cwa_bank/cwa_b
 name = "cwa_codec"
 lef = "build/cwa_codec/cwa_codec.lef"
 lib = { slow = "build/cwa_codec/cwa_codec_ss.lib", typical = "build/cwa_codec/cwa_codec_tt.lib", fast = "build/cwa_codec/cwa_codec_ff.lib" }
+
+# the tester's scan ports, budgeted against the shift clock's edge
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
