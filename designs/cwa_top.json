@@ -66,7 +66,9 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cwa_bank",
+    "cwa_codec"
   ],
   "platform": "asap7",
   "flow": {
