@@ -91,51 +91,24 @@ module cwa_axi_master (
 
   // burst order on W
   logic in_burst_q;
-  logic aw_hold_valid_q;
-  logic aw_hold_meta_q;
-  logic [39:5] aw_hold_addr_q;
-  logic [2:0] aw_hold_len_q;
+  logic w_space;
+  logic aw_space;
+  logic writeback_select;
   logic start_writeback;
   logic start_sector;
   logic continue_sector;
-  logic w_free;
+  logic w_push;
   logic aw_push;
 
-  // a burst starts only with the AW holding register empty, which keeps AW in W order
-  assign start_writeback = !in_burst_q && !aw_hold_valid_q && writeback_valid;
-  assign start_sector = !in_burst_q && !aw_hold_valid_q && !writeback_valid && head_valid;
-  assign continue_sector = in_burst_q && head_valid;
-
-  // W port register
-  logic w_valid_q;
-  logic [255:0] w_data_q;
-  logic [3:0] w_lanes_q;
-  logic w_last_q;
-
-  assign w_free = !w_valid_q || m_axi_wready;
-  assign pop = w_free && (start_sector || continue_sector);
-  assign writeback_taken = w_free && start_writeback;
-  assign aw_push = w_free && (start_writeback || start_sector);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_valid_q <= 1'b0;
-      w_data_q <= '0;
-      w_lanes_q <= '0;
-      w_last_q <= 1'b0;
-    end else if (w_free) begin
-      w_valid_q <= start_writeback || start_sector || continue_sector;
-      if (start_writeback) begin
-        w_data_q <= {4{writeback_row}};
-        w_lanes_q <= 4'b0001 << writeback_addr[4:3];
-        w_last_q <= 1'b1;
-      end else begin
-        w_data_q <= head_data;
-        w_lanes_q <= 4'b1111;
-        w_last_q <= head_last;
-      end
-    end
-  end
+  // a burst starts only with room on both W and AW, which keeps AW in W order
+  assign writeback_select = !in_burst_q && writeback_valid;
+  assign start_writeback = writeback_select && w_space && aw_space;
+  assign start_sector = !in_burst_q && !writeback_valid && head_valid && w_space && aw_space;
+  assign continue_sector = in_burst_q && head_valid && w_space;
+  assign w_push = start_writeback || start_sector || continue_sector;
+  assign aw_push = start_writeback || start_sector;
+  assign pop = start_sector || continue_sector;
+  assign writeback_taken = start_writeback;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,74 +118,142 @@ module cwa_axi_master (
     end
   end
 
-  // AW holding register, used only while the port register is taken
+  // upstream sees only registered space flags, so no ready pin reaches the write buffer, the metadata cache or
+  // another channel. W needs a beat every cycle, so wready still selects the W port register's next value. AW and
+  // AR load a request only into an empty port register, which leaves an idle cycle after each handshake and keeps
+  // awready and arready on their valid flops alone.
+
+  // W skid
+  logic [255:0] w_push_data;
+  logic [3:0] w_push_lanes;
+  logic w_push_last;
+  logic w_skid_valid_q;
+  logic [255:0] w_skid_data_q;
+  logic [3:0] w_skid_lanes_q;
+  logic w_skid_last_q;
+  logic [255:0] w_next_data;
+  logic [3:0] w_next_lanes;
+  logic w_next_last;
+
+  assign w_push_data = writeback_select ? {4{writeback_row}} : head_data;
+  assign w_push_lanes = writeback_select ? 4'b0001 << writeback_addr[4:3] : 4'b1111;
+  assign w_push_last = writeback_select || head_last;
+  assign w_space = !w_skid_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (w_push) begin
+      w_skid_data_q <= w_push_data;
+      w_skid_lanes_q <= w_push_lanes;
+      w_skid_last_q <= w_push_last;
+    end
+  end
+
+  assign w_next_data = w_skid_valid_q ? w_skid_data_q : w_push_data;
+  assign w_next_lanes = w_skid_valid_q ? w_skid_lanes_q : w_push_lanes;
+  assign w_next_last = w_skid_valid_q ? w_skid_last_q : w_push_last;
+
+  // W port register
+  logic w_valid_q;
+  logic [255:0] w_data_q;
+  logic [3:0] w_lanes_q;
+  logic w_last_q;
+  logic w_hold;
+
+  assign w_hold = w_valid_q && !m_axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q <= 1'b0;
+      w_skid_valid_q <= 1'b0;
+    end else begin
+      w_valid_q <= w_hold || w_skid_valid_q || w_push;
+      w_skid_valid_q <= w_hold && (w_skid_valid_q || w_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_data_q <= '0;
+      w_lanes_q <= '0;
+      w_last_q <= 1'b0;
+    end else if (!w_hold) begin
+      w_data_q <= w_next_data;
+      w_lanes_q <= w_next_lanes;
+      w_last_q <= w_next_last;
+    end
+  end
+
+  // AW queue, two entries so that W can run two bursts ahead
+  logic aw_push_meta;
+  logic [39:5] aw_push_addr;
+  logic [2:0] aw_push_len;
+  logic aw_skid_valid_q;
+  logic aw_skid_meta_q;
+  logic [39:5] aw_skid_addr_q;
+  logic [2:0] aw_skid_len_q;
   logic aw_valid_q;
   logic aw_meta_q;
   logic [39:5] aw_addr_q;
   logic [2:0] aw_len_q;
-  logic aw_free;
-  logic aw_direct;
-  logic [39:5] aw_push_addr;
-  logic [2:0] aw_push_len;
 
-  assign aw_free = !aw_valid_q || m_axi_awready;
-  assign aw_direct = aw_push && aw_free;
-  assign aw_push_addr = start_writeback ? writeback_addr[39:5] : {head_block, 3'b000};
-  assign aw_push_len = start_writeback ? 3'd0 : head_len;
+  assign aw_push_meta = writeback_select;
+  assign aw_push_addr = writeback_select ? writeback_addr[39:5] : {head_block, 3'b000};
+  assign aw_push_len = writeback_select ? 3'd0 : head_len;
+  assign aw_space = !aw_skid_valid_q || !aw_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_hold_valid_q <= 1'b0;
-    end else if (aw_push && !aw_direct) begin
-      aw_hold_valid_q <= 1'b1;
-    end else if (aw_free) begin
-      aw_hold_valid_q <= 1'b0;
+    if (aw_push) begin
+      aw_skid_meta_q <= aw_push_meta;
+      aw_skid_addr_q <= aw_push_addr;
+      aw_skid_len_q <= aw_push_len;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_push && !aw_direct) begin
-      aw_hold_meta_q <= start_writeback;
-      aw_hold_addr_q <= aw_push_addr;
-      aw_hold_len_q <= aw_push_len;
-    end
-  end
-
-  // AW port register
+  // the port register loads only while empty, so after a handshake it stays empty for one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_valid_q <= 1'b0;
+      aw_skid_valid_q <= 1'b0;
+    end else if (aw_valid_q) begin
+      aw_valid_q <= !m_axi_awready;
+      aw_skid_valid_q <= aw_skid_valid_q || aw_push;
+    end else begin
+      aw_valid_q <= aw_skid_valid_q || aw_push;
+      aw_skid_valid_q <= aw_skid_valid_q && aw_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       aw_meta_q <= 1'b0;
       aw_addr_q <= '0;
       aw_len_q <= '0;
-    end else if (aw_free) begin
-      aw_valid_q <= aw_hold_valid_q || aw_push;
-      if (aw_hold_valid_q) begin
-        aw_meta_q <= aw_hold_meta_q;
-        aw_addr_q <= aw_hold_addr_q;
-        aw_len_q <= aw_hold_len_q;
-      end else if (aw_push) begin
-        aw_meta_q <= start_writeback;
-        aw_addr_q <= aw_push_addr;
-        aw_len_q <= aw_push_len;
-      end
+    end else if (!aw_valid_q && aw_skid_valid_q) begin
+      aw_meta_q <= aw_skid_meta_q;
+      aw_addr_q <= aw_skid_addr_q;
+      aw_len_q <= aw_skid_len_q;
+    end else if (!aw_valid_q && aw_push) begin
+      aw_meta_q <= aw_push_meta;
+      aw_addr_q <= aw_push_addr;
+      aw_len_q <= aw_push_len;
     end
   end
 
   // fill read request
+  logic fill_pending_q;
+  logic [31:0] fill_block_q;
+  logic [2:0] fill_len_q;
   logic ar_valid_q;
   logic ar_meta_q;
   logic [39:5] ar_addr_q;
   logic [2:0] ar_len_q;
-  logic fill_pending_q;
-  logic [31:0] fill_block_q;
-  logic [2:0] fill_len_q;
-  logic ar_free;
   logic fill_taken;
+  logic ar_push;
 
-  assign ar_free = !ar_valid_q || m_axi_arready;
-  assign meta_read_taken = ar_free && meta_read_valid;
-  assign fill_taken = ar_free && !meta_read_valid && fill_pending_q;
+  // metadata reads first
+  assign meta_read_taken = !ar_valid_q && meta_read_valid;
+  assign fill_taken = !ar_valid_q && !meta_read_valid && fill_pending_q;
+  assign ar_push = meta_read_taken || fill_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,24 +272,30 @@ module cwa_axi_master (
     end
   end
 
-  // AR port register, metadata reads first
+  // AR port register, loaded only while empty like AW
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid_q <= 1'b0;
+    end else if (ar_valid_q) begin
+      ar_valid_q <= !m_axi_arready;
+    end else begin
+      ar_valid_q <= ar_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ar_meta_q <= 1'b0;
       ar_addr_q <= '0;
       ar_len_q <= '0;
-    end else if (ar_free) begin
-      ar_valid_q <= meta_read_valid || fill_pending_q;
-      if (meta_read_valid) begin
-        ar_meta_q <= 1'b1;
-        ar_addr_q <= meta_read_addr;
-        ar_len_q <= 3'd0;
-      end else if (fill_pending_q) begin
-        ar_meta_q <= 1'b0;
-        ar_addr_q <= {fill_block_q, 3'b000};
-        ar_len_q <= fill_len_q;
-      end
+    end else if (meta_read_taken) begin
+      ar_meta_q <= 1'b1;
+      ar_addr_q <= meta_read_addr;
+      ar_len_q <= 3'd0;
+    end else if (fill_taken) begin
+      ar_meta_q <= 1'b0;
+      ar_addr_q <= {fill_block_q, 3'b000};
+      ar_len_q <= fill_len_q;
     end
   end
 
@@ -312,7 +359,8 @@ module cwa_axi_master (
   assign meta_beat_valid = r_meta_q;
   assign meta_beat_error = r_error_q;
 
-  assign busy = head_valid || in_burst_q || w_valid_q || aw_hold_valid_q || aw_valid_q || ar_valid_q || fill_pending_q;
+  // the W skid is only full behind a full port register
+  assign busy = head_valid || in_burst_q || w_valid_q || aw_valid_q || aw_skid_valid_q || ar_valid_q || fill_pending_q;
 
   // ports, valids and readies fall with the asynchronously asserted reset
   assign m_axi_awvalid = aw_valid_q && rst_n;
@@ -337,5 +385,11 @@ module cwa_axi_master (
   one_fill_read: assert property (@(posedge clk) disable iff (!rst_n) !(rsec_req && fill_pending_q));
   burst_starts_on_first: assert property (@(posedge clk) disable iff (!rst_n) start_sector |-> head_first);
   burst_continues: assert property (@(posedge clk) disable iff (!rst_n) continue_sector |-> !head_first);
+
+  // a request held back stays on the bus unchanged
+  w_skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) w_skid_valid_q |-> w_valid_q);
+  w_held: assert property (@(posedge clk) disable iff (!rst_n) w_hold |=> w_valid_q && $stable({w_data_q, w_lanes_q, w_last_q}));
+  aw_held: assert property (@(posedge clk) disable iff (!rst_n) aw_valid_q && !m_axi_awready |=> aw_valid_q && $stable({aw_meta_q, aw_addr_q, aw_len_q}));
+  ar_held: assert property (@(posedge clk) disable iff (!rst_n) ar_valid_q && !m_axi_arready |=> ar_valid_q && $stable({ar_meta_q, ar_addr_q, ar_len_q}));
 
 endmodule
