@@ -3,6 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 BANK ?= $(BUILD)/cwa_bank
