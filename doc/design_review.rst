@@ -4,9 +4,11 @@ Sinter-CWA design review
 
 The design was reviewed against the requirements before any RTL was written.
 Each finding below has a failing case worked through the design, and the
-specification already contains its fix. A finding stays open until the test
-or run that covers it exists and passes. Runs marked "open" belong to a later
-stage of the work, which is named.
+specification contains its fix. A finding stays open until the test or run
+that covers it exists and passes. Bench runs are those of the top-level
+testbench listed in ``designs/cwa_top.json`` and are named by their
+``+test`` value. Runs marked "open" belong to a later stage of the work,
+which is named.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,9 @@ stage of the work, which is named.
      - high
      - Valid and dirty are 512 flops reset by ``rst_n``. The tag SRAM holds
        tags only.
-     - bench run test=meta (no metadata write-back before the first update
-       dirties a row after reset). open: netlist simulation from all-ones
-       and random SRAM and flop contents, at sign-off.
+     - bench run test=metadata (the first update after reset reads its row
+       and writes nothing back). open: sign-off, netlist simulation from
+       all-ones and random SRAM and flop contents.
    * - R2
      - Toggle-based crossings capture on either edge. ``hresetn`` alone
        flipped the toggle and loaded the default configuration into the
@@ -39,11 +41,13 @@ stage of the work, which is named.
        only. The ``hclk`` copies of core status are cleared during a core
        reset, and the ERROR window is given in ``hclk`` cycles from each
        ``rst_n`` edge.
-     - bench run test=reset_fabric (``hresetn`` alone in mid-traffic, core
-       configuration unchanged) and bench run test=reset_core (``rst_n``
-       alone in mid-traffic after two writes of a register, value in effect
-       equal to the read-back), both with an AHB-Lite access in the first
-       cycle after the reset ends
+     - bench run test=fabric_reset (``hresetn`` alone in mid-traffic, core
+       configuration unchanged until the next register write, a register
+       write in the first cycle after the reset ends) and bench run
+       test=core_reset (``rst_n`` alone in mid-traffic after two writes of
+       each of two registers, value in effect equal to the read-back,
+       core-domain accesses at the first ``hclk`` edge after each ``rst_n``
+       edge and at the third after the release)
    * - R3
      - A metadata read answered with SLVERR or DECERR was installed and
        marked dirty, and its later write-back overwrote the codes of 15
@@ -52,8 +56,9 @@ stage of the work, which is named.
      - A metadata read with an error is never installed and its set stays
        invalid. The code update is dropped with a sticky bit and the block
        retires.
-     - bench run test=meta_error (sticky bit set, no write-back of that row,
-       codes of the other blocks intact)
+     - bench run test=metadata (SLVERR on a metadata read, sticky bit set,
+       no write-back of that set, the code memory held before kept) and
+       bench run test=errors (every error response and a reserved code)
    * - R4
      - ``cw_ready``, ``cr_ready`` and the AXI valids were plain
        synchronous-reset flops, so they stayed high for one edge into a
@@ -61,9 +66,10 @@ stage of the work, which is named.
      - medium
      - These outputs are ANDed after their flops with the synchronized
        reset, which asserts asynchronously.
-     - testbench assertion in every run that no handshake completes on a
-       port while its domain is in reset, exercised by test=reset_core and
-       test=reset_fabric
+     - testbench assertions in every bench run that no ``cw_``, ``cr_`` or
+       AXI4 handshake completes while ``rst_n`` is asserted and that
+       ``cw_ready``, ``cr_ready`` and the AXI4 valids are low in it,
+       exercised by bench run test=core_reset
    * - R5
      - With ``scan_en`` held at 1 in the flow, the timer sees no clock
        through the clock gates, so hold on shift paths is never repaired,
@@ -80,8 +86,9 @@ stage of the work, which is named.
      - high
      - The threshold compares open entries only, evicts one block per
        crossing and never takes the entry allocated in the same cycle.
-     - bench run test=workload (block-cycle figures within their limits,
-       no fill read on the full-block streams)
+     - bench run test=workload (block-cycle figures printed against their
+       limits, no fill read on the full-block streams), figures in
+       runs/007_workload.rst
    * - R7
      - A write to an in-flight block was held in the in-order input stage,
        which stopped all four banks for a whole retire latency.
@@ -92,8 +99,8 @@ stage of the work, which is named.
        stage with ``in_stop`` and an entry reserve instead of an input
        queue.
      - bench run test=inflight (a rewrite of an in-flight block in one bank
-       while writes to the other banks go on and reach their byte-valid
-       SRAMs within 7 cycles)
+       while writes to the other banks go on without a stall), with the RTL
+       assertions of the 7-cycle write bound active in every bench run
    * - R8
      - At 2:1 the sectors fill every W cycle, so on a stream beyond the
        1 MiB reach of the metadata cache each metadata write-back costs a
@@ -101,8 +108,8 @@ stage of the work, which is named.
      - medium
      - The cost is stated in the interface (Throughput). The measured
        streams stay within the cache reach, and a long-stream figure is
-       printed. Write-backs of adjacent rows may share a beat.
-     - bench run test=workload prints ``block_cycles_2to1_long``. Open:
+       printed.
+     - bench run test=workload prints ``block_cycles_2to1_long``. open:
        README results table, at the first complete run.
    * - R9
      - An 80 um spine could not carry its buses. About 2,900 nets crossed
@@ -113,8 +120,10 @@ stage of the work, which is named.
        stream, each bank keeps a third of its M6 tracks free as a band
        along its spine edge, and the spine is sized for the final
        revision's buses.
-     - open: top floorplan, global route of the top with the final
-       revision's buses in place and no overflow, recorded in runs/.
+     - open: final revision, global route of the top with the final
+       revision's buses in place and no overflow, recorded in runs/. The
+       base revision routes globally with no overflow
+       (runs/005_top_placement.rst).
    * - R10
      - The bank outline had no room for a credit queue of 3 or 4 entries of
        about 610 bits. Cell densities were mixed, and with the old
@@ -123,14 +132,15 @@ stage of the work, which is named.
      - No input queue (entry reserve instead). Utilization is cell area
        over the core less the SRAMs, and every outline is derived from the
        first synthesis with room for SRAM hold buffers.
-     - open: first synthesis, cell and area counts per level with the
-       derived outlines in runs/. open: placement, the utilization check on
-       every placed level.
+     - runs/001_first_synthesis.rst (cell and area counts per level), the
+       outlines derived from it (runs/003_bank_placement.rst,
+       runs/004_codec_placement.rst) and ``flow/check_floorplan.py``
+       (utilization of the placed bank and codec, run by ``mk/ci.sh``)
    * - R11
      - Reserved M6 bands over the SRAM row left the SRAMs fed through thin
        M5 straps, with a drop of 5.4% against the bank's 1% share.
      - medium
      - The band moved to the spine edge and M6 straps cross the SRAM row.
-     - open: bank sign-off, static IR drop at most 1%.
-
-The findings of the protocol models are listed in protocol_models.rst.
+     - open: bank routing, static IR drop at most 1% at sign-off. The
+       placement-stage estimate is 1.03% (VDD) and 1.34% (VSS)
+       (runs/004_codec_placement.rst).

@@ -279,15 +279,16 @@ Ports
      -
      - test mode, bypasses the reset synchronizers, 0 in ``func``
    * - ``scan_in``
-     - 56
+     - 82
      - in
      -
-     - scan chain inputs
+     - scan chain inputs, bit 81 on the ``hclk`` chain
    * - ``scan_out``
-     - 56
+     - 82
      - out
      -
-     - scan chain outputs, meaningful in ``shift`` only
+     - scan chain outputs, meaningful in ``shift`` only, bit 81 on the
+       ``hclk`` chain
 
 ``ahb_burst`` and ``ahb_prot`` are not read. A burst is served as a sequence
 of single transfers, and every register is open to every protection level.
@@ -366,9 +367,9 @@ Writes to one bank take effect in the order they were accepted, so for every
 byte the later write wins. Writes to different banks have no order between
 them. A write accepted at a rising edge reaches its bank's byte-valid SRAM 5
 cycles later when it leaves the input stage in the next cycle. The limit is 7
-cycles. A write waits longer only when its bank has stopped taking writes, an
-older operation to its bank is waiting, or the input stage issues another
-operation in that cycle.
+cycles. A write waits longer only when its bank has stopped taking writes, a
+fill line for its bank is on its way to the bank, an older operation to its
+bank is waiting, or the input stage issues another operation in that cycle.
 
 When a block is written to memory, each byte holds the value of the latest
 write to it that merged into the evicted entry. A byte that no merged write
@@ -477,21 +478,23 @@ W bursts follow the order of their AW requests, without interleaving, and a
 burst's W beats can be sent before its AW request. Responses can return in
 any order between IDs. Within one ID they must return in issue order, as
 AXI4 requires, and the block relies on it for ID 0. At most one metadata
-write and one fill read are outstanding at a time, and a metadata read of a
-row is not issued while a write of that row is outstanding. Responses with an
-ID other than 0 to 3 are accepted and ignored.
+write, one metadata read and one fill read are outstanding at a time, and a
+metadata read of a row is not issued while a write of that row is
+outstanding. After each AW or AR handshake, ``m_axi_awvalid`` or
+``m_axi_arvalid`` stays low for at least one cycle before the next request.
+Responses with an ID other than 0 to 3 are accepted and ignored.
 
 Back-pressure
 -------------
 
 The block keeps every valid and its payload stable until the handshake, as
-AXI4 requires, except in reset. ``m_axi_bready`` and ``m_axi_rready`` come
-from flops, are low while the core is in reset and high otherwise, so the
-block never holds back a response. When the slave holds back AW, W or AR,
-the block slows down in order. The 8-beat W buffer fills, the codec waits for
-W buffer credits and then for its block buffers, the arbiter stops granting,
-the banks keep their evicted blocks, allocate new entries until their
-reserves are reached, and finally ``cw_ready`` goes low. No data is lost.
+AXI4 requires, except in reset. ``m_axi_bready`` and ``m_axi_rready`` are
+high except in reset (see Reset), so the block never holds back a response.
+When the slave holds back AW, W or AR, the block slows down in order. The
+8-beat W buffer fills, the codec waits for W buffer credits and then for its
+four block buffers, the arbiter stops granting, the banks keep their evicted
+blocks, allocate new entries until their reserves are reached, and finally
+``cw_ready`` goes low. No data is lost.
 
 Responses
 ---------
@@ -824,9 +827,10 @@ straight after a write returns the written value, and the value in effect in
 the core can lag it by up to that time.
 
 STATUS, ERROR and the counters are copies on ``hclk`` of a snapshot that the
-core sends repeatedly. A value read is at most 16 ``hclk`` cycles old. After
-a write of 1 to an ERROR bit, reads can show the bit set for up to 16
-``hclk`` cycles more.
+core sends repeatedly. A value read is at most 16 ``hclk`` cycles old. A
+write of 1 to an ERROR bit clears it in the core when the core takes the
+configuration transfer, within 12 ``hclk`` cycles, and reads can show the
+bit set for up to 16 ``hclk`` cycles after that.
 
 
 Reset
@@ -862,12 +866,15 @@ Core reset alone
      - 0 from the ``rst_n`` falling edge, without waiting for a clock edge
      - 0 until there is traffic
    * - ``m_axi_bready``, ``m_axi_rready``
-     - 0 from the first ``clk`` edge
+     - 0 from the ``rst_n`` falling edge, without waiting for a clock edge
      - 1 from the third ``clk`` edge on
    * - ``fwd_valid``, ``fwd_hit``
      - 0 from the first ``clk`` edge. A probe outstanding at the reset is
        never answered.
      - 0 until a new probe is answered
+   * - ``m_axi_arid``
+     - 2 from the first ``clk`` edge
+     - as traffic drives it
    * - other ``clk`` outputs
      - 0 from the first ``clk`` edge
      - as traffic drives them
@@ -875,15 +882,13 @@ Core reset alone
      - keep their values and can be read and written with OKAY
      - sent again to the core (see below)
    * - STATUS, ERROR, counters
-     - every access gets ERROR, from the ``rst_n`` falling edge up to and
-       including the second ``hclk`` edge after ``rst_n`` rises
-     - core values start at their reset values (0). An access whose address
-       phase is sampled at the third ``hclk`` edge after ``rst_n`` rises or
-       later gets OKAY.
+     - every access gets ERROR
+     - ERROR up to and including the second ``hclk`` edge, then OKAY. The
+       core values start at their reset values (0).
 
 An access to a core-domain register gets ERROR when its address phase is
-sampled at an ``hclk`` rising edge after ``rst_n`` falls and no later than
-the second ``hclk`` rising edge after ``rst_n`` rises. Such an access,
+sampled at an ``hclk`` rising edge from the first one after ``rst_n`` falls
+up to and including the second one after ``rst_n`` rises. Such an access,
 a write of ERROR included, has no effect. An access whose address phase was
 sampled before ``rst_n`` fell completes with OKAY. The first access sampled
 at the third ``hclk`` edge after ``rst_n`` rises gets OKAY and reads 0 or a
@@ -892,7 +897,7 @@ value the core has reached since.
 The core leaves reset with the reset values of the configuration (CTRL =
 0x1, THRESHOLD = 8, TIMEOUT = 1024, META_BASE = 0) and with every ERROR bit
 and counter at 0. Once the fabric side sees the core reset end, it sends the
-configuration registers' current values, and from 5 ``hclk`` cycles after
+configuration registers' current values, and from 6 ``hclk`` cycles after
 ``rst_n`` rises the configuration in effect equals the read-back values.
 Writes accepted before then are handled with the reset-value configuration.
 Note that with ENABLE programmed to 0, ``cw_ready`` and ``cr_ready`` can rise
@@ -960,7 +965,8 @@ Ordering and collisions
      - The later accepted write wins.
    * - writes to different banks
      - Their order is free. A write to a bank that is not stopped can pass a
-       write to a stopped bank.
+       write to a stopped bank or to a bank that a fill line is on its way
+       to.
    * - a write to a block that is in flight
      - It opens a second entry for the block, held until the in-flight copy
        retires, and later writes to the block merge into it. The held entry
@@ -1024,25 +1030,27 @@ line per figure.
      - incompressible blocks (8 sectors)
      - 8
    * - ``block_cycles_2to1_long``
-     - the 2:1 stream over more than 1 MiB (4,096 blocks)
-     - stated below
+     - the 2:1 stream over 4,200 blocks (more than 1 MiB), with a dirty row
+       in every metadata set beforehand
+     - 4 x 65/64
    * - ``codec_lanes``
      - the value of ``CODEC_LANES``
      -
 
 A block-cycle figure is the number of ``clk`` cycles between the last W
 handshake of block 64 and that of block N-1, divided by N-65, for a stream of
-N full blocks (N at least 256) at sequential addresses with the memory side
-always ready. At L lanes the 2:1 limit is 64/L, so the figure times L/16 must
-not exceed 4. The raw limit is 8 at every lane count from 8 to 16. A
-full-block stream causes no fill.
+N full blocks (N = 257, and 4,200 for the long stream) at sequential
+addresses with the memory side always ready. With N = 257 the window holds
+192 blocks, as many 3-sector as 5-sector ones. The run sends 32 more blocks
+after each measured stream, so that the eviction threshold also takes the
+last measured blocks. At L lanes the 2:1 limit is 64/L, so the figure times
+L/16 must not exceed 4. The raw limit is 8 at every lane count from 8 to 16.
+A full-block stream causes no fill.
 
-The metadata cache covers 1 MiB, so a stream that stays within it causes no
-metadata write-back. Beyond it, every 16 blocks need a new row, and the
-dirty row that it replaces takes one W beat. At 2:1 the sectors already
-fill the W channel, so 16 blocks take 65 beats instead of 64 and a long
-stream runs at 4 x 65/64 = 4.06 cycles a block. Starting from an empty
-cache, a stream of N blocks gives about
-4 x (1 + (N - 4096) / (64 x (N - 65))), which is 4.002 for N = 4,200 and
-approaches 4.06 only for streams many times longer than 1 MiB. Write-backs
-of adjacent rows can share a W beat, which lowers the cost.
+The metadata cache covers 1 MiB, so a stream that stays within it and finds
+its sets clean causes no metadata write-back. Beyond it, every 16 blocks
+need a new row, and the dirty row that it replaces takes one W beat. At 2:1
+the sectors already fill the W channel, so 16 blocks take 65 beats instead of
+64 and the stream runs at 4 x 65/64 = 4.06 cycles a block. The long stream
+starts with a dirty row in every set, so every row it needs costs a
+write-back from its first block on.

@@ -29,23 +29,25 @@ constraints). It is hierarchical, with three levels.
      - input stage and steering, eviction arbiter and stream path, fill
        broadcast, retire dispatch, probe return, retire queue, metadata
        cache, AXI4 master, AHB-Lite registers, reset and scan plumbing
-     - 14,000 own
+     - 35,842 own
      - one 256x64 data, one 256x32 tag
    * - ``cwa_bank``
      - ``u_bank0`` to ``u_bank3``
      - 16 block entries, block match, allocation, eviction, in-flight hold,
        fill merge, probe lookup
-     - 19,000 each
+     - 13,284 each
      - nine 64x64 two-port
    * - ``cwa_codec``
      - ``u_codec``
-     - block encoder, sector packer, sector unpacker and decoder
-     - 20,000
+     - four block buffers, block encoder, sector packer, sector unpacker and
+       decoder
+     - 45,794
      - none
 
-This gives about 110,000 cells and 38 SRAMs. ``cwa_bank`` and ``cwa_codec``
-are hardened partitions, and ``cwa_top`` is signed off with their abstracts.
-The cell counts are first estimates that the first synthesis replaces.
+The cell counts are those of the first synthesis at the slow corner
+(runs/001_first_synthesis.rst). The flat top synthesizes to 109,926 cells
+with 38 SRAMs. ``cwa_bank`` and ``cwa_codec`` are hardened partitions, and
+``cwa_top`` is signed off with their abstracts.
 
 Every port, register and ordering rule seen from outside the block is given
 in interface.rst, which is the reference for verification. This document
@@ -63,20 +65,26 @@ The back end, ``cwa_backend``, holds the retire queue, the metadata cache,
 the AXI4 master, the AHB-Lite registers, both clock-domain crossings and the
 core-side configuration, status and event counters.
 
-The four banks are grouped in two pairs, one above the other across the
-spine. Pair 0 is ``u_bank0`` and ``u_bank2`` at the west end, pair 1 is
-``u_bank1`` and ``u_bank3`` at the east end, so the pair of a bank is bit 0
-of its number (``cw_addr[8]``). Each pair has its own
-steer register, its own 2:1 register on the eviction stream and its own 2:1
+The four banks are grouped in two pairs, each a bank above the spine and
+the bank mirrored below it. Pair 0 is ``u_bank0`` (above) and ``u_bank2``
+(below) at the west end, and pair 1 is ``u_bank1`` and ``u_bank3`` at the
+east end. The pair of a bank is bit 0 of its number (``cw_addr[8]``), and
+its place in the pair is bit 1 (``cw_addr[9]``). Each pair has its own steer
+register, its own 2:1 register on the eviction stream and its own 2:1
 register on the probe return, all placed in the spine between the pair's two
-banks.
+banks. Inside the top, per-bank signals are indexed by slot (the pair, then
+the place in the pair), which orders the banks 0, 2, 1 and 3.
 
 Shared widths and the codec lane count are held in the package ``cwa_pkg``.
-The lane count is ``CODEC_LANES`` (32-bit words examined per cycle), 16 at
-the first synthesis and allowed from 8 to 16. Changing the one line that sets
-it is the only edit needed to change the lane count. Hardened blocks are
-instantiated without parameter overrides, so the codec takes the value from
-the package.
+The lane count is ``CODEC_LANES`` (32-bit words examined per cycle). The
+RTL supports 8 and 16, and changing the one line that sets it is the only
+edit needed to change the lane count. Hardened blocks are instantiated
+without parameter overrides, so the codec takes the value from the package.
+
+``CODEC_LANES`` stays at 16. At 8 lanes the codec is not smaller, because
+the 16-lane encoder checks each line in the codec's input register while 8
+lanes need a slicer that reads the block buffers, and the 2:1 block rate
+would halve (runs/001_first_synthesis.rst).
 
 SRAMs are used only through wrappers (``cwa_rf64x64`` for
 ``fakeregfile_64x64``, ``cwa_ram256x64`` for ``fakeram_256x64`` and
@@ -129,7 +137,9 @@ when at least one skid entry will be free in the next cycle. The stage issues
 at most one operation per cycle into the steer register of the target bank's
 pair, choosing the oldest operation that can issue.
 
-* A write can issue when its bank's ``in_stop`` is low.
+* A write can issue when its bank's ``in_stop`` is low and no fill line
+  for its bank is in the first fill stage (see Eviction arbiter and stream
+  path).
 * E1 can issue ahead of E0 only when the two go to different banks, so order
   is kept per bank.
 * The probe can issue when no skid entry holds an older write to the probe's
@@ -339,37 +349,52 @@ drain flag. When every recorded entry has retired the bank pulses
 probe is not waited for. Only one probe is outstanding in the whole design.
 ``fwd_data`` and ``fwd_mask`` are tied low in the base revision.
 
-``sts_busy`` is registered and is high while any entry is allocated or a
-probe waits.
+``sts_busy`` is registered and is high while any entry is allocated, a
+probe waits or an operation is in the bank input register.
 
 
 Eviction arbiter and stream path
 ================================
 
-The arbiter grants round-robin among the banks that raise ``ev_req``, and
-only when the codec has a free block buffer. Credits start at 2, the number
-of codec block buffers. A grant takes one and each ``ln_free`` pulse returns
-one. ``ev_grant`` comes from a flop. At most one grant is made every 4 cycles,
-because the shared stream path carries one block in 4 cycles.
+The arbiter grants round-robin among the banks that raise ``ev_req``, in
+slot order (banks 0, 2, 1 and 3) starting after the bank granted last, so
+bank 0 is first after reset. It grants only when the codec has a free block
+buffer. Credits start at 4, the number of codec block buffers. A grant takes
+one and each ``ln_free`` pulse returns one, and a credit can be granted in
+the cycle its pulse arrives. ``ev_grant`` comes from a flop. At most one
+grant is made every 4 cycles, because the shared stream path carries one
+block in 4 cycles.
 
 The stream runs from the bank's ``ev_`` flops to the 2:1 register of its
 pair, then to a 2:1 register at the codec and into the codec's ``ln_`` input
-flops. The top adds ``ln_bank`` and forms ``ln_block`` as
-``{ev_block, bank}``, which is ``addr[39:8]``.
+flops. The pair's register records the bank's place in the pair and the
+register at the codec records the pair, and from these the top forms
+``ln_bank`` and ``ln_block`` as ``{ev_block, bank}``, which is
+``addr[39:8]``.
 
-Decoded fill lines go from the codec to every bank through one register stage
-in the spine, with ``fill_valid`` decoded per bank from ``fill_bank``. Retires
-go from the back end's ``ret_`` flops to the bank named by ``ret_bank``
-through a register. Probe answers return through the 2:1 register of the
-pair, a 2:1 register at the west end and the top's output flops, and
-``cr_ready`` rises again in the cycle after ``fwd_valid``.
+Decoded fill lines pass two register stages in the spine. The first, beside
+the codec, decodes ``fill_bank`` into a valid per bank. The second, beside
+the banks, drives the ``fill_`` ports of every bank, and the bank registers
+the fill at its input. A fill line takes the bank's write slot (its
+match-stage registers), and a write issued while the line is in the first
+stage would reach the match stage in the same cycle as the line. The input
+stage therefore issues no write to a bank while a fill line for that bank is
+in the first stage.
+
+Retires go from the back end's ``ret_`` flops to the bank named by
+``ret_bank`` through one register. Probe answers return through the 2:1
+register of the pair, a 2:1 register between the pairs and the top's output
+flops, and ``cr_ready`` rises again in the cycle after ``fwd_valid``.
 
 
 Codec
 =====
 
-The codec encodes full blocks and fills partial ones. It has two block
-buffers.
+The codec encodes full blocks and fills partial ones. Its ``ln_`` ports are
+registered at the input, and the four lines of a block are written into one
+of four block buffers, the lowest free one when line 0 arrives. A buffer
+holds the lines, their byte-valid masks and the block's bank, entry and
+address.
 
 Encoding
 --------
@@ -429,24 +454,52 @@ Decoding adds each sign-extended delta to word 0 modulo 2\ :sup:`32`. As an
 example, a block whose word i is 0x1000 + i is code 3, and its first sector
 starts with the bytes 00 10 00 00 01 02 03.
 
-Full and partial blocks
------------------------
+Encoder
+-------
 
-A full block (all 256 mask bits set) is encoded and packed. The codec sends
-its sectors on ``wsec_`` and one code update on ``meta_upd_``. A zero-coded
+At 16 lanes the encoder checks each line while it stands in the input
+register. For every word it finds whether the word is zero, equals word 0,
+and fits an 8-bit and a 16-bit delta from word 0, and it registers the
+results. The results of the four lines are combined, and the code is chosen
+in the cycle after line 3 stands in the input register. At 8 lanes a slicer
+reads each block from its buffer 8 words a cycle as its lines arrive, so the
+same checks take 8 cycles a block, and it passes over a partial block at
+once.
+
+Full blocks
+-----------
+
+A block is full when all 256 mask bits are set. Full blocks wait for the
+packer in arrival order. The packer copies a block from its buffer into its
+own block register when the last beat of the previous block leaves, or at
+once when it is idle. The copy releases the buffer with ``ln_free``, also
+when the encoder has not yet chosen the block's code, and the code joins the
+copy when it is chosen. At 8 lanes a block is copied only after the slicer
+has read it.
+
+The packer forms the sector stream of the code from its copy and sends one
+sector per beat on ``wsec_`` while it holds a W buffer credit. The block's
+code update leaves on ``meta_upd_`` with its first beat and takes an update
+credit, so updates leave in the order of the sector bursts. A zero-coded
 block sends only the code update, with ``meta_upd_write`` = 0.
 
-A partial block is filled. The codec asks for the block's code on
-``meta_req``. For a code with sectors it reads them with ``rsec_req``
-(length sectors - 1) and decodes them. For code 1 the block is zero. It then
-sends the four lines on ``fill_`` with ``fill_mask`` equal to the inverted
-``ln_mask`` of each line, releases the buffer with ``ln_free`` and encodes
-nothing. The bank streams the completed block again and the codec encodes it
-then.
+``ln_free`` pulses once for each released buffer. Buffers released in the
+same cycle give pulses in consecutive cycles.
 
-Each block's code update is sent no earlier than its first sector beat (the
-same cycle is allowed), and updates leave in the order of their sector
-bursts.
+Partial blocks
+--------------
+
+A partial block is filled. Partial blocks wait for the fill path in arrival
+order and are filled one at a time. The fill path asks for the block's code
+on ``meta_req``. For a code with sectors it reads them with one ``rsec_req``
+(length sectors - 1), and the returned sectors shift through a two-sector
+window. Each line is decoded as soon as the sectors holding it are in the
+window, at most one line per cycle, and sent on ``fill_`` with ``fill_mask``
+equal to the inverted ``ln_mask`` of the line. For code 1 the lines are zero
+and no sector is read. After line 3, and once the encoder has passed the
+block, the buffer is released with ``ln_free``. A partial block sends no
+code update. The bank streams the completed block again and the codec
+encodes it then.
 
 Throughput
 ----------
@@ -480,17 +533,20 @@ The set is ``addr[19:12]``. The 256 valid and 256 dirty bits are flops reset
 by ``rst_n``, because both SRAMs hold arbitrary data after reset. The address
 of a row in memory is given in interface.rst (Metadata transfers).
 
-An update reads the set from both SRAMs and compares the tag. On a hit it
-writes the modified row and sets the dirty bit. On a miss with a valid and
-dirty set, the victim row is written back first (AXI ID 1, one beat). The new
-row is then read (AXI ID 3, one beat), unless a write-back of that same row
-is still outstanding, in which case the read waits for its B response. The
-row is installed and the update applied. One write-back is outstanding at a
-time.
+The controller keeps the row it used last (set, tag and codes) in flops.
+An update of a valid set that is not this open row first reads the set from
+both SRAMs into it, and then compares the tag. On a hit the update writes
+the modified row to the data SRAM and sets the dirty bit. On a miss with a
+valid and dirty set, the victim row is written back first (AXI ID 1, one
+beat). The new row is then read (AXI ID 3, one beat), unless a write-back of
+that same row is still outstanding, in which case the read waits for its B
+response. The row is installed in both SRAMs and the update applied. One
+write-back is outstanding at a time.
 
 A lookup for a fill takes the same path without changing the dirty bit, and
-a miss installs the row clean. Only lookups read codes. A reserved code read
-by a lookup is returned as code 0 and sets ``RESERVED_CODE``.
+a miss installs the row clean. A waiting lookup goes ahead of the next
+update, because a fill waits for it. Only lookups read codes. A reserved
+code read by a lookup is returned as code 0 and sets ``RESERVED_CODE``.
 
 A metadata read that returns an error is never installed and its set stays
 invalid. A waiting update is dropped, ``META_READ`` is set and the block
@@ -506,6 +562,8 @@ The AXI4 master has a 256-bit data bus, a 40-bit address and a 4-bit ID. Its
 IDs, transfers, ordering and error handling are given in interface.rst
 (AXI4 master). Sector bursts come from the codec through an 8-beat W buffer,
 and the codec gets one ``wsec_credit`` per beat freed (credits start at 8).
+A metadata write-back goes ahead of the next sector burst, and a metadata
+read ahead of a waiting fill read.
 
 The AHB-Lite registers live on ``hclk``. They hold the control bits, the
 eviction threshold and timeout, ``META_BASE``, the status and error bits and
@@ -513,24 +571,29 @@ four event counters, all listed in interface.rst (Registers). The
 configuration crosses to ``clk`` as a held snapshot with a four-phase request
 and acknowledge, captured by the core only on the rising edge of its
 synchronized request. The snapshot is ENABLE, DRAIN, THRESHOLD, TIMEOUT,
-META_BASE and the error-clear mask. A register write marks a transfer
-pending, and the next transfer sends the current values. Status crosses the
-other way as a held snapshot of BUSY, the error bits and the four counters,
-sent repeatedly with its own four-phase channel. Only request and acknowledge
-bits pass through ``cwa_sync``, and the held data is captured under the
-synchronized request, so no other signal crosses between the clocks.
+META_BASE and the error-clear mask. A write to a configuration register or
+to ERROR marks a transfer pending, and the next transfer sends the current
+values. The fabric side also sends the configuration when it sees the core
+reset end, and a fabric reset alone sends nothing (interface.rst, Reset).
+Status crosses the other way as a held snapshot of BUSY, the error bits and
+the four counters, sent repeatedly with its own four-phase channel. The
+``hclk`` copies are cleared while the fabric side sees the core in reset.
+Only request and acknowledge bits pass through ``cwa_sync``, and the held
+data is captured under the synchronized request, so no other signal crosses
+between the clocks.
 
 ``STATUS.BUSY`` is the OR of ``front_busy`` (every bank's ``sts_busy`` and
-the front end's own occupancy) and the back end's activity (queue not empty,
-AXI transactions outstanding).
+the front end's own occupancy) and the back end's activity (update queue not
+empty, metadata controller busy or its write-back unanswered, requests or W
+beats waiting in the AXI4 master).
 
 
 Partition interfaces
 ====================
 
 Every partition also has ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in[7:0]`` and ``scan_out[7:0]``. The scan outputs are tied low in the
-RTL, and the flow stitches the chains.
+``scan_in`` and ``scan_out``, 8 bits wide on the bank and 28 on the codec.
+The scan outputs are tied low in the RTL, and the flow stitches the chains.
 
 Bank ports
 ----------
@@ -825,6 +888,9 @@ ports connect straight to the codec ports of the same name.
    * - ``hresetn``
      - in
      - raw, synchronized on ``hclk``
+   * - ``test_mode``
+     - in
+     - bypasses both ``hclk`` reset synchronizers
    * - ``wsec_*``, ``rsec_*``, ``meta_*``
      - in, out
      - codec ports, directions opposite to the codec's
@@ -850,11 +916,32 @@ Boundary budgets
 ----------------
 
 Because every partition port is a flop output or a flop input, each
-partition path across the boundary is split at the pin. An input is budgeted
-to arrive at about 25 to 35% of the period (top flop clock-to-output plus the
-spine wire). An output must leave the partition with about 60 to 70% of the
-period left for the top's wire and setup. The exact values are in each
-partition's constraints and sign-off configuration.
+partition path across the boundary is split at the pin. Every input and
+every output of both partitions has the same budget, set in
+``constraints/cwa_bank.sdc``, ``constraints/cwa_codec.sdc`` and the
+partitions' sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Share of 888 ps
+   * - inputs, delay outside
+     - 266 ps
+     - 44 ps
+     - 30%
+   * - outputs, delay outside
+     - 577 ps
+     - 0 ps
+     - 65%
+
+An input arrives after the top flop's clock-to-output (about 65 ps), the
+spine wire (about 150 ps) and 30 ps of skew, about 245 ps, which is budgeted
+as 30% of the period. An output leaves 577 ps to the path outside, so the
+partition's flop must bring it to the pin within 311 ps.
 
 
 Clocks, resets and modes
@@ -889,21 +976,27 @@ Clocks, resets and modes
 
 ``rst_n`` passes through ``cwa_reset_sync`` on ``clk`` to give
 ``core_rst_n``, which asserts as soon as ``rst_n`` falls and is released on
-the second ``clk`` rising edge after ``rst_n`` rises. Every flop of the top
-uses synchronous reset on ``core_rst_n``, because scan flops have no
-asynchronous reset. The synchronizer's own flops are the only exception.
-Each partition gets its own registered copy of ``core_rst_n`` (one flop in
-the top beside the partition) on its ``rst_n`` port and uses synchronous
-reset on it. ``hresetn`` passes through its own ``cwa_reset_sync`` on
-``hclk`` to give the fabric reset. A third ``cwa_reset_sync`` on ``hclk``
-gives the fabric side its view of the core reset. In ``test_mode`` every
-reset synchronizer passes its input straight through, so the tester controls
-reset directly.
+the second ``clk`` rising edge after ``rst_n`` rises. The top's control
+flops use synchronous reset on ``core_rst_n``, because scan flops have no
+asynchronous reset. The reset synchronizers' own flops are the only ones
+with an asynchronous reset. Each partition gets its own registered copy of
+``core_rst_n`` (one flop in the top beside the partition) on its ``rst_n``
+port and uses synchronous reset on it. ``hresetn`` passes through its own
+``cwa_reset_sync`` on ``hclk`` to give the fabric reset. A third
+``cwa_reset_sync`` on ``hclk`` gives the fabric side its view of the core
+reset. In ``test_mode`` every reset synchronizer passes its input straight
+through, so the tester controls reset directly.
 
-``cw_ready``, ``cr_ready`` and every AXI valid are ANDed with
-``core_rst_n`` after their port flops, so they fall as soon as ``rst_n``
-asserts and not one edge later. What a reset of one domain alone does at the
-ports is given in interface.rst (Reset).
+In the top and in the bank, payload registers that load only together with
+their valid bit have no reset, so synthesis can gate their clocks. In the
+top these are the skid slots, the steer, stream and fill payloads, the queue
+and W buffer slots, the metadata operands and the crossing holds. The
+registers seen over AHB-Lite and the AXI4 port flops keep their reset.
+
+``cw_ready``, ``cr_ready``, every AXI valid, ``m_axi_bready`` and
+``m_axi_rready`` are ANDed with ``core_rst_n`` after their port flops, so
+they fall as soon as ``rst_n`` asserts and not one edge later. What a reset
+of one domain alone does at the ports is given in interface.rst (Reset).
 
 Clock uncertainty is 3% of the period for setup (27 ps on ``clk``, 75 ps on
 ``hclk``, 300 ps in ``shift``) and 8 ps for hold in every mode. Setup is
@@ -920,30 +1013,31 @@ sign-off modes set them by case analysis.
 Floorplan
 =========
 
-The top's spine runs west to east through the middle of the die and is the
-top's own placement region. Each bank pair shares one segment of the spine,
-so that its steer register and its 2:1 registers stand between its two banks.
-Pair 0 is at the west end and pair 1 at the east end. ``u_bank0`` and
-``u_bank1`` sit above the spine (R0), ``u_bank2`` and ``u_bank3`` below it,
-mirrored (MX). The codec sits at the spine's east end, east of ``u_bank1``
-and ``u_bank3``.
+The top's spine runs west to east through the middle of the die, from the
+west edge of the core to the codec, and is the top's own placement region.
+Each bank pair shares one segment of the spine, so that its steer register
+and its 2:1 registers stand between its two banks. Pair 0 is at the west end
+and pair 1 at the east end. ``u_bank0`` and ``u_bank1`` sit above the spine
+(R0), ``u_bank2`` and ``u_bank3`` below it, mirrored (MX), so that every
+bank's pin edge faces the spine. The codec sits at the spine's east end, east
+of ``u_bank1`` and ``u_bank3``, and the two metadata SRAMs stand above it.
 
-.. list-table:: Outlines, first estimates
+.. list-table:: Outlines
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 26 54
 
    * - Level
      - Outline
      - Note
    * - ``cwa_bank``
-     - 136 x 68 um
-     - about 2:1, corrected from the first synthesis
+     - 118.314 x 59.94 um
+     - core about 6,900 um², from the first synthesis at 50%
    * - ``cwa_codec``
-     - 80 x 80 um
-     - corrected from the first synthesis
+     - 128.952 x 129.06 um
+     - from the first synthesis at 50%
    * - ``cwa_top``
-     - 390 x 216 um
-     - first cut, follows the partition outlines
+     - 408.024 x 204.12 um
+     - follows the partition outlines
 
 Every outline is derived from the first synthesis (cells after scan
 replacement) at the starting utilization, with room at the SRAM pins for hold
@@ -964,16 +1058,51 @@ excluded, divided by the core area less the SRAMs.
      - 50%
      - 51%
 
+.. list-table:: Placement in the top, die coordinates
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_bank0``
+     - R0
+     - 2.16, 142.02
+   * - ``u_bank1``
+     - R0
+     - 132.48, 142.02
+   * - ``u_bank2``
+     - MX
+     - 2.16, 2.16
+   * - ``u_bank3``
+     - MX
+     - 132.48, 2.16
+   * - ``u_codec``
+     - R0
+     - 262.788, 29.952
+   * - ``u_backend.u_meta_cache.u_tag_ram.u_macro`` (``fakeram7_256x32``)
+     - MY
+     - 262.788, 159.792
+   * - ``u_backend.u_meta_cache.u_data_ram.u_macro`` (``fakeram_256x64``)
+     - MY
+     - 279.548, 159.792
+
+The spine runs from y = 62.10 um to 142.02 um (79.92 um, 296 rows). The codec
+is centred on the spine as far as the metadata SRAMs above it allow. The
+SRAMs stand flush with the north edge of the core, mirrored so that their M4
+pins face east, with an 8.4 um channel for the tag SRAM's pins between them.
+
 A bank's signal pins are on the long edge that faces the spine, on M3 and M5,
 with its clock pin at the middle of that edge. Its nine SRAMs stand in one
-row along the far edge, mirrored in pairs so that two share a pin channel.
-Its logic fills the strip between the SRAM row and the spine. The codec's
-line and fill pins are on its west edge and its sector and metadata pins on
-its east edge, on M4 and M6.
+row along the far edge, mirrored in pairs so that two share an 8.4 um pin
+channel. Its logic fills the strip between the SRAM row and the spine. The
+codec's line and fill pins are on its west edge, each line bit beside its
+fill bit, and its sector and metadata pins on its east edge, on M4 and M6.
+The codec's M6 pins stay outside its M6 band.
 
-Channels between partitions, bank to bank and bank to codec, are at most
-12 um. The spine is about 80 um tall, set by the buses it carries (write
-broadcast, fill broadcast, eviction stream, probe return). The eviction
+Channels between partitions, bank to bank and bank to codec, are 12 um. The
+spine is 79.92 um tall, set by the buses it carries (write broadcast, fill
+broadcast, eviction stream, probe return). The eviction
 stream and the probe return are both reduced 2:1 within each pair, so only
 one of each crosses between the pairs. The spine is sized for the final
 revision's buses, because synthesis removes the base revision's tied-low
@@ -984,22 +1113,44 @@ the spine's west end.
 
 .. list-table:: Top pin sides
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 48 16 24
 
    * - Edge
      - Ports
+     - Layers
+     - Span
    * - west
      - ``cw_``, ``cr_``, ``fwd_``
+     - M4, M6
+     - the spine's height
    * - east
      - ``m_axi_``
+     - M4, M6
+     - from the codec's south edge to the north edge of the core
    * - north
      - ``ahb_``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
+     - M5, M7 (M7 over a partition)
+     - the whole edge
+
+On the west edge the byte lanes of ``cw_data`` and ``fwd_data`` run from
+south to north, followed by the addresses and handshakes. The outputs ANDed
+with ``core_rst_n`` (``cw_ready``, ``cr_ready``, the AXI valids,
+``m_axi_bready`` and ``m_axi_rready``) stand at the north end of their edge,
+nearest the ``rst_n`` pin. On the north edge ``clk``, ``scan_en`` and
+``test_mode`` come in over the channel between the bank columns and
+``rst_n`` over the channel east of the banks. A partition's scan pins stand
+above the partition pins they join, the top's own chains are spread over the
+width, and the AHB-Lite ports, ``hclk``, ``hresetn`` and the ``hclk`` chain
+are above the column east of the metadata SRAMs.
 
 Partitions route on M1 to M6. A third of each bank's M6 tracks, as a band
 along its spine edge, carries none of the bank's own signals and is left to
-the top's buses. The top routes signals on M1 to M7, and M8 and M9 carry
-power only.
+the top's buses. The codec's band runs through its middle, at the spine's
+height, where the top's buses cross it. A band along its west edge would cut
+every horizontal M6 strap off the codec's west third. The partition
+abstracts close M1 to M6 over each partition except the band. The top routes
+signals on M1 to M7, and M8 and M9 carry power only.
 
 
 Sizes and margins
@@ -1049,8 +1200,16 @@ A block leaves the codec no faster than the slowest of three stages.
 A 2:1 stream alternates 3- and 5-sector blocks, 4 sectors a block on average.
 At 16 lanes a block therefore retires every 4 cycles at 2:1 and every 8 when
 raw. At L lanes the 2:1 rate is 64/L cycles a block and the raw rate stays at
-8 down to 8 lanes. Two block buffers let the encoder take one block while the
-packer sends the previous one.
+8 down to 8 lanes.
+
+The arbiter grants a bank only against a free codec block buffer. The credit
+loop runs from a buffer's release (``ln_free``) through the arbiter's grant
+register, the bank's grant register, the SRAM read and ``ev_`` flops and the
+two stream registers to the codec's input register, six cycles before the
+next block's first line arrives and nine before its last. With two buffers a
+block every 4 cycles cannot be reached at 2:1 (6.0 cycles in the codec's own
+measurement), and four reach 4.0 (runs/002_codec_buffers.rst). The codec
+therefore has four block buffers and the arbiter starts with four credits.
 
 Bank pins
 ---------
@@ -1059,44 +1218,60 @@ Counting the bank port list gives 2,435 pins: 611 on ``in_``, 615 on
 ``ev_``, 583 on ``fill_``, 578 on ``fwd_``, 5 on ``ret_``, 23 on ``cfg_``
 and ``sts_``, and 20 for clock, reset and scan. Placed on every second track
 of M3 (36 nm pitch) and M5 (48 nm pitch), they need a long edge of at least
-2,435 / (1/0.072 + 1/0.096) = 100 um. The 136 um edge gives about 3,300
-sites, so about a quarter of them stay free. The codec's west edge carries
-1,203 pins (``ln_`` and ``fill_``) and needs at least 66 um on M4 and M6 by
-the same rule, which the 80 um edge meets.
+2,435 / (1/0.072 + 1/0.096) = 100 um. The 118 um edge gives about 2,870
+sites, so about 15% of them stay free. The codec's west edge carries 1,203
+pins (``ln_`` and ``fill_``) and needs at least 66 um on M4 (48 nm pitch)
+and M6 (64 nm pitch) by the same rule. Its 129 um edge meets this although
+the M6 band closes a third of it to M6 pins.
 
 Spine and M6 band
 -----------------
 
 In the final revision about 2,400 nets cross between the pairs: the write
 broadcast (about 611), the fill broadcast (about 585), one eviction stream
-(about 614), one probe return (578) and a few control nets. An 80 um spine
-has 1,666 M4 and 1,250 M6 tracks, of which about three quarters are routable
-after power straps, pin access and the spine's own logic, about 2,200. The
-reserved band of a 68 um bank is a third of its 1,062 M6 tracks, 354 tracks
-in about 23 um. The bands of the banks above and below the spine add about
-700, which gives about 2,900 tracks for 2,400 nets. Without the 2:1 return
-per pair, a second return would cross and the demand would be about 3,000.
+(about 614), one probe return (578) and a few control nets. The 79.92 um
+spine has 1,665 M4 and 1,248 M6 tracks, of which about three quarters are
+routable after power straps, pin access and the spine's own logic, about
+2,200. The band of a 59.94 um bank is 20.4 um wide, 318 of its 936 M6
+tracks. The bands of the banks above and below the spine add
+about 640, which gives about 2,800 tracks for 2,400 nets. Without the 2:1
+return per pair, a second return would cross and the demand would be about
+3,000.
 
 Bank outline
 ------------
 
-A 136 x 68 um bank has 9,248 um² of core, of which its nine SRAMs
-(8.36 x 28 um each) take 2,107 um². At 50% the remaining 7,141 um² takes
-about 3,570 um² of cells, about 0.19 um² per cell for 19,000 cells. The SRAM
-row is 75 um long, leaving about 60 um of the far edge for the five pin
-channels, and the logic strip is about 40 um tall. Each SRAM has 142 signal
-inputs, and at about five hold buffers an input at every corner the row needs
-up to about 6,400 buffers (about 370 um² of ``HB1xp67`` cells), which the
-outline keeps room for near the pins. The 8% more logic of the final revision
-raises 50% to 54%.
+The bank's first synthesis gives 2,356 um² of cells after scan replacement
+and about 50 um² of taps. At 50% they need about 4,800 um², and the nine
+SRAMs (8.36 x 28 um each) add 2,107 um², so the core is about 6,900 um². At
+about 2:1 that is a core of 117.234 x 58.86 um and, with a 0.54 um margin,
+an outline of 118.314 x 59.94 um. The nine SRAMs and their five 8.4 um pin
+channels fill the far edge, and the logic strip below them is about 30 um
+tall. Each SRAM has 142 signal inputs, and at about five hold buffers an
+input at every corner the row needs up to about 6,400 buffers (about
+370 um² of ``HB1xp67`` cells), which the strip keeps room for near the pins.
+The 8% more logic of the final revision raises 50% to 54%. The placed bank is
+recorded in runs/003_bank_placement.rst.
+
+Codec outline
+-------------
+
+The codec's first synthesis gives 7,054 um² of cells, 1,027 um² more once
+the flops have their scan equivalents, and 62 um² of taps. At 50% they need
+about 16,300 um², a square core of 128 um, and with a 0.54 um margin the
+outline is 128.952 x 129.06 um. The placed codec is recorded in
+runs/004_codec_placement.rst.
 
 Die
 ---
 
-The die is 2 x 68 um of banks plus the 80 um spine, 216 um tall. Its width is
-two 136 um bank columns, two 12 um channels, the 80 um codec and about 14 um
-east of the codec for the AXI4 port, 390 um in all. Both are first cut
-values that follow the partition outlines.
+The core height is two bank rows of 59.94 um and the 79.92 um spine,
+199.8 um in all. The core width is two bank columns of 118.314 um, two 12 um
+channels, the 128.952 um codec and a 14 um column east of the codec for the
+AXI4 port, each rounded up to whole sites, 403.704 um in all. The margin of
+2.16 um is a whole number of rows, sites and M3 and M5 pitches, so that the
+banks' pins land on tracks. The die is therefore 408.024 x 204.12 um. The
+placed top is recorded in runs/005_top_placement.rst.
 
 
 Power
@@ -1104,8 +1279,33 @@ Power
 
 Each partition has M1 rails and M5 and M6 straps, with its supply pins on
 M6. M5 straps cross the SRAMs' M4 supply pins and M6 straps cross the SRAM
-row. The top adds M7 straps and an M8 and M9 mesh, fed from bump sites on
-M9 that sign-off uses as the power sources.
+row. The M6 straps run along the rows above and below a partition's M6 band
+at full length, and the M5 straps pass under the band. The codec's band
+crosses its middle, so its M5 straps are wider than the bank's. The top adds
+M5 and M6 straps over its own rows, M7 straps that cross everything and join
+the partitions' M6 supply pins, and an M8 and M9 mesh, fed from bump sites
+on M9 that sign-off uses as the power sources.
+
+.. list-table:: Power straps, width at pitch
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - M5
+     - M6
+     - Above
+   * - ``cwa_bank``
+     - 0.12 um at 2.7 um
+     - 0.288 um at 5.4 um
+     -
+   * - ``cwa_codec``
+     - 0.408 um at 2.7 um
+     - 0.288 um at 5.4 um
+     -
+   * - ``cwa_top``
+     - 0.12 um at 5.4 um
+     - 0.288 um at 10.8 um
+     - M7 0.544 um at 10.8 um, M8 and M9 mesh 1.6 um at 21.6 um
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is split as 2% for the top (bumps to partition supply pins) and
@@ -1151,11 +1351,12 @@ Scan
 Every flop has a scan equivalent. Chains hold about 500 flops each, are
 stitched by location inside each level, never mix clocks, and never end on a
 synchronizer's first stage, so that the scan output's wire does not load a
-node that can be metastable.
+node that can be metastable. The top has 82 scan inputs and 82 scan
+outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 25 25 50
 
    * - Level
      - Chains
@@ -1164,11 +1365,14 @@ node that can be metastable.
      - 8 each
      - bank k on bits 8k+7 to 8k
    * - ``u_codec``
-     - 8
-     - [39:32]
+     - 28
+     - [59:32]
    * - ``cwa_top`` own
-     - 16 (15 on ``clk``, 1 on ``hclk``)
-     - [55:40]
+     - 22 (21 on ``clk``, 1 on ``hclk``)
+     - [81:60], bit 81 the ``hclk`` chain
+
+The codec's chains run across it in stripes, out and back, so that both ends
+of every chain lie on its east edge.
 
 
 Cell mix
@@ -1228,6 +1432,5 @@ Source layout
 Protocol models
 ===============
 
-The ordering rules above are model-checked in Murphi before the RTL is
-written. What the models check, what they leave out and what they found are
-in protocol_models.rst.
+The ordering rules above are also model-checked in Murphi. The models are
+in ``model/protocol/`` and are run by ``model/protocol/run.sh``.

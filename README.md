@@ -9,19 +9,50 @@ from memory first. It is built in ASAP7 at a 1.125 GHz core clock (888 ps),
 with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 `cwa_top` with four `cwa_bank` and one `cwa_codec`.
 
-![cwa_bank placed](doc/images/cwa_bank_placed.png)
+![cwa_top placed, banks and codec as macros](doc/images/cwa_top_placed.png)
 
 The design is not signed off. This revision is the trial netlist: the full
-RTL at full size, its testbench and models, constraints, and the bank
-partition taken through global placement on its designed floorplan.
+RTL at full size, its testbench and models, constraints, and the
+partitions and the top taken through detailed placement on their designed
+floorplans. The figures below come from the commits that each source names.
 
 ## Targets and results
 
-FIGURES
+Figures come from the runs recorded in `runs/` (commit named in each) and
+from the sign-off command's checks named in the last column. Slack figures
+are placement estimates at SS with ideal clocks, not sign-off results.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| core clock, SS, 5% OCV, 3% setup uncertainty | 888 ps, WNS >= 0 | bank +26.3 ps, codec +41.3 ps, top +44.1 ps at placement | runs 003, 004, 005 |
+| placed timing of the trial netlist | WNS >= -44 ps | met at every level | runs 003, 004, 005 |
+| block cycles at 2:1, 16 lanes | 4.0 | 4.000 | bench check, commit fed3f48 (run 007) |
+| block cycles, raw | 8.0 | 8.000 | bench check, commit fed3f48 (run 007) |
+| block cycles at 2:1 beyond 1 MB | stated | 4.062 | bench check, commit fed3f48 (run 007) |
+| write to byte-valid SRAM | at most 7 cycles | 5 by construction, RTL assertions | specification, pipeline |
+| planned cells | about 110,000 | 109,926 flat | run 001 |
+| starting utilization, bank and codec | 50% | 51.0% and 50.9% | runs 003, 004 |
+| channels between partitions | at most 12 um | 12.0 um | run 005 |
+| SLVT share | at most 35% | bank 3.1%, codec 4.9% | runs 003, 004 |
+| static IR drop, partition share | 1% | bank 1.03% VDD, 1.34% VSS; codec 0.97%, 0.81% (placement estimates) | run 004 |
+| global route of the top | no overflow | 0 (base revision's buses only) | run 005 |
+| whole sign-off run | SIGNOFF PASS | not run | |
 
 ## Status
 
-STATUS
+Closed in this revision:
+
+- specification, interface and design-review table (`doc/`)
+- reference model, full RTL at full size (four banks of nine register files, codec at 16 lanes, metadata cache with both SRAMs) and the self-checking testbench, whose twelve runs pass in the sign-off command's bench check
+- constraints of every level for the flow and both sign-off modes, and early sign-off of each level on its placed DEF
+- each partition and the top floorplanned from the first synthesis and placed, with scan flops swapped and stitched by location, the placed partitions proved equal to their RTL
+
+Open, each listed in `signoff/pending` with its figure:
+
+- mutants: the mutant check stops before drawing any mutant, because the workload run fails on the RTL as the mutant flow reads it (see `signoff/pending`)
+- clock trees, routing, GDS and every check that needs them, and gate simulation and coverage
+- the two Murphi protocol models run outside CI (`make model`)
+- design-review findings R5, R9 (final revision's buses) and R11 are open until routing
 
 ## Layout of the repository
 
