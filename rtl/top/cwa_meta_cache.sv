@@ -279,7 +279,9 @@ module cwa_meta_cache (
           if (op_lookup_q) begin
             meta_rsp_code_q <= stored_code > 4'd4 ? cwa_pkg::CODE_RAW : stored_code[2:0];
           end else begin
-            row_data_q[4*op_nibble +: 4] <= {1'b0, op_code_q};
+            // masked write of the whole row, because a part-select write at a variable index
+            // comes out of synthesis as a select below bit 0, which some simulators misread
+            row_data_q <= (row_data_q & ~(64'hf << 4*op_nibble)) | ({61'd0, op_code_q} << 4*op_nibble);
             ram_addr_q <= op_set;
           end
         end
