@@ -20,10 +20,14 @@ CODEC_SDC ?= constraints/cwa_codec.sdc
 
 LAYOUT_COMMON = flow/open.tcl flow/cwa_bank.tcl $(BANK_SDC)
 
-.PHONY: ci bank-synth bank-floorplan bank-place bank-check bank-ci bank-early codec-synth top-synth clean-bank FORCE
+.PHONY: ci model bank-synth bank-floorplan bank-place bank-check bank-ci bank-early codec-synth top-synth clean-bank FORCE
 
 ci:
 	bash mk/ci.sh
+
+# protocol models, outside CI
+model:
+	bash model/protocol/run.sh
 
 # a stage runs again when the content of its inputs changes, not their dates: each stage keeps the sums of its inputs,
 # and the file of sums is rewritten only when they differ.
