@@ -144,3 +144,6 @@ which is named.
      - open: bank routing, static IR drop at most 1% at sign-off. The
        placement-stage estimate is 1.03% (VDD) and 1.34% (VSS)
        (runs/004_codec_placement.rst).
+
+The findings of the two protocol models, each with its decision and the
+test that covers it, are listed in doc/protocol_models.rst.

@@ -337,6 +337,13 @@ Retire
 released and can be evicted from the next decision on. A waiting probe
 removes the entry from its wait set.
 
+A retire takes effect in the cycle it reaches the bank, for every other
+request of that cycle. A probe looked up in that cycle leaves the retiring
+entry out of its wait set, and a write that allocates in that cycle is not
+held on it. The bank pipeline model found both cases: a probe that recorded
+the retiring entry was never answered, and a write held on it was never
+released (doc/protocol_models.rst, F1 and F2).
+
 Probe
 -----
 
