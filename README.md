@@ -36,6 +36,7 @@ are placement estimates at SS with ideal clocks, not sign-off results.
 | SLVT share | at most 35% | bank 3.1%, codec 4.9% | runs 003, 004 |
 | static IR drop, partition share | 1% | bank 1.03% VDD, 1.34% VSS; codec 0.97%, 0.81% (placement estimates) | run 004 |
 | global route of the top | no overflow | 0 (base revision's buses only) | run 005 |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85% | sign-off mutants check, commit 521a798 |
 | whole sign-off run | SIGNOFF PASS | not run | |
 
 ## Status
@@ -46,13 +47,22 @@ Closed in this revision:
 - reference model, full RTL at full size (four banks of nine register files, codec at 16 lanes, metadata cache with both SRAMs) and the self-checking testbench, whose twelve runs pass in the sign-off command's bench check
 - constraints of every level for the flow and both sign-off modes, and early sign-off of each level on its placed DEF
 - each partition and the top floorplanned from the first synthesis and placed, with scan flops swapped and stitched by location, the placed partitions proved equal to their RTL
+- the two Murphi protocol models (`make model`, outside CI), whose findings are in `doc/protocol_models.rst`
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where sign-off
+judges it:
 
-- mutants: the mutant check stops before drawing any mutant, because the workload run fails on the RTL as the mutant flow reads it (see `signoff/pending`)
-- clock trees, routing, GDS and every check that needs them, and gate simulation and coverage
-- the two Murphi protocol models run outside CI (`make model`)
-- design-review findings R5, R9 (final revision's buses) and R11 are open until routing
+- seven surviving mutants still want better tests, although the bars are met
+  (26 of 30 and 17 of 20 caught, commit 521a798): lost resets in the bank's
+  age matrix and idle counters and on `m_axi_wvalid`, the written-flag update,
+  a stream-mux valid, a codec buffer flag and bit 31 of the WRITES counter
+- clock trees, routing, GDS and every check that needs them; gate simulation,
+  coverage and the whole sign-off run of each level
+- design-review findings R5, R9 (with the final revision's buses) and R11,
+  which belong to routing; the bank's placement-stage drop estimate is just
+  over its 1% share
+- the per-level cell counts (134,772 placed apart) exceed the plan's split,
+  though the flat count meets 110,000 (run 001)
 
 ## Layout of the repository
 
@@ -81,6 +91,6 @@ needed too, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design and bench at every level, mutants at the top, the bank through global placement with its checks, equivalence of the placed bank with its RTL, early sign-off of every level, and the floorplan check with its self-test |
-| `make bank-place` | the bank from RTL through detailed placement |
+| `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; the top's placement with its check and early sign-off |
+| `make bank-place`, `make codec-place`, `make top-place` | one level from RTL through detailed placement (the top builds the partitions and their abstracts first) |
 | `make model` | the two Murphi protocol models (outside CI) |
