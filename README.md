@@ -61,7 +61,7 @@ judges it:
 - design-review findings R5, R9 (with the final revision's buses) and R11,
   which belong to routing; the bank's placement-stage drop estimate is just
   over its 1% share
-- the per-level cell counts (134,772 placed apart) exceed the plan's split,
+- the per-level cell counts (134,772 placed apart) exceed the specification's split,
   though the flat count meets 110,000 (run 001)
 
 ## Layout of the repository
