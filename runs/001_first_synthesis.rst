@@ -35,7 +35,7 @@ synthesized once more from commit 745e81f to count the whole design.
      - 28,668.0
      - 110,000
 
-The flat count meets the plan's 110,000 cells, but the split between the
+The flat count meets the specification's 110,000 cells, but the split between the
 levels does not. The levels add up to 134,772 cells against the flat
 109,926, with the same 41,944 flops: each level synthesized alone keeps
 buffers on its ports, a tie cell on each tied-low output and logic on both
