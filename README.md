@@ -36,7 +36,7 @@ are placement estimates at SS with ideal clocks, not sign-off results.
 | SLVT share | at most 35% | bank 3.1%, codec 4.9% | runs 003, 004 |
 | static IR drop, partition share | 1% | bank 1.03% VDD, 1.34% VSS; codec 0.97%, 0.81% (placement estimates) | run 004 |
 | global route of the top | no overflow | 0 (base revision's buses only) | run 005 |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85% | sign-off mutants check, commit 521a798 |
+| mutants caught, all / control | 85% / 70% | 86.7% / 90% | sign-off mutants check, commit f280c4c (run 008) |
 | whole sign-off run | SIGNOFF PASS | not run | |
 
 ## Status
@@ -52,10 +52,10 @@ Closed in this revision:
 Open, each listed in `signoff/pending` with its figure where sign-off
 judges it:
 
-- seven surviving mutants still want better tests, although the bars are met
-  (26 of 30 and 17 of 20 caught, commit 521a798): lost resets in the bank's
-  age matrix and idle counters and on `m_axi_wvalid`, the written-flag update,
-  a stream-mux valid, a codec buffer flag and bit 31 of the WRITES counter
+- six surviving mutants still want better tests, although the bars are met
+  (26 of 30 and 18 of 20 caught, commit f280c4c, run 008): the bank's age
+  matrix and idle-counter resets, the written-flag update, a stream-mux valid,
+  a term of the BUSY status and bit 31 of the WRITES counter
 - clock trees, routing, GDS and every check that needs them; gate simulation,
   coverage and the whole sign-off run of each level
 - design-review findings R5, R9 (with the final revision's buses) and R11,
