@@ -21,3 +21,6 @@ endef
 define prove
 eqcheck --config $(1)
 endef
+
+# clock tree options of the layout tool: skew bound for the register tree
+CTS_OPTIONS ?= -max_skew 30
