@@ -109,3 +109,4 @@ FORCE:
 include mk/equiv.mk
 include mk/codec.mk
 include mk/top.mk
+include mk/route.mk

@@ -1,0 +1,195 @@
+# pass and its input
+set pass $::env(CTS_PASS)
+set stage_in [dict get {tree 3_3_place hold 4_1_cts_tree report 4_1_cts} $pass]
+set sdc_later 1
+source [file dirname [info script]]/open.tcl
+
+# clock wires on M5, not the platform's average layer
+set_wire_rc -clock -layer M5
+set cells_in [llength [$block getInsts]]
+
+if {$pass eq "tree"} {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+
+  # register files off the clock
+  # the tree builder would give the nine files a macro tree of their own, clocked apart from the flops, so their
+  # clock pins leave the net here and join the register tree's nearest leaf once it is built.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {rclk wclk}} continue
+      if {[$iterm getNet] eq "NULL"} continue
+      dict set macro_clocks $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [dict size $macro_clocks] register file clock pins taken off the clock"
+
+  set tree_options {}
+  if {[info exists ::env(CTS_OPTIONS)]} {
+    set tree_options $::env(CTS_OPTIONS)
+  }
+  set clock_root_buffer BUFx12_ASAP7_75t_R
+  set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+
+  # register files onto the nearest leaf
+  # only leaves that the tree's buffers drive from the file's own clock net qualify: a clock gate's output would
+  # change the function.
+  set leaf_nets {}
+  foreach root [lsort -unique [dict values $macro_clocks]] {
+    set nets [list [$block findNet $root]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [$out getNet]
+            }
+          }
+        } elseif {[string match DFF* $master] || [string match SDF* $master]} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+              dict set leaf_nets $root [$net getName] $driver
+            }
+          }
+        }
+      }
+    }
+  }
+  # each file gets a driver of its own, since its two clock pins load 50 fF, which slowed a shared leaf by 200 ps at SS.
+  # The driver stands at the file's clock pins and is fed from the level of the tree, along the way to the nearest
+  # leaf driver, that brings the file closest to the registers' mean arrival.
+  set ::clock_tree_built 1
+  set target [mean_clock_arrival clk]
+  set file_buffer [[ord::get_db] findMaster $clock_root_buffer]
+  set file_nets {}
+  set file_feeds {}
+  dict for {iterm root} $macro_clocks {
+    set inst [$iterm getInst]
+    if {[dict exists $file_nets [$inst getName]]} {
+      $iterm connect [dict get $file_nets [$inst getName]]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    dict for {name driver} [dict get $leaf_nets $root] {
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set feeds {}
+    set driver $best
+    while {$driver ne "NULL"} {
+      set feed NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+      if {$feed eq "NULL"} break
+      lappend feeds $feed
+      set driver NULL
+      foreach other [$feed getITerms] {
+        if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+          set driver $other
+        }
+      }
+    }
+
+    set index [dict size $file_nets]
+    set buffer [odb::dbInst_create $block $file_buffer clkbuf_file_$index]
+    set net [odb::dbNet_create $block clknet_file_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set file_nets [$inst getName] $net
+    dict set file_feeds $buffer [list $iterm $feeds]
+  }
+  detailed_placement
+
+  # feed of each driver, once the drivers are legal
+  dict for {buffer entry} $file_feeds {
+    lassign $entry iterm feeds
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set chosen ""
+    set chosen_gap 0
+    foreach feed $feeds {
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      set gap [expr {abs($arrival - $target)}]
+      if {$chosen eq "" || $gap < $chosen_gap} {
+        set chosen $feed
+        set chosen_gap $gap
+      }
+    }
+    [$buffer findITerm A] connect $chosen
+    puts [format "cts: %s clocked by %s from %s, %.1f ps off the mean of %.1f ps" [[$iterm getInst] getName] \
+      [$buffer getName] [$chosen getName] $chosen_gap $target]
+  }
+}
+
+# constraints again, now against the built tree
+# the port budgets take the registers' mean arrival, which the SDC reads only once the tree is marked built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# hold margin for the flat timing at the top, which read a block's hold a few ps worse than alone
+set setup_margin 0
+set hold_margin 6
+if {$pass eq "tree"} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  save_stage 4_1_cts_tree
+} elseif {$pass eq "hold"} {
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  save_stage 4_1_cts
+  write_verilog $results/4_1_cts.v
+}
+
+# figures of the pass
+set report [open $results/cts_${pass}_$corner.txt w]
+puts $report "corner $corner"
+puts $report "cells added [expr {[llength [$block getInsts]] - $cells_in}]"
+puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $report "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+puts $report "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+puts $report "mean register clock arrival [mean_clock_arrival clk] ps"
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] is_macro]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts $report [format "register clock arrival, late, %.1f to %.1f ps at %d pins" [lindex $arrivals 0] [lindex $arrivals end] \
+  [llength $arrivals]]
+close $report
+report_clock_skew >> $results/cts_${pass}_$corner.txt
+report_clock_skew -hold >> $results/cts_${pass}_$corner.txt
+report_checks -path_delay max -format end -group_path_count 5 >> $results/cts_${pass}_$corner.txt
+report_checks -path_delay min -format end -group_path_count 5 >> $results/cts_${pass}_$corner.txt
+report_checks -path_delay max -digits 1 >> $results/cts_${pass}_$corner.txt
+report_checks -path_delay min -digits 1 >> $results/cts_${pass}_$corner.txt

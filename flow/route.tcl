@@ -1,0 +1,57 @@
+set pass $::env(ROUTE_PASS)
+set stage_in [dict get {global 4_1_cts detail 5_1_global_route hold 5_2_route report 5_2_route} $pass]
+set sdc_later 1
+source [file dirname [info script]]/open.tcl
+
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+if {$pass eq "global"} {
+  global_route -congestion_report_file $results/5_1_congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  save_stage 5_1_global_route
+} elseif {$pass eq "detail"} {
+  detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+  save_stage 5_2_route
+  write_verilog $results/5_2_route.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$pass eq "hold"} {
+  # hold at FF on the extracted routes
+  # the register files' inputs read up to 9 ps less hold slack here than on the tree's estimates; the buffers that
+  # mend them are routed incrementally.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set cells_in [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 6
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+  puts "route: [expr {[llength [$block getInsts]] - $cells_in}] cells added by hold repair"
+  save_stage 5_2_route
+  write_verilog $results/5_2_route.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# figures of the pass
+set report [open $results/route_${pass}_$corner.txt w]
+puts $report "corner $corner"
+puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $report "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+puts $report "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] is_macro]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts $report [format "register clock arrival, late, %.1f to %.1f ps at %d pins" [lindex $arrivals 0] [lindex $arrivals end] \
+  [llength $arrivals]]
+close $report
+report_checks -path_delay max -format end -group_path_count 5 >> $results/route_${pass}_$corner.txt
+report_checks -path_delay min -format end -group_path_count 5 >> $results/route_${pass}_$corner.txt
+report_checks -path_delay max -digits 1 >> $results/route_${pass}_$corner.txt
