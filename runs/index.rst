@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run below was made with the flow's own make targets at 4 threads on
-one corner (SS) with ideal clocks, so slack figures are placement estimates,
-not sign-off's. Areas are standard-cell areas without fill.
+Every run below was made with the flow's own make targets. Runs 003 to 005
+are timed at SS with ideal clocks and run 009 with the bank's clock tree and
+extracted routes, so all slack figures are the flow's, not sign-off's. Areas are standard-cell areas without fill.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,17 @@ not sign-off's. Areas are standard-cell areas without fill.
      - n/a
      - n/a
      - 28,668
+
+   * - :doc:`009_bank_cts_route`
+     - 5b88357
+     - ``cwa_bank``
+     - detailed route, extracted
+     - +78.6
+     - 0
+     - +8.3 (SS), +6.7 (FF)
+     - 0
+     - 0
+     - 2,611 (movable cells)
 
 Run 002 (:doc:`002_codec_buffers`) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (:doc:`007_workload`) records

@@ -37,6 +37,7 @@ are placement estimates at SS with ideal clocks, not sign-off results.
 | static IR drop, partition share | 1% | bank 1.03% VDD, 1.34% VSS; codec 0.97%, 0.81% (placement estimates) | run 004 |
 | global route of the top | no overflow | 0 (base revision's buses only) | run 005 |
 | mutants caught, all / control | 85% / 70% | 86.7% / 90% | sign-off mutants check, commit f280c4c (run 008) |
+| bank routed, SS setup / FF hold | no violation | +78.6 ps / +6.7 ps, 0 DRC, 0 overflow (flow's extraction) | run 009 |
 | whole sign-off run | SIGNOFF PASS | not run | |
 
 ## Status
@@ -56,8 +57,9 @@ judges it:
   (26 of 30 and 18 of 20 caught, commit f280c4c, run 008): the bank's age
   matrix and idle-counter resets, the written-flag update, a stream-mux valid,
   a term of the BUSY status and bit 31 of the WRITES counter
-- clock trees, routing, GDS and every check that needs them; gate simulation,
-  coverage and the whole sign-off run of each level
+- clock trees and routing of the codec and the top, GDS at every level and
+  every check that needs them; gate simulation, coverage and the whole
+  sign-off run of each level (the bank alone is routed, run 009)
 - design-review findings R5, R9 (with the final revision's buses) and R11,
   which belong to routing; the bank's placement-stage drop estimate is just
   over its 1% share
@@ -93,4 +95,5 @@ needed too, and rumur for `make model`.
 |---|---|
 | `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; the top's placement with its check and early sign-off |
 | `make bank-place`, `make codec-place`, `make top-place` | one level from RTL through detailed placement (the top builds the partitions and their abstracts first) |
+| `make bank-cts bank-route bank-detail-route` | the bank's clock tree, global route and detailed route with hold repair at FF |
 | `make model` | the two Murphi protocol models (outside CI) |
