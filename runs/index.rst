@@ -18,7 +18,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`001_first_synthesis`
+   * - ``001_first_synthesis.rst``
      - 745e81f
      - flat top
      - synthesis
@@ -28,7 +28,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - n/a
      - n/a
      - 28,668
-   * - :doc:`003_bank_placement`
+   * - ``003_bank_placement.rst``
      - 6d526f1
      - ``cwa_bank``
      - detailed placement
@@ -38,7 +38,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - not routed
      - not run
      - 2,444
-   * - :doc:`004_codec_placement`
+   * - ``004_codec_placement.rst``
      - 03067cb
      - ``cwa_codec``
      - detailed placement
@@ -48,7 +48,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - not routed
      - not run
      - 8,331
-   * - :doc:`005_top_placement`
+   * - ``005_top_placement.rst``
      - 81d96da
      - ``cwa_top``
      - detailed placement, global route
@@ -58,7 +58,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - 0
      - not run
      - 8,811
-   * - :doc:`006_flat_top_synthesis`
+   * - ``006_flat_top_synthesis.rst``
      - 745e81f
      - flat top
      - synthesis, SS timing
@@ -69,7 +69,7 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - n/a
      - 28,668
 
-   * - :doc:`009_bank_cts_route`
+   * - ``009_bank_cts_route.rst``
      - 5b88357
      - ``cwa_bank``
      - detailed route, extracted
@@ -80,6 +80,6 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - 0
      - 2,611 (movable cells)
 
-Run 002 (:doc:`002_codec_buffers`) is a throughput study of the codec's own
-testbench and has no layout figures. Run 007 (:doc:`007_workload`) records
+Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
+testbench and has no layout figures. Run 007 (``007_workload.rst``) records
 the testbench's throughput figures.
