@@ -14,13 +14,14 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 The design is not signed off. This revision is the trial netlist: the full
 RTL at full size, its testbench and models, constraints, and the
 partitions and the top taken through detailed placement on their designed
-floorplans. The figures below come from the commits that each source names.
+floorplans, and the bank routed. The figures below come from the commits that each source names.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` (commit named in each) and
 from the sign-off command's checks named in the last column. Slack figures
-are placement estimates at SS with ideal clocks, not sign-off results.
+are the flow's own, at placement with ideal clocks or, for the routed bank,
+on its extracted routes; none is a sign-off result.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
