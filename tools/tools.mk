@@ -24,3 +24,7 @@ endef
 
 # clock tree options of the layout tool: skew bound for the register tree
 CTS_OPTIONS ?= -max_skew 30
+
+# simulator options of the simulation checks: a thread limit, and a netlist run without its cells' timing
+SIM_OPTIONS ?= --threads 2
+SIM_NETLIST_OPTIONS ?= -nospecify
