@@ -1,5 +1,19 @@
 set stage_in $::env(ABSTRACT_STAGE)
+set routed [expr {$stage_in eq "6_final"}]
+set sdc_later 1
 source [file dirname [info script]]/open.tcl
+
+# a routed partition is timed with its built tree and extracted wires, a placed one with ideal clocks
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # the LEF comes from the slow corner's session, the timing views from one session a corner
 if {$corner eq "SS"} {
@@ -47,6 +61,5 @@ if {$corner eq "SS"} {
 
 # timing view of this corner
 set view ${level}_[string tolower $corner]
-estimate_parasitics -placement
 write_timing_model -library_name $view -cell_name $level $results/$view.lib
 puts "abstract: $results/$view.lib"

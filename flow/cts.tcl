@@ -15,17 +15,37 @@ if {$pass eq "tree"} {
   # register files off the clock
   # the tree builder would give the nine files a macro tree of their own, clocked apart from the flops, so their
   # clock pins leave the net here and join the register tree's nearest leaf once it is built.
+  # partitions off the clock too
+  # at the top a partition's clock pin is fed, once the tree stands, from the point of the tree that brings its
+  # registers closest to the top's own, given the partition's own insertion delay from its final report.
+  set partition_latency {}
+  foreach partition $partitions {
+    set name [file tail $partition]
+    set file [open $partition/final_SS.txt]
+    set found [regexp -line {^mean register clock arrival ([-0-9.]+) ps} [read $file] line latency]
+    close $file
+    if {!$found} {
+      error "cts: no mean register clock arrival in $partition/final_SS.txt"
+    }
+    dict set partition_latency $name $latency
+  }
   set macro_clocks {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {rclk wclk}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $partition_latency [$master getName]]} {
+        if {$pin ne $clock_port} continue
+      } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && $pin ni {rclk wclk clk}} {
+        continue
+      }
       if {[$iterm getNet] eq "NULL"} continue
       dict set macro_clocks $iterm [[$iterm getNet] getName]
       $iterm disconnect
     }
   }
-  puts "cts: [dict size $macro_clocks] register file clock pins taken off the clock"
+  puts "cts: [dict size $macro_clocks] macro and partition clock pins taken off the clock"
 
   set tree_options {}
   if {[info exists ::env(CTS_OPTIONS)]} {
@@ -125,12 +145,17 @@ if {$pass eq "tree"} {
   dict for {buffer entry} $file_feeds {
     lassign $entry iterm feeds
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set inside 0
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[dict exists $partition_latency $master]} {
+      set inside [dict get $partition_latency $master]
+    }
     set chosen ""
     set chosen_gap 0
     foreach feed $feeds {
       [$buffer findITerm A] connect $feed
       estimate_parasitics -placement
-      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 + $inside}]
       set gap [expr {abs($arrival - $target)}]
       if {$chosen eq "" || $gap < $chosen_gap} {
         set chosen $feed

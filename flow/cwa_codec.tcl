@@ -20,6 +20,7 @@ set strap_m5_width 0.408
 set strap_m5_pitch 2.7
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
+set strap_m6_inside 1
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

@@ -19,6 +19,15 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# partitions, at the top, by their abstracts and this corner's timing view
+set partitions {}
+if {[info exists ::env(PARTITIONS)]} {
+  set partitions $::env(PARTITIONS)
+}
+foreach partition $partitions {
+  read_liberty $partition/[file tail $partition]_[string tolower $corner].lib
+}
+
 if {[info exists stage_in]} {
   read_db $results/$stage_in.odb
 } else {
@@ -28,6 +37,9 @@ if {[info exists stage_in]} {
   }
   foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
+  }
+  foreach partition $partitions {
+    read_lef $partition/[file tail $partition].lef
   }
   read_verilog $results/1_synth.v
   link_design $level
@@ -39,6 +51,9 @@ if {[info exists stage_in]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 source $platform/setRC.tcl
+# the platform gives the mesh layers no resistance, which stops any drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 if {![info exists sdc_later]} {
   read_sdc $::env(SDC_FILE)
 }

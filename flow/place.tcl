@@ -1,6 +1,10 @@
 set stage_in 3_2_scan_stitch
 source [file dirname [info script]]/open.tcl
 
+# a buffer at every port
+# sign-off asks for a buffer between each switching port and the logic behind it, and the buffer at the pin also
+# takes the long wire from the level above.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

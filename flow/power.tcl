@@ -14,8 +14,13 @@ foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
 }
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
+# where signal pins share M6 at the edge, the straps end at the core, so that no pin stands beside a strap's end
+set m6_extent {-extend_to_boundary}
+if {[info exists strap_m6_inside] && $strap_m6_inside} {
+  set m6_extent {}
+}
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}] \
-  -extend_to_boundary
+  {*}$m6_extent
 set below [lindex $rail_layers 0]
 foreach layer [concat [lrange $rail_layers 1 end] M5 M6] {
   add_pdn_connect -grid core -layers [list $below $layer]

@@ -18,12 +18,18 @@ if {$pass eq "global"} {
   write_verilog $results/5_2_route.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } elseif {$pass eq "hold"} {
-  # hold at FF on the extracted routes
+  # hold on the extracted routes, at FF and then at SS
   # the register files' inputs read up to 9 ps less hold slack here than on the tree's estimates; the buffers that
   # mend them are routed incrementally.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_2_route_$pass.spef
+  read_spef $results/5_2_route_$pass.spef
   set cells_in [llength [$block getInsts]]
   global_route -start_incremental
+  # the last few setup misses on the extracted routes, at the slow corner only
+  if {$corner eq "SS"} {
+    repair_timing -setup -setup_margin 5
+  }
   repair_timing -hold -hold_margin 6
   detailed_placement
   global_route -end_incremental
@@ -34,6 +40,12 @@ if {$pass eq "global"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# the timer takes the extracted wires only through a parasitics file
+if {$pass ne "global"} {
+  write_spef $results/5_2_route_$pass.spef
+  read_spef $results/5_2_route_$pass.spef
 }
 
 # figures of the pass

@@ -1,6 +1,6 @@
 set stage_in $::env(CHECK_STAGE)
 set sdc_later 1
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 set faults {}
 
 # constraints that match nothing
@@ -121,7 +121,7 @@ foreach row [list $banks_north $banks_south] {
 }
 foreach gap $gaps {
   lassign $gap west east width
-  if {$width > $partition_channel + 0.5 || $width < 0} {
+  if {$width > $partition_channel || $width < 0} {
     lappend faults [format "channel between %s and %s is %.2f um" $west $east $width]
   }
 }

@@ -1,5 +1,5 @@
 set stage_in 3_3_place
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 # the placement stays as it is: the routes serve the report alone
 global_route -allow_congestion -congestion_report_file $results/congestion.rpt -verbose

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 # outline from the partitions
 proc size_of {name} {

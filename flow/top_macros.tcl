@@ -1,5 +1,5 @@
 set stage_in 2_1_floorplan
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 proc instances_of {master} {
   lsort -dictionary [lmap inst [$::block getInsts] {
@@ -51,11 +51,23 @@ if {[lsort [concat $banks_north $banks_south]] ne [lsort $banks]} {
   error "macros: banks [join $banks] do not match the settings"
 }
 set column_x [list $core_left [expr {$core_left + $bank_width + $partition_channel}]]
+# snapping the pins to their tracks can widen a channel past its limit, so the second column steps west by the
+# pins' common pitch (0.144 um on M3 and M5) until it fits
 foreach name $banks_north x $column_x {
   place_inside $name $x [expr {$core_top - $bank_height}] R0
 }
 foreach name $banks_south x $column_x {
   place_inside $name $x $core_bottom MX
+}
+foreach west [list [lindex $banks_north 0] [lindex $banks_south 0]] east [list [lindex $banks_north 1] [lindex $banks_south 1]] {
+  set x [lindex $column_x 1]
+  set y [ord::dbu_to_microns [[[$block findInst $east] getBBox] yMin]]
+  set orient [[$block findInst $east] getOrient]
+  while {[ord::dbu_to_microns [expr {[[[$block findInst $east] getBBox] xMin] - [[[$block findInst $west] getBBox] xMax]}]] > $partition_channel} {
+    set x [expr {$x - 0.144}]
+    [$block findInst $east] setPlacementStatus PLACED
+    place_inside $east $x $y $orient
+  }
 }
 set spine_bottom [expr {$core_bottom + $bank_height}]
 set spine_top [expr {$core_top - $bank_height}]
@@ -67,7 +79,11 @@ foreach name $ram_masters {
   set master [[ord::get_db] findMaster $name]
   set ram_height [expr {max($ram_height, [ord::dbu_to_microns [$master getHeight]])}]
 }
-set codec_x [expr {[lindex $column_x end] + $bank_width + $partition_channel}]
+set column_right 0
+foreach name [list [lindex $banks_north 1] [lindex $banks_south 1]] {
+  set column_right [expr {max($column_right, [ord::dbu_to_microns [[[$block findInst $name] getBBox] xMax]])}]
+}
+set codec_x [expr {$column_right + $partition_channel}]
 set codec_y [expr {($spine_bottom + $spine_top - $codec_height) / 2}]
 set codec_y [expr {min($codec_y, $core_top - $ram_height - $ram_halo - $codec_height)}]
 set codec_y [expr {max($codec_y, $core_bottom)}]

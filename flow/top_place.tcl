@@ -1,8 +1,13 @@
 set stage_in 3_2_scan_stitch
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 # global placement leaves a few cells over the partitions below the north pins, so the rows are legalized first and the
 # repairs see where those cells can stand
+detailed_placement
+
+# a buffer at every port
+# sign-off asks for a buffer between each switching port and the logic behind it
+buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,5 @@
 set stage_in 2_2_macros
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,5 @@
 set stage_in 3_1_global_place
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 # the top's own chains only: the partitions stitch theirs, and the top joins their scan ports straight to its own
 

@@ -1,5 +1,5 @@
 set stage_in 2_3_power
-source [file dirname [info script]]/top_open.tcl
+source [file dirname [info script]]/open.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo

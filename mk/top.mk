@@ -1,8 +1,8 @@
 .PHONY: bank-abstract codec-abstract top-floorplan top-place top-check top-congestion top-image
 
 # partition abstracts
-# a placed partition's LEF and slow-corner timing view; the view is written from its SDC without the driving cell,
-# which would otherwise count into every arc.
+# a routed partition's LEF and slow-corner timing view, with its tree and extracted wires; the view is written from
+# its SDC without the driving cell, which would otherwise count into every arc.
 BANK_LEF ?= $(BANK)/cwa_bank.lef
 BANK_LIB ?= $(BANK)/cwa_bank_ss.lib
 CODEC_LEF ?= $(CODEC)/cwa_codec.lef
@@ -11,21 +11,21 @@ CODEC_LIB ?= $(CODEC)/cwa_codec_ss.lib
 $(BANK)/abstract.sdc: $(BANK_SDC)
 	sed '/set_driving_cell/d' $< > $@
 
-$(eval $(call stage_inputs,$(BANK)/abstract,$(BANK)/3_3_place.odb $(BANK)/abstract.sdc,flow/open.tcl flow/cwa_bank.tcl flow/abstract.tcl))
+$(eval $(call stage_inputs,$(BANK)/abstract,$(BANK)/6_final.odb $(BANK)/6_final.spef $(BANK)/abstract.sdc,flow/open.tcl flow/cwa_bank.tcl flow/abstract.tcl))
 $(BANK)/cwa_bank.lef $(BANK)/cwa_bank_ss.lib &: $(BANK)/abstract.inputs
-	ABSTRACT_STAGE=3_3_place $(call layout,cwa_bank,abstract,$(BANK)/abstract.sdc,$(BANK),abstract)
+	ABSTRACT_STAGE=6_final $(call layout,cwa_bank,abstract,$(BANK)/abstract.sdc,$(BANK),abstract)
 
 $(CODEC)/abstract.sdc: $(CODEC_SDC)
 	sed '/set_driving_cell/d' $< > $@
 
-$(eval $(call stage_inputs,$(CODEC)/abstract,$(CODEC)/3_3_place.odb $(CODEC)/abstract.sdc,flow/open.tcl flow/cwa_codec.tcl flow/abstract.tcl))
+$(eval $(call stage_inputs,$(CODEC)/abstract,$(CODEC)/6_final.odb $(CODEC)/6_final.spef $(CODEC)/abstract.sdc,flow/open.tcl flow/cwa_codec.tcl flow/abstract.tcl))
 $(CODEC)/cwa_codec.lef $(CODEC)/cwa_codec_ss.lib &: $(CODEC)/abstract.inputs
-	ABSTRACT_STAGE=3_3_place $(call layout,cwa_codec,abstract,$(CODEC)/abstract.sdc,$(CODEC),abstract)
+	ABSTRACT_STAGE=6_final $(call layout,cwa_codec,abstract,$(CODEC)/abstract.sdc,$(CODEC),abstract)
 
 # typical and fast views, each from a session that loads that corner alone
 define corner_view
 $$($(1))/$(2)_$(3).lib: $$($(1))/abstract.inputs $$($(1))/$(2).lef
-	CORNER=$(4) ABSTRACT_STAGE=3_3_place $$(call layout,$(2),abstract,$$($(1))/abstract.sdc,$$($(1)),abstract_$(3))
+	CORNER=$(4) ABSTRACT_STAGE=6_final $$(call layout,$(2),abstract,$$($(1))/abstract.sdc,$$($(1)),abstract_$(3))
 endef
 $(eval $(call corner_view,BANK,cwa_bank,tt,TT))
 $(eval $(call corner_view,BANK,cwa_bank,ff,FF))
@@ -37,11 +37,11 @@ codec-abstract: $(CODEC)/cwa_codec.lef $(CODEC)/cwa_codec_ss.lib $(CODEC)/cwa_co
 
 # top, with the partitions as hard macros
 TOP_VIEWS = $(BANK_LEF) $(BANK_LIB) $(CODEC_LEF) $(CODEC_LIB)
-TOP_LAYOUT = flow/top_open.tcl flow/cwa_top.tcl $(TOP_SDC)
+TOP_LAYOUT = flow/open.tcl flow/cwa_top.tcl $(TOP_SDC)
 
 # one layout step of the top: $(call top_layout,SCRIPT,LOG)
 define top_layout
-PARTITION_LEFS="$(BANK_LEF) $(CODEC_LEF)" PARTITION_LIBS="$(BANK_LIB) $(CODEC_LIB)" $(call layout,cwa_top,$(1),$(TOP_SDC),$(TOP),$(2))
+PARTITIONS="$(BANK) $(CODEC)" $(call layout,cwa_top,$(1),$(TOP_SDC),$(TOP),$(2))
 endef
 
 $(eval $(call stage_inputs,$(TOP)/2_1_floorplan,$(TOP)/1_synth.v $(TOP_VIEWS),$(TOP_LAYOUT) flow/top_floorplan.tcl flow/scan_swap.tcl))
@@ -60,9 +60,9 @@ $(eval $(call stage_inputs,$(TOP)/2_4_taps,$(TOP)/2_3_power.odb,$(TOP_LAYOUT) fl
 $(TOP)/2_4_taps.odb: $(TOP)/2_4_taps.inputs
 	$(call top_layout,top_taps,2_4_taps)
 
-$(eval $(call stage_inputs,$(TOP)/3_1_global_place,$(TOP)/2_4_taps.odb,$(TOP_LAYOUT) flow/top_global_place.tcl))
+$(eval $(call stage_inputs,$(TOP)/3_1_global_place,$(TOP)/2_4_taps.odb,$(TOP_LAYOUT) flow/global_place.tcl))
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.inputs
-	$(call top_layout,top_global_place,3_1_global_place)
+	$(call top_layout,global_place,3_1_global_place)
 
 $(eval $(call stage_inputs,$(TOP)/3_2_scan_stitch,$(TOP)/3_1_global_place.odb,$(TOP_LAYOUT) flow/top_scan_stitch.tcl))
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.inputs

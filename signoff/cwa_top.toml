@@ -35,11 +35,13 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "cwa_bank"
 lef = "build/cwa_bank/cwa_bank.lef"
+gds = "build/cwa_bank/6_final.gds"
 lib = { slow = "build/cwa_bank/cwa_bank_ss.lib", typical = "build/cwa_bank/cwa_bank_tt.lib", fast = "build/cwa_bank/cwa_bank_ff.lib" }
 
 [[macro]]
 name = "cwa_codec"
 lef = "build/cwa_codec/cwa_codec.lef"
+gds = "build/cwa_codec/6_final.gds"
 lib = { slow = "build/cwa_codec/cwa_codec_ss.lib", typical = "build/cwa_codec/cwa_codec_tt.lib", fast = "build/cwa_codec/cwa_codec_ff.lib" }
 
 # the tester's scan ports, budgeted against the shift clock's edge
