@@ -72,3 +72,10 @@ set_input_delay {*}$outside -max 266 [get_ports {cfg_threshold[*] cfg_timeout[*]
 set_input_delay {*}$outside -min 44 [get_ports {cfg_threshold[*] cfg_timeout[*] cfg_drain}]
 set_output_delay {*}$outside -max 577 [get_ports sts_busy]
 set_output_delay {*}$outside -min 0 [get_ports sts_busy]
+
+# test controls in the flow
+# the flow's own mode leaves scan_en and test_mode free, for hold repair on the shift paths. Their setup paths exist
+# in neither sign-off mode, since func holds both at 0 and shift runs at 10 ns, so the flow does not repair them.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -71,3 +71,10 @@ set_output_delay {*}$outside -max 577 [get_ports {meta_req meta_req_block[*] met
 set_output_delay {*}$outside -min 0 [get_ports {meta_req meta_req_block[*] meta_upd_valid meta_upd_block[*] meta_upd_code[*] meta_upd_bank[*] meta_upd_entry[*] meta_upd_write}]
 set_input_delay {*}$outside -max 266 [get_ports {meta_rsp_valid meta_rsp_code[*] meta_upd_credit}]
 set_input_delay {*}$outside -min 44 [get_ports {meta_rsp_valid meta_rsp_code[*] meta_upd_credit}]
+
+# test controls in the flow
+# the flow's own mode leaves scan_en and test_mode free, for hold repair on the shift paths. Their setup paths exist
+# in neither sign-off mode, since func holds both at 0 and shift runs at 10 ns, so the flow does not repair them.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -56,9 +56,9 @@ set fabric [at_mean_arrival hclk]
 # resets
 # rst_n and hresetn assert asynchronously through the reset synchronizers, and rst_n also gates the ready and valid
 # outputs, so their paths are bounded by one core period with no hold check. The zero input delays only give the
-# timer a start.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# timer a start, at the clock's source: a reference pin would add the tree's latency, which the bound leaves out.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 888 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -121,4 +121,11 @@ if {$mode eq "shift"} {
   set_false_path -from [concat $cache_inputs $axi_inputs $ahb_inputs]
   # functional outputs, for the same reason
   set_false_path -to [concat $cache_outputs $probe_outputs $axi_outputs $ahb_outputs]
+}
+
+# test controls in the flow
+# the flow's own mode leaves scan_en and test_mode free, for hold repair on the shift paths. Their setup paths exist
+# in neither sign-off mode, since func holds both at 0 and shift runs at 10 ns, so the flow does not repair them.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
