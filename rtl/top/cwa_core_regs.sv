@@ -56,26 +56,32 @@ module cwa_core_regs (
   end
 
   // event counters wrap
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writes <= '0;
-      blocks <= '0;
-      fills <= '0;
-      probes <= '0;
-    end else begin
-      if (write_seen) begin
-        writes <= writes + 32'd1;
-      end
-      if (block_seen) begin
-        blocks <= blocks + 32'd1;
-      end
-      if (fill_seen) begin
-        fills <= fills + 32'd1;
-      end
-      if (probe_seen) begin
-        probes <= probes + 32'd1;
-      end
-    end
-  end
+  cwa_event_counter u_writes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .count_up(write_seen),
+    .count(writes)
+  );
+
+  cwa_event_counter u_blocks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .count_up(block_seen),
+    .count(blocks)
+  );
+
+  cwa_event_counter u_fills (
+    .clk(clk),
+    .rst_n(rst_n),
+    .count_up(fill_seen),
+    .count(fills)
+  );
+
+  cwa_event_counter u_probes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .count_up(probe_seen),
+    .count(probes)
+  );
 
 endmodule
