@@ -110,3 +110,6 @@ include mk/equiv.mk
 include mk/codec.mk
 include mk/top.mk
 include mk/route.mk
+include mk/checks.mk
+include mk/sim_checks.mk
+include mk/signoff.mk

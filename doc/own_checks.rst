@@ -1,0 +1,191 @@
+==========
+Own checks
+==========
+
+Sign-off does not measure every target of Sinter-CWA. The checks below
+cover the rest. Each one reads a level's final layout (``6_final.def``,
+``6_final.odb``, ``6_final.v`` and ``6_final.spef`` in ``build/<level>``),
+writes a short report and fails when its rule is broken. A check that cannot
+run also fails: a missing file, a line that cannot be parsed or a report
+without a figure is never taken as a pass.
+
+``make own-checks`` runs all of them, and ``bank-own-checks``,
+``codec-own-checks``, ``top-own-checks`` and ``flat-checks`` run one level
+each. The targets are in ``mk/checks.mk``. Reports are written to
+``build/<level>/checks/`` and, for the flat design, to ``build/flat/``. A
+failing report is kept as ``<report>.new`` and is also printed.
+
+The layout checks are Python scripts in ``checks/``, which share the DEF and
+LEF reader ``checks/layout.py``. The cell, SRAM and technology LEFs are read
+from the ASAP7 platform of the flow at run time. Clock and flat timing are
+layout tool scripts in ``flow/``.
+
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Check
+     - Rule
+     - Source
+     - Script and report
+   * - Utilization
+     - Standard-cell area with taps, over the core less the SRAMs and
+       partitions, must not exceed the bound given below. Fill and decap
+       cells are left out, and taps are also reported on their own.
+     - Sinter-CWA specification, Floorplan and Sizes and margins
+     - ``checks/utilization.py``, ``utilization.txt``
+   * - SLVT share
+     - SLVT cells must be at most 35% of the cells at every level and over
+       the flat design (the top's own cells, four banks and the codec).
+     - Sinter-CWA specification, Cell mix
+     - ``checks/slvt_share.py``, ``slvt.txt``, ``build/flat/slvt.txt``
+   * - Channels
+     - The gap between a partition and its nearest partition or SRAM on
+       each side must be at most 12 um.
+     - Sinter-CWA requirements, Targets
+     - ``checks/channels.py``, ``cwa_top/checks/channels.txt``
+   * - M6 band
+     - In each partition, a run of M6 tracks at least a third of the total
+       must carry none of the partition's signals, at the bank's spine edge
+       or through the codec's middle. Signal wires must use at most two
+       thirds of the M6 track length.
+     - Sinter-CWA requirements, Targets. Sinter-CWA specification,
+       Floorplan and Spine and M6 band
+     - ``checks/m6_band.py``, ``m6_band.txt``
+   * - Routing layers
+     - Every shape of a partition lies on M1 to M6. At the top, signals
+       lie on M1 to M7, and M8 and M9 carry power and ground only.
+     - Sinter-CWA requirements, Targets. Sinter-CWA specification,
+       Floorplan
+     - ``checks/routing_layers.py``, ``routing_layers.txt``
+   * - Clock latency and skew
+     - Latency and skew are reported at SS and FF, and a group without a
+       figure fails. No bound is applied.
+     - Sinter-CWA specification, Clock tree
+     - ``flow/clock_report.tcl``, ``clock_SS.txt``, ``clock_FF.txt``
+   * - Flat timing
+     - Worst setup and hold slack of the top with every partition's
+       netlist and parasitics must not be negative, in the func and shift
+       modes at SS and FF.
+     - Sinter-CWA requirements, Targets
+     - ``flow/flat_timing.tcl``, ``build/flat/flat_timing_<mode>_<corner>.txt``
+
+
+Rules in detail
+===============
+
+Utilization
+-----------
+
+The bound is the final revision's starting utilization plus the room that
+the outline derivation keeps for hold buffers at the SRAM pins. The outline
+does not change between the revisions, so a base layout above the bound
+leaves no room for the drop's logic. For a bank the room is 370 um² of
+its 4,793 um², which gives 54% + 7.7% = 61.7%. The codec's derivation keeps
+no such room, so its bound is its final starting utilization of 51%. The
+top has no target, and its figure is reported only. The core is the box of
+the placement rows.
+
+SLVT share
+----------
+
+A cell counts as SLVT when its master ends in ``_ASAP7_75t_SL``. Fill, decap
+and tap cells are not counted, and every other standard cell is, tie cells
+included. The flat count adds the top's own cells to those of each partition
+times its number of instances in the top's DEF. A partition instance whose
+DEF is not given makes the flat count fail.
+
+Channels
+--------
+
+Partition and SRAM boxes are taken from their placement in the top's DEF
+and the sizes in their LEFs. For each partition the nearest box on each
+side, with an overlapping span, bounds a channel. The gap between two banks
+whose pin edges face each other is the spine. It is reported but not held
+to the channel limit. Overlapping boxes fail.
+
+M6 band
+-------
+
+The tracks are those of the DEF's horizontal M6 track pattern. A wire,
+via, patch or pin of a signal net takes every track on which a minimum-width
+wire would come closer to it than the track spacing. The band is the run of
+free tracks that contains the first track for a bank (its south edge in its
+own frame, which faces the spine in both orientations) or the middle track
+for the codec. Power straps are not counted against the band but are
+reported. The share of track length in use is the merged length of signal
+shapes on every track over the number of tracks times the die width.
+
+Routing layers
+--------------
+
+Wires, patches, vias (by the metal layers of their definitions) and pins of
+every net are counted. Nets with ``USE POWER`` or ``USE GROUND`` are power,
+and every other net is a signal. A DEF without routed signal wires fails.
+
+Clock latency and skew
+----------------------
+
+The routed database is read with its SPEF at one corner, with the func
+mode's constraints and propagated clocks. Latency is the late rising arrival
+of ``clk`` at a sink, measured from the clock port, and skew is the spread of
+latency within a group. The few ``hclk`` registers at the top are not
+balanced against the core clock and are left out. The groups are all registers, the registers that
+capture from the level's input ports and launch to its output ports, and the
+SRAM clock pins. At the top they also include the partitions' clock pins and
+the top registers that feed or are fed by partition pins. Scan, test and
+reset ports are left out because they reach every flop. The path-based skew
+of every clock is appended to the report.
+
+The Clock tree section of the specification states no skew or latency bound.
+The port budgets assume 30 ps of skew across a partition boundary (Sinter-CWA
+specification, Boundary budgets), which the figures can be compared against.
+
+Flat timing
+-----------
+
+The top's netlist and the final netlists of the bank and the codec are
+linked with the hierarchy kept. The top's SPEF is read first and each
+partition's SPEF is then read under its instance (``u_bank0`` to
+``u_bank3``, ``u_codec``). The top's SDC is read with ``SIGNOFF_MODE`` set
+to ``func`` or ``shift``. Unlike timing with the partition abstracts, the
+paths inside the partitions are timed as well.
+
+
+How each check was seen to fail
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Failing input
+   * - Utilization
+     - The routed bank (56.4%) with ``--bound 0.55``. The placed codec fails
+       on its own derived bound (51.14% against 51%).
+   * - SLVT share
+     - The routed bank (5.0%) with ``--limit 0.05``. The flat count fails
+       when the codec's DEF is left out.
+   * - Channels
+     - The placed top fails. The channels between ``u_bank0`` and
+       ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are 12.006 um.
+   * - M6 band
+     - A copy of the routed bank's DEF with one M6 signal wire moved to
+       y = 10 um leaves a free band of 156 tracks of the 313 needed.
+       ``--position middle`` on the bank also fails.
+   * - Routing layers
+     - A copy of the routed bank's DEF with one M4 wire moved to M7.
+       ``--signal-top M5`` on the bank also fails, and an unknown word in a
+       route fails as unparsed.
+   * - Clock latency and skew
+     - A run with a SPEF file that does not exist stops before any report
+       is written.
+   * - Flat timing
+     - The placed top and codec without routes or clock tree (their SPEFs
+       contained only the clock net) gave -11,483.7 ps of setup slack and
+       failed.

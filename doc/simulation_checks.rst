@@ -1,0 +1,155 @@
+=================
+Simulation checks
+=================
+
+Two short simulations check what the functional testbench does not: that
+every scan chain of the final netlists shifts, and that no control output of
+the top is unknown after reset. Both run in the simulator through the
+``simulate`` macro of ``tools/tools.mk``, and their targets are in
+``mk/sim_checks.mk``. Each target writes its report to
+``build/<level>/checks/`` and fails when the report does not end in a pass.
+A missing netlist or chain list, a line that cannot be read, a crash of the
+simulator and a run longer than ``SIM_TIMEOUT`` (600 s) are failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Inputs
+     - Report
+   * - ``scan-shift-sim``
+     - ``LEVEL`` (``cwa_bank``, ``cwa_codec`` or ``cwa_top``), ``NETLIST``,
+       and at the top ``BANK_NETLIST`` and ``CODEC_NETLIST``, all
+       ``6_final.v`` by default
+     - ``build/<level>/checks/scan_shift.txt``
+   * - ``four-state-sim``
+     - ``FOUR_STATE_RTL``, the top's RTL and the SRAM models by default
+     - ``build/cwa_top/checks/four_state.txt``
+
+
+Scan shift simulation
+=====================
+
+The chains are stitched by the flow after placement (specification.rst,
+Scan), and the flow lists them in ``build/<level>/scan_chains.txt``, one line
+a chain with its index, its clock at the top, its length and its first and
+last flop. The check has two parts, and both must pass.
+
+First, ``tb/scan/scan_chains.py`` reads the netlist and follows every chain
+from its ``scan_in`` bit to its ``scan_out`` bit. It goes backwards from each
+scan input (SI) through buffers and inverters to the flop output, partition
+pin or port that drives it, and counts the inverters on the way. A chain
+fails when a scan input is driven by logic, a constant or nothing, when one
+flop feeds two scan inputs, when a chain stops before its ``scan_out``, when
+a scan flop is on no chain, or when the flops of one chain have different
+clock ports. The traced length, clock and end flops must equal the chain
+list. The scan flops (``SDFH``) have an inverting output only, and the links
+between them must not invert, so a chain of L flops must have an inversion
+count of the same parity as L.
+
+At the top, the partitions are read from their own netlists, and the
+partition pins are followed through the partition's own chain. Top bits
+8k+7 to 8k must run through chains 7 to 0 of ``u_bank<k>``, bits 59 to 32
+through chains 27 to 0 of ``u_codec``, and bits 81 to 60 through top flops
+only. The six flops of the reset synchronizers have asynchronous reset and
+no scan equivalent in the library, so they are on no chain and are listed in
+the report.
+
+Second, the simulator shifts a pattern through the netlist. The script
+writes the expected length and inversion of every chain from the chain list
+(not from the trace) and a wrapper that ties every functional input of the
+level low. The testbench ``tb/scan/scan_shift_tb.sv`` holds ``scan_en`` and
+``test_mode`` at 1 and clocks at 10 ns (mode ``shift``). Every flop starts
+unknown. The ``clk`` chains are shifted first with ``hclk`` stopped, and
+then the ``hclk`` chain with ``clk`` stopped. Each ``scan_in`` bit gets a
+random sequence 64 bits longer than the longest chain. A chain of L flops
+passes when its ``scan_out`` is unknown for the first L - 1 edges and then
+returns the sequence, inverted for odd L, from edge L to the end, and when
+it does not change while its clock is stopped.
+
+The netlist is simulated with the platform's cell models and without
+timing, so the check covers connectivity and polarity, not hold on the
+shift paths, which is left to the timing sign-off of mode ``shift``. The
+platform has models of the R cells only, so the target makes renamed copies
+for the L and SL cells in ``build/sim_cells``. The SRAMs use the project's
+models in ``rtl/macros``.
+
+The check was seen to fail on two copies of the routed bank netlist, each
+with one change on chain 3.
+
+.. list-table:: Failures
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Trace
+     - Simulation
+   * - an inverter added before the SI of ``cfg_threshold_q[4]``
+     - 532 inversions on 531 flops
+     - chain 3 wrong on all 66 checked edges
+   * - SI of ``cfg_threshold_q[4]`` moved to the net before
+       ``cfg_threshold_q[0]``, which drops one flop
+     - ``cfg_drain_q`` feeds two scan inputs, the chain stops, 91 flops on
+       no chain
+     - ``scan_out[3]`` known after 530 edges, and 35 wrong values
+
+A missing partition netlist also failed the target, with no simulation run.
+
+
+Four-state simulation
+=====================
+
+``tb/four_state/four_state_tb.sv`` runs the RTL of ``cwa_top`` in four
+states, in mode ``func`` with ``clk`` at 888 ps and ``hclk`` at 2.5 ns.
+Every register starts unknown. Both resets start unknown and assert at
+100 ps, before the first clock edge, so that the reset synchronizers see the
+falling edge. ``rst_n`` is released after 9 ``clk`` edges and ``hresetn``
+two ``hclk`` edges later. A memory model in the testbench is always ready,
+answers every write burst in order and returns zeros for reads, which is a
+raw metadata table.
+
+After 300 idle cycles, the testbench writes a full block (four lines), a
+partial line to a block of another bank and probes both blocks. It then
+writes THRESHOLD over AHB-Lite, reads it back and reads STATUS, and runs
+1,600 more cycles, which drains the partial block by its timeout through a
+fill. The run must see the five writes accepted, two probe answers and at
+least one AW and one AR burst, or it fails.
+
+Outputs are sampled at every falling edge of their clock, from the first
+rising edge after the resets assert to the end of the run.
+
+.. list-table:: Output rule
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Outputs
+     - Must be known
+   * - ``cw_ready``, ``cr_ready``, ``fwd_valid``, ``fwd_hit``,
+       ``m_axi_awvalid``, ``m_axi_awid``, ``m_axi_awlen``,
+       ``m_axi_wvalid``, ``m_axi_wlast``, ``m_axi_bready``,
+       ``m_axi_arvalid``, ``m_axi_arid``, ``m_axi_arlen``,
+       ``m_axi_rready``, ``ahb_readyout``, ``ahb_resp``
+     - at every sample
+   * - ``fwd_data``, ``fwd_mask``, ``ahb_rdata``
+     - at every sample
+   * - ``m_axi_awaddr``
+     - in reset and while ``m_axi_awvalid`` is 1
+   * - ``m_axi_wdata``, ``m_axi_wstrb``
+     - in reset and while ``m_axi_wvalid`` is 1
+   * - ``m_axi_araddr``
+     - in reset and while ``m_axi_arvalid`` is 1
+
+``scan_out`` is not checked, because it is meaningful in ``shift`` only.
+The address and data fields of the AXI4 port may be unknown while their
+valid is low. The W port register loads the head of the W buffer whenever it
+holds no beat, and the W buffer slots have no reset (specification.rst,
+Clocks, resets and modes). The report counts such samples. In the RTL checked
+so far, only ``m_axi_wdata`` was unknown with its valid low, after the first
+write burst.
+
+The check was seen to fail on a copy of the RTL in which the reset of
+``aw_valid_q`` in ``cwa_axi_master`` was removed. ``m_axi_awvalid`` was
+unknown in the first cycle after ``rst_n`` rose, and the target failed.
+Because the AND with ``core_rst_n`` hides the flop in reset, only a sample
+at every edge finds it.

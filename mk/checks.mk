@@ -1,0 +1,80 @@
+.PHONY: own-checks bank-own-checks codec-own-checks top-own-checks flat-checks
+
+# the project's own checks on each level's final layout, for the targets that sign-off does not measure
+FINAL ?= 6_final
+REVISION ?= base
+FLAT ?= $(BUILD)/flat
+BANK_LEF ?= $(BANK)/cwa_bank.lef
+CODEC_LEF ?= $(CODEC)/cwa_codec.lef
+CHECK_CORNERS = SS FF
+FLAT_MODES = func shift
+LAYOUT_READER = checks/layout.py
+
+# one check script into its report: $(call own_check,REPORT,SCRIPT AND ARGUMENTS)
+# a failing report is kept beside the target as REPORT.new
+define own_check
+@mkdir -p $(dir $(1))
+$(PYTHON) $(2) > $(1).new || { cat $(1).new; exit 1; }
+mv $(1).new $(1)
+endef
+
+# checks of one level: $(call level_checks,RESULTS,LEVEL,SDC,PARTITION LEFS,PARTITION LIBS BY CORNER)
+define level_checks
+$(1)/checks/utilization.txt: $(1)/$(FINAL).def $(1)/2_4_taps.def checks/utilization.py $(LAYOUT_READER) $(4)
+	$$(call own_check,$$@,checks/utilization.py --start $(1)/2_4_taps.def --def $$< --revision $(REVISION) $(if $(4),--lef $(4)))
+
+$(1)/checks/slvt.txt: $(1)/$(FINAL).def checks/slvt_share.py $(LAYOUT_READER) $(4)
+	$$(call own_check,$$@,checks/slvt_share.py $$< $(if $(4),--lef $(4)))
+
+$(1)/checks/routing_layers.txt: $(1)/$(FINAL).def checks/routing_layers.py $(LAYOUT_READER) $(4)
+	$$(call own_check,$$@,checks/routing_layers.py --def $$< $(if $(4),--lef $(4)))
+
+$(1)/checks/clock_%.txt: $(1)/$(FINAL).odb $(1)/$(FINAL).spef flow/clock_report.tcl $(3)
+	@mkdir -p $$(@D)
+	CORNER=$$* SIGNOFF_MODE=func CLOCK_STAGE=$(FINAL) REPORT_FILE=$$@.new $(if $(5),PARTITION_LIBS="$$(subst CORNER,$$(subst S,s,$$(subst F,f,$$*)),$(5))") \
+		$$(call layout,$(2),clock_report,$(3),$(1),checks/clock_$$*)
+	mv $$@.new $$@
+endef
+
+$(eval $(call level_checks,$(BANK),cwa_bank,$(BANK_SDC),,))
+$(eval $(call level_checks,$(CODEC),cwa_codec,$(CODEC_SDC),,))
+$(eval $(call level_checks,$(TOP),cwa_top,$(TOP_SDC),$(BANK_LEF) $(CODEC_LEF),$(BANK)/cwa_bank_CORNER.lib $(CODEC)/cwa_codec_CORNER.lib))
+
+# M6 band of the partitions, channels of the top
+$(BANK)/checks/m6_band.txt: $(BANK)/$(FINAL).def checks/m6_band.py $(LAYOUT_READER)
+	$(call own_check,$@,checks/m6_band.py --def $<)
+
+$(CODEC)/checks/m6_band.txt: $(CODEC)/$(FINAL).def checks/m6_band.py $(LAYOUT_READER)
+	$(call own_check,$@,checks/m6_band.py --def $<)
+
+$(TOP)/checks/channels.txt: $(TOP)/$(FINAL).def checks/channels.py $(LAYOUT_READER) $(BANK_LEF) $(CODEC_LEF)
+	$(call own_check,$@,checks/channels.py --def $< --lef $(BANK_LEF) $(CODEC_LEF))
+
+# SLVT share over the flat design, the top with four banks and the codec
+$(FLAT)/slvt.txt: $(TOP)/$(FINAL).def $(BANK)/$(FINAL).def $(CODEC)/$(FINAL).def checks/slvt_share.py $(LAYOUT_READER)
+	$(call own_check,$@,checks/slvt_share.py $(TOP)/$(FINAL).def $(BANK)/$(FINAL).def $(CODEC)/$(FINAL).def \
+		--lef $(BANK_LEF) $(CODEC_LEF))
+
+# flat timing of the top with every partition's netlist and parasitics, by mode and corner
+FLAT_NETLISTS = $(TOP)/$(FINAL).v $(BANK)/$(FINAL).v $(CODEC)/$(FINAL).v
+FLAT_PARASITICS = $(TOP)/$(FINAL).spef $(BANK)/$(FINAL).spef $(CODEC)/$(FINAL).spef
+FLAT_INSTANCES = u_bank0 $(BANK)/$(FINAL).spef u_bank1 $(BANK)/$(FINAL).spef u_bank2 $(BANK)/$(FINAL).spef \
+	u_bank3 $(BANK)/$(FINAL).spef u_codec $(CODEC)/$(FINAL).spef
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT)/flat_timing_$(mode)_$(corner).txt))
+
+$(FLAT_REPORTS): $(FLAT)/flat_timing_%.txt: $(FLAT_NETLISTS) $(FLAT_PARASITICS) flow/flat_timing.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.new \
+		NETLISTS="$(FLAT_NETLISTS)" TOP_SPEF=$(TOP)/$(FINAL).spef INSTANCE_SPEFS="$(FLAT_INSTANCES)" \
+		$(call layout,cwa_top,flat_timing,$(TOP_SDC),$(FLAT),flat_timing_$*)
+	mv $@.new $@
+
+bank-own-checks: $(addprefix $(BANK)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
+	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
+codec-own-checks: $(addprefix $(CODEC)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
+	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
+top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt \
+	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
+flat-checks: $(FLAT)/slvt.txt $(FLAT_REPORTS)
+
+own-checks: bank-own-checks codec-own-checks top-own-checks flat-checks
