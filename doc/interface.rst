@@ -360,8 +360,9 @@ rising edge of ``clk``. Byte i of ``cw_data`` is written to byte i of the
 line when ``cw_strb[i]`` is 1. A write with a strobe of zeros is accepted,
 counted in ``WRITES`` and can open an entry, but it changes no byte.
 ``cw_ready`` comes from a flop and is high when the input stage can take a
-write in the next cycle. It is low while ``CTRL.ENABLE`` is 0 and while the
-core is in reset.
+write in the next cycle. It is low while ``CTRL.ENABLE`` is 0, while the
+core is in reset and after a core reset until the core has taken its
+configuration (see Reset).
 
 Writes to one bank take effect in the order they were accepted, so for every
 byte the later write wins. Writes to different banks have no order between
@@ -384,8 +385,8 @@ A probe transfers when ``cr_valid`` and ``cr_ready`` are both high at a
 rising edge of ``clk``. ``cr_addr[39:8]`` names the block. ``cr_ready`` is low
 from the cycle after a probe is accepted up to and including the cycle in
 which its answer is on ``fwd_valid``, so one probe is outstanding at a time.
-``cr_ready`` is also low while ``CTRL.ENABLE`` is 0 and while the core is in
-reset.
+``cr_ready`` is also low while ``CTRL.ENABLE`` is 0, while the core is in
+reset and after a core reset until the core has taken its configuration.
 
 A probe is ordered after every write accepted before it or in the same cycle
 as it. ``fwd_hit`` is 1 when the block had at least one entry in its bank
@@ -393,12 +394,22 @@ when the probe looked it up, either open or in flight to memory. That is the
 case exactly when a write to the block accepted no later than the probe has
 not yet retired.
 
-* On a miss, ``fwd_valid`` pulses with ``fwd_hit`` = 0 after a fixed number
-  of cycles once the probe has left the input stage.
+* On a miss, ``fwd_valid`` pulses with ``fwd_hit`` = 0 once the lookup is
+  done.
 * On a hit, the block's open entry is evicted (drained), and ``fwd_valid``
   pulses with ``fwd_hit`` = 1 when every entry of the block that existed at
   the lookup has retired. Its sectors, if it has any, have then been
-  acknowledged on B and its code is in the metadata cache.
+  acknowledged on B.
+
+In both cases the answer also waits until the block's code is in memory.
+When the metadata cache holds the block's row dirty, the row is written back
+(ID 1) and the answer waits for its B response, as it does for a write-back
+of that row that is already outstanding. A metadata write-back therefore
+follows nearly every probe hit. A miss whose row needs no write-back, with
+the metadata cache idle and no older write ahead of the probe, has
+``fwd_valid`` at 1 at the 11th ``clk`` edge after the edge that accepted the
+probe. Any other answer comes later, by the time the metadata cache needs to
+finish its current operation and to write the row back.
 
 An entry that a later write opens for the block is not waited for. A later
 write that merges into the drained entry before its eviction decision is
@@ -657,8 +668,10 @@ CTRL (0x00)
      - RW
      - 0
      - While 1, every bank evicts its open entries, one per cycle, as soon
-       as they are not held. Writes are still accepted, and their entries
-       are evicted too.
+       as they are not held, and the metadata cache writes back every dirty
+       row. Writes are still accepted, and their entries are evicted too.
+       Once STATUS.BUSY reads 0 with DRAIN at 1, the code of every retired
+       block is in memory.
 
 THRESHOLD (0x04)
 ----------------
@@ -745,8 +758,9 @@ STATUS (0x14)
      - RO
      - 0
      - 1 while a write, probe or block is anywhere in the design or an AXI
-       transaction is outstanding. It reads 0 once every accepted write has
-       retired and nothing is outstanding.
+       transaction is outstanding. While DRAIN is 1 it also stays 1 as long
+       as the metadata cache holds a dirty row. It reads 0 once every
+       accepted write has retired and nothing is outstanding.
 
 ERROR (0x18)
 ------------
@@ -824,7 +838,8 @@ sends the whole configuration to the core, together with the bits to clear
 in ERROR, through a four-phase handshake. The core takes a new configuration
 within 12 ``hclk`` cycles of the end of the write's data phase. A read
 straight after a write returns the written value, and the value in effect in
-the core can lag it by up to that time.
+the core can lag it by up to that time. The whole configuration is also sent
+after every core reset (see Reset).
 
 STATUS, ERROR and the counters are copies on ``hclk`` of a snapshot that the
 core sends repeatedly. A value read is at most 16 ``hclk`` cycles old. A
@@ -839,7 +854,8 @@ Reset
 The core side (every ``clk`` port and the core-domain registers) is reset by
 ``rst_n``, and the AHB-Lite port and the configuration registers by
 ``hresetn``. Either can be asserted alone at any time, also in the middle of
-traffic, and ``clk`` and ``hclk`` keep running during a reset. Outstanding
+traffic, and ``clk`` and ``hclk`` keep running during a reset. At power-up
+both are asserted, and they can be released in either order. Outstanding
 AXI transactions are abandoned by a core reset, and the memory side of the
 port is reset with ``rst_n``, so it presents no response while ``rst_n`` is
 low.
@@ -859,9 +875,9 @@ Core reset alone
      - After ``rst_n`` rises
    * - ``cw_ready``, ``cr_ready``
      - 0 from the ``rst_n`` falling edge, without waiting for a clock edge
-     - 0 until the third ``clk`` edge. From then on they follow the input
-       stage, so the first write or probe can be accepted on the fourth
-       ``clk`` edge and is handled like any other.
+     - 0 until the core has taken the configuration sent after the reset
+       (see below). From the next ``clk`` edge on they follow ENABLE and the
+       input stage, and the first write or probe is handled like any other.
    * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``
      - 0 from the ``rst_n`` falling edge, without waiting for a clock edge
      - 0 until there is traffic
@@ -894,15 +910,23 @@ sampled before ``rst_n`` fell completes with OKAY. The first access sampled
 at the third ``hclk`` edge after ``rst_n`` rises gets OKAY and reads 0 or a
 value the core has reached since.
 
-The core leaves reset with the reset values of the configuration (CTRL =
-0x1, THRESHOLD = 8, TIMEOUT = 1024, META_BASE = 0) and with every ERROR bit
-and counter at 0. Once the fabric side sees the core reset end, it sends the
-configuration registers' current values, and from 6 ``hclk`` cycles after
-``rst_n`` rises the configuration in effect equals the read-back values.
-Writes accepted before then are handled with the reset-value configuration.
-Note that with ENABLE programmed to 0, ``cw_ready`` and ``cr_ready`` can rise
-in that interval. A register written during the core reset is sent in the
-same transfer.
+The core's copy of the configuration is reset to ENABLE = 0, DRAIN = 0,
+THRESHOLD = 8, TIMEOUT = 1024 and META_BASE = 0, and every ERROR bit and
+counter to 0. After every core reset the fabric side sends the current values
+of all configuration registers, and a register written during the core reset
+is sent in the same transfer. The request rises at the third ``hclk`` edge
+after ``rst_n`` rises. The core takes the configuration at the third ``clk``
+edge after that, or at the fourth when its synchronizer resolves late, and
+``cw_ready`` and ``cr_ready`` can rise at the next ``clk`` edge. At the
+nominal clocks this is at most 3 x 2.5 ns + 5 x 0.888 ns, about 12 ns after
+``rst_n`` rises, which is within 5 ``hclk`` or 14 ``clk`` cycles. No write or probe
+is accepted before the configuration has arrived, and from then on the
+configuration in effect equals the read-back values. With ENABLE programmed
+to 0 the ready ports stay low.
+
+When the core reset ends while ``hresetn`` is low, as it can at power-up, the
+transfer waits for the fabric reset. It then carries the registers' reset
+values, and the timing above counts from ``hresetn`` rising instead.
 
 Fabric reset alone
 ------------------
@@ -926,7 +950,7 @@ Fabric reset alone
    * - configuration in the core
      - unchanged
      - unchanged until the next write of a configuration register or of
-       ERROR
+       ERROR, or the next core reset
    * - STATUS, ERROR, counters
      - ``hclk`` copies cleared. The core's values are kept.
      - read 0 until the core's next snapshot arrives, at most 16 ``hclk``
@@ -941,9 +965,10 @@ core keeps its configuration, the values in effect can differ from the
 read-back values after a fabric reset. The next write of any configuration
 register or of ERROR sends every configuration register, so software must
 write all of them again, ``META_BASE`` included, before relying on them. A
-configuration transfer that is under way when ``hresetn`` asserts either
-completes with the values being sent or has no effect. The core never takes
-a partial configuration or the reset values from it.
+configuration transfer that has started when ``hresetn`` asserts completes
+with the values being sent, and a pending one that has not started is
+dropped. The core takes neither a partial configuration nor the reset values
+from a fabric reset alone.
 
 
 Ordering and collisions

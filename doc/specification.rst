@@ -354,7 +354,9 @@ the set of matching entries (16 bits) and every matching OPEN entry gets its
 drain flag. When every recorded entry has retired the bank pulses
 ``fwd_valid`` with ``fwd_hit`` = 1. An entry opened for the block after the
 probe is not waited for. Only one probe is outstanding in the whole design.
-``fwd_data`` and ``fwd_mask`` are tied low in the base revision.
+``fwd_data`` and ``fwd_mask`` are tied low in the base revision. The top
+passes the bank's answer on only once the block's metadata row is clean in
+memory (Metadata cache).
 
 ``sts_busy`` is registered and is high while any entry is allocated, a
 probe waits or an operation is in the bank input register.
@@ -390,8 +392,12 @@ in the first stage.
 
 Retires go from the back end's ``ret_`` flops to the bank named by
 ``ret_bank`` through one register. Probe answers return through the 2:1
-register of the pair, a 2:1 register between the pairs and the top's output
-flops, and ``cr_ready`` rises again in the cycle after ``fwd_valid``.
+register of the pair and a 2:1 register between the pairs. The probe return
+takes the probed block address from the steer register that carries the
+probe. The register between the pairs sends it to the metadata controller as
+``clean_req`` with ``clean_block``, and the answer waits in a flop until
+``clean_done`` returns. It then goes to the top's output flops, and
+``cr_ready`` rises again in the cycle after ``fwd_valid``.
 
 
 Codec
@@ -555,11 +561,33 @@ a miss installs the row clean. A waiting lookup goes ahead of the next
 update, because a fill waits for it. Only lookups read codes. A reserved
 code read by a lookup is returned as code 0 and sets ``RESERVED_CODE``.
 
+Two more operations write a dirty row back without a miss and leave it valid
+and clean in the cache. Without them the code of a retired block could stay
+in the cache alone, and memory, a later core reset or any other reader of the
+table would see the block's old code.
+
+* A probe answer is held in the top until the probed block's row is clean in
+  memory. When the bank answers, hit or miss, the top passes the block
+  address to the controller. If the set is valid and dirty and holds the
+  block's tag, the row is written back and its dirty bit cleared, and the
+  controller reports the row clean on that write-back's B response. If a
+  write-back of the row is already outstanding, it reports on that B
+  response. Otherwise it reports at once.
+* While ``cfg_drain`` is 1, the controller steps through the sets in order,
+  one per idle cycle, and writes back every dirty row it finds, one at a
+  time. The dirty bit is cleared when the write-back is issued.
+
+The controller serves a waiting lookup first, then a probe, then the next
+update, and a drain write-back last. A probe goes ahead of updates so that a
+stream of updates cannot hold its answer back.
+
 A metadata read that returns an error is never installed and its set stays
 invalid. A waiting update is dropped, ``META_READ`` is set and the block
 counts as code-done, so it retires. A waiting lookup returns code 0 and sets
 ``META_READ``. Lookups and updates never concern the same block at once,
-because of the in-flight hold, so their order is free.
+because of the in-flight hold, so their order is free. A write-back that
+returns an error counts as done, like any other, so a waiting probe is still
+answered and drain all still ends, with ``META_WRITE`` set.
 
 
 AXI4 master and registers
@@ -578,10 +606,23 @@ four event counters, all listed in interface.rst (Registers). The
 configuration crosses to ``clk`` as a held snapshot with a four-phase request
 and acknowledge, captured by the core only on the rising edge of its
 synchronized request. The snapshot is ENABLE, DRAIN, THRESHOLD, TIMEOUT,
-META_BASE and the error-clear mask. A write to a configuration register or
-to ERROR marks a transfer pending, and the next transfer sends the current
-values. The fabric side also sends the configuration when it sees the core
-reset end, and a fabric reset alone sends nothing (interface.rst, Reset).
+META_BASE and the error-clear mask. The holds load only at a launch, which
+needs both the request and the synchronized acknowledge low, and they have
+no reset. A write to a configuration register or to ERROR marks a transfer
+pending, and the next transfer sends the current values.
+
+A second flag on ``hclk`` asks for a transfer after every core reset. It is
+set while the fabric side sees the core in reset, cleared by the launch and
+left alone by ``hresetn``. A core reset that ends during a fabric reset, as
+at power-up, is therefore followed by a transfer as soon as the fabric reset
+ends. A fabric reset alone sends nothing. The request flop and the
+acknowledge synchronizer are reset by the fabric side's view of the core
+reset and not by ``hresetn``. A fabric reset then lets a started transfer
+complete, and the acknowledge that the next launch waits for is the core's
+and not a reset value. The core's copy of ENABLE resets to 0, which keeps
+``cw_ready`` and ``cr_ready`` low after a core reset until the first transfer
+has been captured (interface.rst, Reset).
+
 Status crosses the other way as a held snapshot of BUSY, the error bits and
 the four counters, sent repeatedly with its own four-phase channel. The
 ``hclk`` copies are cleared while the fabric side sees the core in reset.
@@ -592,7 +633,9 @@ between the clocks.
 ``STATUS.BUSY`` is the OR of ``front_busy`` (every bank's ``sts_busy`` and
 the front end's own occupancy) and the back end's activity (update queue not
 empty, metadata controller busy or its write-back unanswered, requests or W
-beats waiting in the AXI4 master).
+beats waiting in the AXI4 master). While ``cfg_drain`` is 1 the back end also
+counts as active as long as any dirty bit is set, so BUSY falls only once
+every dirty row has been written back and answered.
 
 
 Partition interfaces
@@ -918,6 +961,14 @@ ports connect straight to the codec ports of the same name.
    * - ``front_busy``
      - in
      - OR of the banks' ``sts_busy`` and the front end's occupancy
+   * - ``clean_req``, ``clean_block[31:0]``
+     - in
+     - pulse from a flop when a bank has answered the probe, and the
+       probed block address, held until ``clean_done``
+   * - ``clean_done``
+     - out
+     - pulse from a flop, the probed block's metadata row is clean in
+       memory
 
 Boundary budgets
 ----------------

@@ -153,22 +153,29 @@ module cwa_ahb_regs (
     end
   end
 
-  // send to the core after a write, and again when the core leaves reset
-  logic core_seen_q;
-  logic core_released;
+  // send to the core after a write, and after every core reset
+  logic write_pending;
+  logic core_unconfigured;
 
-  assign core_released = core_seen_rst_n && !core_seen_q;
-
-  // resets to 1, so that hresetn alone sends nothing
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
-      core_seen_q <= 1'b1;
-      send <= 1'b0;
+      write_pending <= 1'b0;
     end else begin
-      core_seen_q <= core_seen_rst_n;
-      send <= (send && !launch) || write_config_q || write_error || core_released;
+      write_pending <= (write_pending && !launch) || write_config_q || write_error;
     end
   end
+
+  // hresetn must not clear this, or a core reset that ends inside a fabric
+  // reset (as at power-up) would leave the core without its configuration
+  always_ff @(posedge hclk) begin
+    if (!core_seen_rst_n) begin
+      core_unconfigured <= 1'b1;
+    end else if (launch) begin
+      core_unconfigured <= 1'b0;
+    end
+  end
+
+  assign send = write_pending || core_unconfigured;
 
   // error bits to clear, dropped while the core is in reset
   always_ff @(posedge hclk) begin

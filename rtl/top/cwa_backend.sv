@@ -31,6 +31,10 @@ module cwa_backend (
   input  logic meta_upd_write,
   output logic meta_upd_credit,
 
+  input  logic clean_req,
+  input  logic [31:0] clean_block,
+  output logic clean_done,
+
   output logic ret_valid,
   output logic [1:0] ret_bank,
   output logic [3:0] ret_entry,
@@ -152,6 +156,7 @@ module cwa_backend (
     .clk(clk),
     .rst_n(core_rst_n),
     .meta_base(cfg_meta_base),
+    .drain(cfg_drain),
     .apply_valid(apply_valid),
     .apply_block(apply_block),
     .apply_code(apply_code),
@@ -160,6 +165,9 @@ module cwa_backend (
     .meta_req_block(meta_req_block),
     .meta_rsp_valid(meta_rsp_valid),
     .meta_rsp_code(meta_rsp_code),
+    .clean_req(clean_req),
+    .clean_block(clean_block),
+    .clean_done(clean_done),
     .writeback_valid(writeback_valid),
     .writeback_addr(writeback_addr),
     .writeback_row(writeback_row),

@@ -21,7 +21,9 @@ module cwa_config_cdc (
   output logic [4:0] error_clear
 );
 
-  localparam logic RESET_ENABLE = 1'b1;
+  // the core's ENABLE starts at 0, which keeps the ready ports low until the
+  // first transfer after a core reset
+  localparam logic RESET_ENABLE = 1'b0;
   localparam logic [4:0] RESET_THRESHOLD = 5'd8;
   localparam logic [15:0] RESET_TIMEOUT = 16'd1024;
 
@@ -39,10 +41,12 @@ module cwa_config_cdc (
   logic [4:0] hold_clear_q;
 
   // four-phase request, a new transfer only after the acknowledge has fallen
-  assign launch = send && !request_q && !acknowledge_sync && core_seen_rst_n;
+  assign launch = send && !request_q && !acknowledge_sync && fabric_rst_n && core_seen_rst_n;
 
+  // hresetn leaves the handshake alone, so a transfer under way completes and
+  // no launch can follow a request that the core may still capture
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n || !core_seen_rst_n) begin
+    if (!core_seen_rst_n) begin
       request_q <= 1'b0;
     end else if (launch) begin
       request_q <= 1'b1;
@@ -51,7 +55,7 @@ module cwa_config_cdc (
     end
   end
 
-  // held data survives hresetn, so a transfer cut short by it can only deliver values already sent
+  // held data, loaded only at a launch
   always_ff @(posedge hclk) begin
     if (launch) begin
       hold_enable_q <= enable_in;
@@ -65,7 +69,7 @@ module cwa_config_cdc (
 
   cwa_sync u_acknowledge_sync (
     .clk(hclk),
-    .rst_n(fabric_rst_n),
+    .rst_n(core_seen_rst_n),
     .d(request_seen_q),
     .q(acknowledge_sync)
   );
@@ -101,5 +105,9 @@ module cwa_config_cdc (
       end
     end
   end
+
+  // checks
+  assert property (@(posedge hclk) (request_q || acknowledge_sync) |=> $stable({hold_enable_q, hold_drain_q, hold_threshold_q, hold_timeout_q, hold_meta_base_q, hold_clear_q}));
+  assert property (@(posedge hclk) launch |-> !request_q && !acknowledge_sync);
 
 endmodule

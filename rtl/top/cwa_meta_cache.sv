@@ -2,6 +2,7 @@ module cwa_meta_cache (
   input  logic clk,
   input  logic rst_n,
   input  logic [39:3] meta_base,
+  input  logic drain,
 
   input  logic apply_valid,
   input  logic [31:0] apply_block,
@@ -12,6 +13,10 @@ module cwa_meta_cache (
   input  logic [31:0] meta_req_block,
   output logic meta_rsp_valid,
   output logic [2:0] meta_rsp_code,
+
+  input  logic clean_req,
+  input  logic [31:0] clean_block,
+  output logic clean_done,
 
   output logic writeback_valid,
   output logic [39:3] writeback_addr,
@@ -38,17 +43,33 @@ module cwa_meta_cache (
     CAPTURE,
     EVICT,
     FETCH,
-    AWAIT
+    AWAIT,
+    SETTLE
   } state_t;
+
+  // a probe cleans the row of one block, a drain flush the row of one set
+  typedef enum logic [1:0] {
+    OP_UPDATE,
+    OP_LOOKUP,
+    OP_PROBE,
+    OP_DRAIN
+  } op_t;
 
   state_t state_q;
 
   // operation in progress
-  logic op_lookup_q;
+  op_t op_q;
   logic [31:0] op_block_q;
   logic [2:0] op_code_q;
   logic lookup_pending_q;
   logic [31:0] lookup_block_q;
+  logic clean_pending_q;
+  logic [31:0] clean_block_q;
+  logic clean_done_q;
+
+  // drain walks the sets in order
+  logic [7:0] scan_q;
+  logic dirty_seen_q;
 
   // the open row equals the SRAM row at row_set_q once loaded
   logic [7:0] row_set_q;
@@ -96,6 +117,7 @@ module cwa_meta_cache (
   logic tag_match;
   logic [3:0] stored_code;
   logic fetch_blocked;
+  logic flush_op;
   logic [63:0] beat_row;
 
   assign op_set = op_block_q[11:4];
@@ -108,18 +130,23 @@ module cwa_meta_cache (
   assign tag_match = row_tag_q == op_tag;
   assign stored_code = row_data_q[4*op_nibble +: 4];
   assign fetch_blocked = writeback_pending_q && writeback_line_q == op_line;
+  assign flush_op = op_q == OP_PROBE || op_q == OP_DRAIN;
   assign beat_row = meta_beat_data[64*fetch_addr_q[4:3] +: 64];
 
   // an update is done on a hit, or dropped when its row read fails
-  assign apply_done = !op_lookup_q
+  assign apply_done = op_q == OP_UPDATE
                       && ((state_q == CHECK && set_valid && row_here && tag_match)
                           || (state_q == AWAIT && meta_beat_valid && meta_beat_error));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      op_lookup_q <= 1'b0;
+      op_q <= OP_UPDATE;
       lookup_pending_q <= 1'b0;
+      clean_pending_q <= 1'b0;
+      clean_done_q <= 1'b0;
+      scan_q <= '0;
+      dirty_seen_q <= 1'b0;
       valid_q <= '0;
       dirty_q <= '0;
       mark_dirty_q <= 1'b0;
@@ -142,8 +169,12 @@ module cwa_meta_cache (
       meta_rsp_valid_q <= 1'b0;
       meta_read_error_q <= 1'b0;
       reserved_code_q <= 1'b0;
+      clean_done_q <= 1'b0;
       mark_dirty_q <= 1'b0;
       drop_valid_q <= 1'b0;
+
+      // a dirty bit marked in this cycle shows in dirty_q one cycle later
+      dirty_seen_q <= mark_dirty_q || |dirty_q;
 
       if (mark_dirty_q) begin
         dirty_q[op_set] <= 1'b1;
@@ -154,6 +185,9 @@ module cwa_meta_cache (
 
       if (meta_req) begin
         lookup_pending_q <= 1'b1;
+      end
+      if (clean_req) begin
+        clean_pending_q <= 1'b1;
       end
       if (writeback_taken) begin
         writeback_valid_q <= 1'b0;
@@ -166,27 +200,42 @@ module cwa_meta_cache (
       end
 
       case (state_q)
-        // lookups first, they hold up a fill
+        // lookups first, they hold up a fill, and drain flushes last
         IDLE: begin
           if (lookup_pending_q) begin
-            op_lookup_q <= 1'b1;
+            op_q <= OP_LOOKUP;
             lookup_pending_q <= 1'b0;
             state_q <= CHECK;
-          end else if (apply_valid) begin
-            op_lookup_q <= 1'b0;
+          end else if (clean_pending_q) begin
+            op_q <= OP_PROBE;
+            clean_pending_q <= 1'b0;
             state_q <= CHECK;
+          end else if (apply_valid) begin
+            op_q <= OP_UPDATE;
+            state_q <= CHECK;
+          end else if (drain) begin
+            scan_q <= scan_q + 8'd1;
+            if (dirty_q[scan_q]) begin
+              op_q <= OP_DRAIN;
+              state_q <= CHECK;
+            end
           end
         end
 
+        // a drain flush writes back whatever row its set holds, a probe only the probed block's row
         CHECK: begin
-          if (!set_valid) begin
+          if (flush_op && !(set_valid && set_dirty)) begin
+            state_q <= op_q == OP_PROBE ? SETTLE : IDLE;
+          end else if (!set_valid) begin
             state_q <= FETCH;
           end else if (!row_here) begin
             data_enable_q <= 1'b1;
             tag_enable_q <= 1'b1;
             state_q <= READ;
+          end else if (flush_op) begin
+            state_q <= op_q == OP_DRAIN || tag_match ? EVICT : SETTLE;
           end else if (tag_match) begin
-            if (op_lookup_q) begin
+            if (op_q == OP_LOOKUP) begin
               meta_rsp_valid_q <= 1'b1;
               reserved_code_q <= stored_code > 4'd4;
             end else begin
@@ -211,14 +260,20 @@ module cwa_meta_cache (
           state_q <= CHECK;
         end
 
-        // one write-back outstanding at a time
+        // one write-back outstanding at a time, and a flushed row stays valid
         EVICT: begin
           if (!writeback_pending_q) begin
             writeback_valid_q <= 1'b1;
             writeback_pending_q <= 1'b1;
-            valid_q[op_set] <= 1'b0;
             dirty_q[op_set] <= 1'b0;
-            state_q <= FETCH;
+            if (op_q == OP_PROBE) begin
+              state_q <= SETTLE;
+            end else if (op_q == OP_DRAIN) begin
+              state_q <= IDLE;
+            end else begin
+              valid_q[op_set] <= 1'b0;
+              state_q <= FETCH;
+            end
           end
         end
 
@@ -235,7 +290,7 @@ module cwa_meta_cache (
           if (meta_beat_valid) begin
             if (meta_beat_error) begin
               meta_read_error_q <= 1'b1;
-              meta_rsp_valid_q <= op_lookup_q;
+              meta_rsp_valid_q <= op_q == OP_LOOKUP;
               state_q <= IDLE;
             end else begin
               valid_q[op_set] <= 1'b1;
@@ -245,6 +300,14 @@ module cwa_meta_cache (
               tag_write_q <= 1'b1;
               state_q <= CHECK;
             end
+          end
+        end
+
+        // the probe is answered once no write-back of its row is unanswered
+        SETTLE: begin
+          if (!fetch_blocked) begin
+            clean_done_q <= 1'b1;
+            state_q <= IDLE;
           end
         end
 
@@ -260,14 +323,21 @@ module cwa_meta_cache (
     if (meta_req) begin
       lookup_block_q <= meta_req_block;
     end
+    if (clean_req) begin
+      clean_block_q <= clean_block;
+    end
 
     case (state_q)
       IDLE: begin
         if (lookup_pending_q) begin
           op_block_q <= lookup_block_q;
+        end else if (clean_pending_q) begin
+          op_block_q <= clean_block_q;
         end else if (apply_valid) begin
           op_block_q <= apply_block;
           op_code_q <= apply_code;
+        end else if (drain) begin
+          op_block_q <= {20'd0, scan_q, 4'd0};
         end
       end
 
@@ -276,9 +346,9 @@ module cwa_meta_cache (
           ram_addr_q <= op_set;
         end
         if (set_valid && row_here && tag_match) begin
-          if (op_lookup_q) begin
+          if (op_q == OP_LOOKUP) begin
             meta_rsp_code_q <= stored_code > 4'd4 ? cwa_pkg::CODE_RAW : stored_code[2:0];
-          end else begin
+          end else if (op_q == OP_UPDATE) begin
             // masked write of the whole row, because a part-select write at a variable index
             // comes out of synthesis as a select below bit 0, which some simulators misread
             row_data_q <= (row_data_q & ~(64'hf << 4*op_nibble)) | ({61'd0, op_code_q} << 4*op_nibble);
@@ -355,12 +425,18 @@ module cwa_meta_cache (
   assign meta_read_addr = fetch_addr_q[39:5];
   assign meta_read_error = meta_read_error_q;
   assign reserved_code = reserved_code_q;
-  assign busy = state_q != IDLE || lookup_pending_q || writeback_pending_q;
+  assign clean_done = clean_done_q;
+
+  // software sees drain all complete only once every dirty row has been written back and answered
+  assign busy = state_q != IDLE || lookup_pending_q || clean_pending_q || writeback_pending_q || (drain && dirty_seen_q);
 
   // a tag is only written with its row
   tag_with_row: assert property (@(posedge clk) disable iff (!rst_n) tag_write_q |-> data_write_q);
   op_held: assert property (@(posedge clk) disable iff (!rst_n) (mark_dirty_q || drop_valid_q) |-> $stable(op_block_q));
   one_lookup: assert property (@(posedge clk) disable iff (!rst_n) !(meta_req && lookup_pending_q));
+  one_clean: assert property (@(posedge clk) disable iff (!rst_n) !(clean_req && clean_pending_q));
+  dirty_is_valid: assert property (@(posedge clk) disable iff (!rst_n) (dirty_q & ~valid_q) == '0);
+  flush_never_reads: assert property (@(posedge clk) disable iff (!rst_n) state_q == FETCH |-> !flush_op);
   beat_awaited: assert property (@(posedge clk) disable iff (!rst_n) meta_beat_valid |-> state_q == AWAIT);
 
 endmodule

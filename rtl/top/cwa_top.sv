@@ -183,6 +183,11 @@ module cwa_top (
   logic         meta_upd_write;
   logic         meta_upd_credit;
 
+  // probed block's metadata row
+  logic         clean_req;
+  logic [31:0]  clean_block;
+  logic         clean_done;
+
   // the line offset is ignored, and the top's own scan chains are stitched by the flow
   logic [5:0]   unused_cw_offset;
   logic [5:0]   unused_cr_offset;
@@ -567,8 +572,14 @@ module cwa_top (
   cwa_probe_return u_probe_return (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .pair_in_valid  (pair_in_valid),
+    .pair_in_probe  (pair_in_probe),
+    .pair_in_block  (pair_in_block),
     .bank_fwd_valid (bank_fwd_valid),
     .bank_fwd_hit   (bank_fwd_hit),
+    .clean_req      (clean_req),
+    .clean_block    (clean_block),
+    .clean_done     (clean_done),
     .fwd_valid      (fwd_valid),
     .fwd_hit        (fwd_hit)
   );
@@ -622,6 +633,9 @@ module cwa_top (
     .meta_upd_entry  (meta_upd_entry),
     .meta_upd_write  (meta_upd_write),
     .meta_upd_credit (meta_upd_credit),
+    .clean_req       (clean_req),
+    .clean_block     (clean_block),
+    .clean_done      (clean_done),
     .ret_valid       (ret_valid),
     .ret_bank        (ret_bank),
     .ret_entry       (ret_entry),
