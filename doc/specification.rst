@@ -1233,6 +1233,23 @@ register (cycles 1 to 5 of the write path table). The limit is 7, leaving 2
 cycles for repeater stages in the spine. An added stage also adds one entry
 of reserve, as above.
 
+Assertions in the RTL check the bound in every simulation. In ``cwa_bank``,
+``write_reaches_valid_row`` requires a write taken by the bank input register
+to write its line's byte-valid row exactly 3 edges later,
+``write_apart_from_fill`` requires that no fill takes that edge, and
+``valid_row_only_from_write`` requires every byte-valid write that is not a
+fill to come from such a write. In ``cwa_top``, ``write_within_top_share``
+requires the bank input register to take a write at most 4 edges after the
+top's input register took it. A cycle in a skid entry is not counted while the
+write's bank is stopped by ``in_stop`` or by a fill line in the first fill
+stage, or while an older operation takes the one issue slot, because the bound
+is stated for a write that nothing contends with. Every cycle after issue
+counts, so a repeater stage is charged in full. ``write_arrives_after_issue``
+keeps the count in step: no write reaches a bank without having issued. A
+repeater stage added to the write broadcast alone moves writes into the cycle
+of fill lines, which ``write_apart_from_fill`` reports, so the fill broadcast
+needs the same stage.
+
 Block rate
 ----------
 

@@ -332,23 +332,30 @@ module cwa_bank
   assign fwd_mask = '0;
   assign scan_out = '0;
 
-  // checks: a write captured by the input register reaches the byte-valid
-  // SRAM three edges later, and no SRAM reads the row it writes
-  logic [1:0] write_history_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_history_q <= '0;
-    end else begin
-      write_history_q <= {write_history_q[0], request_write};
-    end
-  end
-
+  // checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (write_history_q[1] == (write_enable & ~write_fill));
       assert (!(read_enable && write_enable && read_row == write_row));
     end
   end
+
+  // write bound
+  // edges from the input register to the byte-valid SRAM, the bank's share of
+  // the 7-cycle bound
+  localparam int WRITE_EDGES = 3;
+
+  logic taken_write;
+  logic [5:0] request_row;
+
+  assign taken_write = in_valid & ~in_probe & rst_n;
+  assign request_row = {slot_entry, in_line_q};
+
+  // a reset inside the window drops the write
+  write_reaches_valid_row: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(taken_write, WRITE_EDGES) && $past(rst_n, 2) && $past(rst_n) |-> write_enable && write_row == $past(request_row, WRITE_EDGES - 1));
+  write_apart_from_fill: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(taken_write, WRITE_EDGES) && $past(rst_n, 2) && $past(rst_n) |-> !write_fill);
+  valid_row_only_from_write: assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable && !write_fill |-> $past(taken_write, WRITE_EDGES));
 
 endmodule

@@ -242,8 +242,7 @@ module cwa_input_stage (
   end
 
   // a fresh write goes to its steer register in the next cycle unless its
-  // bank is stopped or an older operation takes the issue slot first, which
-  // is the top's share of the 7-cycle write bound
+  // bank is stopped or an older operation takes the issue slot first
   for (genvar s = 0; s < 2; s++) begin : g_pass
     logic clear_path;
 

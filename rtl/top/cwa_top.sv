@@ -82,6 +82,7 @@ module cwa_top (
   logic [2:0]   steer_history;
 
   // write and probe issue
+  logic [3:0]   issue_stop;
   logic [3:0]   issue_valid;
   logic         issue_probe;
   logic [29:0]  issue_block;
@@ -91,6 +92,8 @@ module cwa_top (
   logic [1:0]   pair_waiting;
 
   // steer registers, one per bank pair
+  logic [3:0]   bank_in_valid;
+  logic [3:0]   bank_in_probe;
   logic [1:0]   pair_in_valid [2];
   logic         pair_in_probe [2];
   logic [29:0]  pair_in_block [2];
@@ -240,6 +243,8 @@ module cwa_top (
   );
 
   // input stage and steering
+  assign issue_stop = bank_in_stop | fill_stop;
+
   cwa_input_stage u_input_stage (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -253,7 +258,7 @@ module cwa_top (
     .cr_ready       (cr_ready),
     .cr_addr        (cr_addr[39:6]),
     .probe_answered (fwd_valid),
-    .in_stop        (bank_in_stop | fill_stop),
+    .in_stop        (issue_stop),
     .issue_valid    (issue_valid),
     .issue_probe    (issue_probe),
     .issue_block    (issue_block),
@@ -300,6 +305,9 @@ module cwa_top (
   end
 
   // banks
+  assign bank_in_valid = {pair_in_valid[1], pair_in_valid[0]};
+  assign bank_in_probe = {{2{pair_in_probe[1]}}, {2{pair_in_probe[0]}}};
+
   // Bank-indexed vectors here are in slot order, slot = {pair, position in pair}.
   // A pair is a bank above the spine and the mirrored one below it, so slot s
   // holds bank {s[0], s[1]}: slots 0 to 3 are u_bank0, u_bank2, u_bank1, u_bank3.
@@ -310,8 +318,8 @@ module cwa_top (
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:0]),
     .scan_out      (scan_out[7:0]),
-    .in_valid      (pair_in_valid[0][0]),
-    .in_probe      (pair_in_probe[0]),
+    .in_valid      (bank_in_valid[0]),
+    .in_probe      (bank_in_probe[0]),
     .in_block      (pair_in_block[0]),
     .in_line       (pair_in_line[0]),
     .in_data       (pair_in_data[0]),
@@ -349,8 +357,8 @@ module cwa_top (
     .test_mode     (test_mode),
     .scan_in       (scan_in[23:16]),
     .scan_out      (scan_out[23:16]),
-    .in_valid      (pair_in_valid[0][1]),
-    .in_probe      (pair_in_probe[0]),
+    .in_valid      (bank_in_valid[1]),
+    .in_probe      (bank_in_probe[1]),
     .in_block      (pair_in_block[0]),
     .in_line       (pair_in_line[0]),
     .in_data       (pair_in_data[0]),
@@ -388,8 +396,8 @@ module cwa_top (
     .test_mode     (test_mode),
     .scan_in       (scan_in[15:8]),
     .scan_out      (scan_out[15:8]),
-    .in_valid      (pair_in_valid[1][0]),
-    .in_probe      (pair_in_probe[1]),
+    .in_valid      (bank_in_valid[2]),
+    .in_probe      (bank_in_probe[2]),
     .in_block      (pair_in_block[1]),
     .in_line       (pair_in_line[1]),
     .in_data       (pair_in_data[1]),
@@ -427,8 +435,8 @@ module cwa_top (
     .test_mode     (test_mode),
     .scan_in       (scan_in[31:24]),
     .scan_out      (scan_out[31:24]),
-    .in_valid      (pair_in_valid[1][1]),
-    .in_probe      (pair_in_probe[1]),
+    .in_valid      (bank_in_valid[3]),
+    .in_probe      (bank_in_probe[3]),
     .in_block      (pair_in_block[1]),
     .in_line       (pair_in_line[1]),
     .in_data       (pair_in_data[1]),
@@ -685,5 +693,72 @@ module cwa_top (
     .evt_probe       (evt_probe),
     .front_busy      (front_busy)
   );
+
+  // write bound
+  // the bank takes 3 of the 7 edges, which leaves the top 4 from its input
+  // register to the bank's; cycles a write waits in a skid entry while its bank
+  // is stopped (in_stop or a fill line in the first fill stage) or an older
+  // operation takes the issue slot are not counted, because the bound holds for
+  // a write that nothing contends with
+  localparam int TOP_WRITE_EDGES = 4;
+  localparam int BOUND_DEPTH = 8;
+
+  logic [1:0] cw_slot;
+  logic       issue_busy;
+
+  assign cw_slot = {cw_addr[8], cw_addr[9]};
+  assign issue_busy = |issue_valid;
+
+  for (genvar b = 0; b < 4; b++) begin : g_write_bound
+    logic       accepted;
+    logic       issued;
+    logic       arrived;
+    logic       held;
+    logic [3:0] count_q;
+    logic [3:0] sent_q;
+    logic [2:0] age_q [BOUND_DEPTH];
+    logic [2:0] stepped [BOUND_DEPTH + 1];
+
+    assign accepted = cw_valid & cw_ready & (cw_slot == 2'(b));
+    assign issued = issue_valid[b] & ~issue_probe;
+    assign arrived = bank_in_valid[b] & ~bank_in_probe[b];
+    assign held = issue_stop[b] | issue_busy;
+
+    // writes in flight, oldest first; the first sent_q of them have issued
+    always_comb begin
+      for (int i = 0; i < BOUND_DEPTH; i++) begin
+        stepped[i] = age_q[i];
+        if ((i < int'(sent_q) || (issued && i == int'(sent_q)) || !held) && age_q[i] != 3'd7) begin
+          stepped[i] = age_q[i] + 3'd1;
+        end
+      end
+      stepped[BOUND_DEPTH] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        count_q <= '0;
+        sent_q <= '0;
+      end else begin
+        count_q <= count_q + 4'(accepted) - 4'(arrived);
+        sent_q <= sent_q + 4'(issued) - 4'(arrived);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < BOUND_DEPTH; i++) begin
+        if (accepted && i == int'(count_q) - int'(arrived)) begin
+          age_q[i] <= '0;
+        end else begin
+          age_q[i] <= arrived ? stepped[i + 1] : stepped[i];
+        end
+      end
+    end
+
+    write_within_top_share: assert property (@(posedge clk) disable iff (!core_rst_n)
+      count_q != 0 |-> age_q[0] < 3'(TOP_WRITE_EDGES));
+    write_arrives_after_issue: assert property (@(posedge clk) disable iff (!core_rst_n)
+      arrived |-> sent_q != 0);
+  end
 
 endmodule
