@@ -122,3 +122,13 @@ which makes the routed setup slack look better than the tree's. This has not
 been compared with sign-off. The route uses the bank's own layer settings
 (signals M2 to M6, clock M4 to M6) and leaves M1 to the cells' pins and
 rails.
+
+Correction
+----------
+
+The timer kept its estimates after ``extract_parasitics`` until the
+parasitics were written and read back, which the layout tool says only in an
+information line. The detailed-route column above is therefore on estimates,
+not extracted wires, and the early clock and the +78.6 ps came from that.
+Since run 010 every routed figure is taken after ``write_spef`` and
+``read_spef``.
