@@ -6,6 +6,12 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
+# thread counts of synthesis and layout, pinned a level: synthesis and placement repeat exactly only at the same
+# count, and these made the recorded runs
+THREADS_cwa_bank = 4
+THREADS_cwa_codec = 8
+THREADS_cwa_top = 8
+
 BANK ?= $(BUILD)/cwa_bank
 BANK_RTL ?= rtl/cwa_pkg.sv rtl/common/cwa_rf64x64.sv $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC ?= constraints/cwa_bank.sdc
