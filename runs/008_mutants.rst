@@ -61,3 +61,81 @@ still survive.
 
 The "all" group sits exactly at its bar, so a survivor more in another draw
 fails it.
+
+Check after the metadata flush
+------------------------------
+
+On the RTL with the metadata flush, the configuration resend and the split
+event counters, the mutant check at first built no bench. The write-bound
+checker and three directed runs read signals inside the design, which the
+flattened netlist of the mutant flow does not have. These reads now come
+from a tap module (``tb/cwa_top_taps.sv``) that only the simulator's file
+list binds into ``cwa_top``. Without it the bench skips the write bound, the
+bank SRAM write counts of fill_collision, the configuration timing of
+config_resend and the core's META_BASE in fabric_config, and fill_collision
+counts fill R beats that meet a waiting write instead of fill lines.
+
+The draw on that bench, in 867 s at 3 threads::
+
+    all:     86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Answer
+   * - ``rtl/bank/cwa_bank_victim.sv:43``
+     - reset condition of the age bit of entries 5 and 6 inverted in
+       ``u_bank1``, so the bit is held at 0 while running
+     - drain all must write eleven full blocks of every bank, in entries 0
+       to 10, oldest first (evict run)
+   * - ``rtl/bank/cwa_bank_entries.sv:236``
+     - idle counter of entry 4 held at 0 in ``u_bank1``
+     - eleven full blocks a bank, one in each of entries 0 to 10, must each
+       be written no earlier than the timeout of 1000 cycles after its last
+       write and within 1800 cycles (evict run)
+   * - ``rtl/bank/cwa_bank_entries.sv:203``
+     - a fill of line 0 no longer sets the written flag of entry 14 in
+       ``u_bank3``
+     - equivalent: a bank stops at 12 allocated entries and two more writes
+       can arrive, so entries 14 and 15 are never allocated, filled or
+       streamed
+   * - ``rtl/top/cwa_meta_cache.sv:227``
+     - the clean-conflict drop of a set's valid bit taken in FETCH instead of
+       CHECK, one cycle late
+     - equivalent: ``valid_q`` is read only in CHECK, the drop still lands
+       before the read result returns to CHECK, and a read that succeeds in
+       the same cycle sets the bit after it
+   * - ``rtl/top/cwa_stream_mux.sv:25``
+     - the codec stream mux loads its payload in every cycle
+     - equivalent: the payload changes only while the valid is low, and the
+       codec uses its input register only under ``ln_valid_q``, directly or
+       through registers loaded under it
+   * - ``rtl/top/cwa_event_counter.sv:12``
+     - bit 10 of the precomputed upper-half increment of PROBES inverted
+     - needs 65,536 probes, and the bench may not deposit a counter value in
+       the design; left open
+
+With the checks below, same draw, in 708 s::
+
+    all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The age bit and the idle counter are caught. The three equivalent mutants
+and the PROBES counter survive.
+
+Every run now also checks the metadata row at each probe answer, as the
+meta_flush run did: the row in memory must hold the probed block's code and
+its write-back must be answered. A block written again after the probe is
+skipped, and a block that may be all zeros can also hold code 1, because a
+zero version leaves no sector write that gives its code. The check was seen
+to fail in the merge, mixed and probe runs on a copy of the metadata cache
+whose probe flush never writes back.
+
+The two new evict checks were seen to fail on copies of the RTL: the drain
+order with the age bit of entries 5 and 6 held at 0, and the timeouts with
+the idle counter of entry 4 held at 0 (open block 4 of every bank was never
+written). Both also fail the evict run on the mutant flow's own netlist with
+the drawn mutant switched on.
