@@ -51,12 +51,7 @@
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=9",
       "+test=inflight +seed=10",
-      "+test=mixed +seed=11",
-      "+test=meta_flush +seed=12",
-      "+test=fill_collision +seed=13",
-      "+test=threshold +seed=14",
-      "+test=config_resend +seed=15",
-      "+test=fabric_config +seed=16"
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

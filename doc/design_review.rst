@@ -40,7 +40,9 @@ which is named.
      - Four-phase request and acknowledge, captured on the rising request
        only. The ``hclk`` copies of core status are cleared during a core
        reset, and the ERROR window is given in ``hclk`` cycles from each
-       ``rst_n`` edge.
+       ``rst_n`` edge. Since S4 the fabric side resends the whole
+       configuration after every core reset, which is the only capture a
+       reset causes.
      - bench run test=fabric_reset (``hresetn`` alone in mid-traffic, core
        configuration unchanged until the next register write, a register
        write in the first cycle after the reset ends) and bench run
@@ -144,6 +146,64 @@ which is named.
      - open: bank routing, static IR drop at most 1% at sign-off. The
        placement-stage estimate is 1.03% (VDD) and 1.34% (VSS)
        (runs/004_codec_placement.rst).
+
+Second review
+-------------
+
+A second reading of the plan raised five cases. Each has a directed check in
+the bench run named, which runs on every commit in the sign-off command's
+bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 20 40
+
+   * - ID
+     - Case
+     - Outcome
+     - Covered by
+   * - S1
+     - A code that lived only in a dirty metadata row was lost at a core
+       reset after drain all, and a reader of memory after a probe answer
+       still found the old code.
+     - fixed: a probe is answered only once its block's row is clean in
+       memory, and drain all writes back every dirty row before BUSY falls
+     - bench run test=metadata (the memory's row holds the block's code at
+       every probe answer, hit and miss, and after drain all; a block
+       decodes correctly after drain all and a core reset)
+   * - S2
+     - A fill line and a cache write could need a bank's single SRAM write
+       port in the same cycle.
+     - already handled: the input stage issues no write to a bank while a
+       fill line for it is in the first fill stage
+     - bench run test=fill (fill lines for three partial bank-0 blocks
+       under back-to-back writes to open bank-0 blocks, SRAM write counts
+       and memory image checked) and the RTL assertion that no fill shares
+       a cycle with a write
+   * - S3
+     - One eviction per threshold crossing could leave a bank full with
+       nothing in flight until the timeout.
+     - already handled: trigger 1 is a level, and trigger 5 evicts while
+       ``in_stop`` is high and nothing streams
+     - bench run test=evict (thresholds 8, 13 and 16 with the timeout off,
+       writes to new bank-0 blocks, no stall of more than 256 cycles)
+   * - S4
+     - After a core reset alone the core ran on the reset-value
+       configuration while AHB read back the programmed one.
+     - fixed: the fabric side resends the whole configuration after every
+       core reset, and ``cw_ready`` and ``cr_ready`` stay low until the
+       core has captured it
+     - bench run test=core_reset (ENABLE 0 survives a core reset, metadata
+       only under the programmed base, core resets during a transfer)
+   * - S5
+     - A fabric reset during a configuration transfer could load mixed bits
+       into the core.
+     - already handled: the held data loads only with the request and
+       acknowledge low and is not reset; request and acknowledge now also
+       survive ``hresetn``, so a started transfer completes
+     - bench run test=fabric_reset (``hresetn`` swept over 3 ``hclk``
+       cycles of a META_BASE write, the old or the new base and never a
+       mix) and two RTL assertions on the held data
 
 The findings of the two protocol models, each with its decision and the
 test that covers it, are listed in doc/protocol_models.rst.
