@@ -3,6 +3,7 @@ set pass $::env(CTS_PASS)
 set stage_in [dict get {tree 3_3_place hold 4_1_cts_tree report 4_1_cts} $pass]
 set sdc_later 1
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/partitions.tcl
 
 # clock wires on M5, not the platform's average layer
 set_wire_rc -clock -layer M5
@@ -18,17 +19,7 @@ if {$pass eq "tree"} {
   # partitions off the clock too
   # at the top a partition's clock pin is fed, once the tree stands, from the point of the tree that brings its
   # registers closest to the top's own, given the partition's own insertion delay from its final report.
-  set partition_latency {}
-  foreach partition $partitions {
-    set name [file tail $partition]
-    set file [open $partition/final_SS.txt]
-    set found [regexp -line {^mean register clock arrival ([-0-9.]+) ps} [read $file] line latency]
-    close $file
-    if {!$found} {
-      error "cts: no mean register clock arrival in $partition/final_SS.txt"
-    }
-    dict set partition_latency $name $latency
-  }
+  set partition_latency [partition_latencies]
   set macro_clocks {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,7 +1,8 @@
 set pass $::env(ROUTE_PASS)
-set stage_in [dict get {global 4_1_cts detail 5_1_global_route hold 5_2_route report 5_2_route} $pass]
+set stage_in [dict get {global 4_1_cts detail 5_1_global_route balance 5_2_route hold 5_2_route report 5_2_route} $pass]
 set sdc_later 1
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/partitions.tcl
 
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -14,6 +15,43 @@ if {$pass eq "global"} {
   save_stage 5_1_global_route
 } elseif {$pass eq "detail"} {
   detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+  save_stage 5_2_route
+  write_verilog $results/5_2_route.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$pass eq "balance"} {
+  # partitions' clock pins against the top's registers, on the extracted routes
+  # the tree's feed for each partition was picked on estimated wires, and the top's own tree came out later once
+  # routed. Delay buffers go in at the clock pin of every partition whose registers run early by more than one
+  # buffer's worth, until they come within it.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_2_route_$pass.spef
+  read_spef $results/5_2_route_$pass.spef
+  set latencies [partition_latencies]
+  set target [mean_clock_arrival clk]
+  set step 20.0
+  set added 0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $latencies $master]} continue
+    set pin [get_pins [$inst getName]/$clock_port]
+    for {set count 0} {$count < 12} {incr count} {
+      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      set early [expr {$target - $arrival - [dict get $latencies $master]}]
+      if {$early < $step} break
+      set name clkdelay_[$inst getName]_$count
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+      [[$inst findITerm $clock_port] getNet] setSigType CLOCK
+      incr added
+    }
+    puts [format "route: %s registers %.1f ps off the top's mean of %.1f ps after %d delay buffers" [$inst getName] \
+      [expr {-$early}] $target $count]
+  }
+  detailed_placement
+  global_route -end_incremental
+  if {$added} {
+    detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+  }
   save_stage 5_2_route
   write_verilog $results/5_2_route.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -3,34 +3,41 @@ PHONY_TOP = top-cts top-route top-detail-route top-final top-gds
 	codec-gds
 
 # back end of a level, from its placement: $(call back_end,LEVEL,RESULTS,SDC,MORE INPUTS,ENVIRONMENT,GDS OPTIONS)
+# the more inputs, such as the partitions' views at the top, are built first and their sums kept with the stage's.
 # clock tree: built and repaired at SS, hold at FF in a session of its own, then reported at SS. Global route at SS.
 # Detailed route, to be run once global route leaves no overflow and setup nearly meets, then hold at FF on the
 # extracted routes and a last report at SS. The final stage fills the rows and writes the database, netlist and
 # parasitics that sign-off reads.
 define back_end
-$(eval $(call stage_inputs,$(2)/4_1_cts,$(2)/3_3_place.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/cts.tcl))
+$(eval $(call stage_inputs,$(2)/4_1_cts,$(2)/3_3_place.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/cts.tcl flow/partitions.tcl))
+$(2)/4_1_cts.inputs: $(4)
 $(2)/4_1_cts.odb: $(2)/4_1_cts.inputs
 	$(5) CTS_PASS=tree CTS_OPTIONS="$(CTS_OPTIONS)" $$(call layout,$(1),cts,$(3),$(2),4_1_cts_tree)
 	$(5) CTS_PASS=hold CORNER=FF $$(call layout,$(1),cts,$(3),$(2),4_1_cts_hold)
 	$(5) CTS_PASS=report $$(call layout,$(1),cts,$(3),$(2),4_1_cts)
 
-$(eval $(call stage_inputs,$(2)/5_1_global_route,$(2)/4_1_cts.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/route.tcl))
+$(eval $(call stage_inputs,$(2)/5_1_global_route,$(2)/4_1_cts.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/route.tcl flow/partitions.tcl))
+$(2)/5_1_global_route.inputs: $(4)
 $(2)/5_1_global_route.odb: $(2)/5_1_global_route.inputs
 	$(5) ROUTE_PASS=global $$(call layout,$(1),route,$(3),$(2),5_1_global_route)
 	sed -n '/Final congestion report/,/^Total/p; /Tightest area/p' $(2)/5_1_global_route.log >> $(2)/route_global_SS.txt
 
-$(eval $(call stage_inputs,$(2)/5_2_route,$(2)/5_1_global_route.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/route.tcl))
+$(eval $(call stage_inputs,$(2)/5_2_route,$(2)/5_1_global_route.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/route.tcl flow/partitions.tcl))
+$(2)/5_2_route.inputs: $(4)
 $(2)/5_2_route.odb: $(2)/5_2_route.inputs
 	$(5) ROUTE_PASS=detail $$(call layout,$(1),route,$(3),$(2),5_2_route)
+	$(if $(5),$(5) ROUTE_PASS=balance $$(call layout,$(1),route,$(3),$(2),5_2_route_balance))
 	$(5) ROUTE_PASS=hold CORNER=FF $$(call layout,$(1),route,$(3),$(2),5_2_route_hold)
 	$(5) ROUTE_PASS=hold CORNER=SS $$(call layout,$(1),route,$(3),$(2),5_2_route_hold_ss)
 	$(5) ROUTE_PASS=report $$(call layout,$(1),route,$(3),$(2),5_2_route_report)
 
 $(eval $(call stage_inputs,$(2)/6_final,$(2)/5_2_route.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/final.tcl))
+$(2)/6_final.inputs: $(4)
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.inputs
 	$(5) $$(call layout,$(1),final,$(3),$(2),6_final)
 
 $(eval $(call stage_inputs,$(2)/6_final_gds,$(2)/6_final.def,$(4) flow/gds.py))
+$(2)/6_final_gds.inputs: $(4)
 $(2)/6_final.gds: $(2)/6_final_gds.inputs
 	$(PYTHON_KLAYOUT) flow/gds.py --def $(2)/6_final.def --out $$@ $(6) > $(2)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(2)/6_final_gds.log; exit 1; }
