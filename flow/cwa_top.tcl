@@ -45,6 +45,8 @@ set strap_m6_width 0.288
 set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
+set ram_strap_m5_width 0.408
+set ram_strap_m5_pitch 1.62
 set mesh_width 1.6
 set mesh_pitch 21.6
 set via_m6_m7_cut_pitch 0.078

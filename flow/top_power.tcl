@@ -32,8 +32,11 @@ foreach layer [concat [lrange $rail_layers 1 end] M5 M6 M7 M8 M9] {
 define_pdn_grid -name partitions -macro -cells [list $bank_master $codec_master] -halo $partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
 
-# metadata memories: their supply pins run along M4, so the M5 straps over them take them up
+# metadata memories: their supply pins run along M4, so M5 straps over them take them up
+# the core's thin M5 straps gave the tag memory 2.3% of drop at sign-off, so the memories get wide straps of their own
 define_pdn_grid -name rams -macro -cells $ram_masters -halo $ram_halo
+add_pdn_stripe -grid rams -layer M5 -width $ram_strap_m5_width -pitch $ram_strap_m5_pitch \
+  -offset [expr {$ram_strap_m5_pitch / 4}]
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
