@@ -80,6 +80,11 @@ $(TOP)/congestion.txt: $(TOP)/3_3_place.odb flow/top_congestion.tcl $(TOP_LAYOUT
 	$(call top_layout,top_congestion,congestion)
 	sed -n '/Final congestion report/,/^Total/p; /Tightest area/p' $(TOP)/congestion.log >> $@
 
+# the same with the final revision's extra nets along the spine taken off its tracks
+$(TOP)/congestion_final.txt: $(TOP)/3_3_place.odb flow/top_congestion.tcl $(TOP_LAYOUT)
+	SPINE_RESERVE=0.16 $(call top_layout,top_congestion,congestion_final)
+	sed -n '/Final congestion report/,/^Total/p; /Tightest area/p' $(TOP)/congestion_final.log >> $@
+
 # picture of the placed top, drawn by OpenROAD from the DEF
 # the viewer leaves out cells under a pixel, so the picture is drawn at twice its width and then shrunk
 doc/images/cwa_top_placed.png: $(TOP)/3_3_place.odb flow/top_image.tcl flow/shrink_image.py
@@ -92,5 +97,5 @@ doc/images/cwa_top_placed.png: $(TOP)/3_3_place.odb flow/top_image.tcl flow/shri
 top-floorplan: $(TOP)/2_4_taps.odb
 top-place: $(TOP)/3_3_place.odb
 top-check: $(TOP)/check.txt
-top-congestion: $(TOP)/congestion.txt
+top-congestion: $(TOP)/congestion.txt $(TOP)/congestion_final.txt
 top-image: doc/images/cwa_top_placed.png
