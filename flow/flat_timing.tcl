@@ -70,6 +70,15 @@ report_checks -path_delay min -format end -group_path_count 10 >> $report_file
 report_checks -path_delay max -digits 1 -fields {fanout cap slew} >> $report_file
 report_checks -path_delay min -digits 1 -fields {fanout cap slew} >> $report_file
 
+# register to register alone, where the ports' budgets and their reference play no part
+set file [open $report_file a]
+puts $file "\nregister to register"
+close $file
+set from [all_registers -clock_pins]
+set to [all_registers -data_pins]
+report_checks -from $from -to $to -path_delay max -format end -group_path_count 5 >> $report_file
+report_checks -from $from -to $to -path_delay min -format end -group_path_count 5 >> $report_file
+
 foreach {check slack} [list setup $setup hold $hold] {
   if {![string is double -strict $slack] || abs($slack) > 1e-6} {
     error "flat timing: no $check figure"

@@ -11,7 +11,7 @@ layouts: bank-gds codec-gds top-gds
 # $(call signoff_level,LEVEL): a whole run, kept under build/signoff/LEVEL, with its last lines in build/signoff/LEVEL.txt
 define signoff_level
 @mkdir -p $(BUILD)/signoff
-signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff/$(1).txt 2>&1; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff/$(1).txt 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff/$(1).txt; exit $$status
 endef
 

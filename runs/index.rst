@@ -2,8 +2,11 @@ Runs
 ====
 
 Every run below was made with the flow's own make targets. Runs 003 to 005
-are timed at SS with ideal clocks and run 009 with the bank's clock tree and
-extracted routes, so all slack figures are the flow's, not sign-off's. Areas are standard-cell areas without fill.
+are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
+and routes (run 009 on estimated wires, see its correction; runs 010 and 011
+on extracted ones). These slack figures are the flow's. Run 012 holds the
+sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
+Areas are standard-cell areas without fill.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +82,36 @@ extracted routes, so all slack figures are the flow's, not sign-off's. Areas are
      - 0
      - 0
      - 2,611 (movable cells)
+   * - ``010_partition_routes.rst``
+     - ed3eca3
+     - ``cwa_bank``
+     - GDS
+     - +27.7
+     - 0
+     - +10.2 (SS), +10.4 (FF)
+     - 0
+     - 0
+     - 2,771 (cells and taps)
+   * - ``010_partition_routes.rst``
+     - ed3eca3
+     - ``cwa_codec``
+     - GDS
+     - +12.4
+     - 0
+     - +23.0 (SS), +6.2 (FF)
+     - 0
+     - 0
+     - 9,014 (cells and taps)
+   * - ``011_top_route.rst``
+     - 95caa48
+     - ``cwa_top``
+     - GDS
+     - +5.4
+     - 0
+     - +24.0 (SS), +8.5 (FF)
+     - 0
+     - 0
+     - 9,861 (cells and taps)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records

@@ -39,3 +39,15 @@ input_ns = [0.044, 0.266]
 output_ns = [0.0, 0.577]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the base revision ties the forwarding bus low; the final revision drives it
+[[allow]]
+what = "constant_output"
+names = ["fwd_data", "fwd_mask"]
+reason = "the forwarding data and mask are tied low in the base revision, as the specification states"
+
+# the bank has no reset synchronizer or test mux, so test mode reaches nothing inside it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's port list carries test_mode like every partition, and nothing in the bank is bypassed in test mode"

@@ -39,3 +39,9 @@ input_ns = [0.044, 0.266]
 output_ns = [0.0, 0.577]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the codec has no reset synchronizer or test mux, so test mode reaches nothing inside it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the codec's port list carries test_mode like every partition, and nothing in the codec is bypassed in test mode"

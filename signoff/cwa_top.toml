@@ -49,3 +49,9 @@ lib = { slow = "build/cwa_codec/cwa_codec_ss.lib", typical = "build/cwa_codec/cw
 name = "scan_*"
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# the base revision ties the forwarding bus low; the final revision drives it
+[[allow]]
+what = "constant_output"
+names = ["fwd_data", "fwd_mask"]
+reason = "the forwarding data and mask are tied low in the base revision, as the specification states"
