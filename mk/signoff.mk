@@ -26,7 +26,10 @@ signoff-top: top-gds
 
 signoff: layouts
 	@failed=""; \
-	for target in signoff-bank signoff-codec signoff-top own-checks scan-shift-sim four-state-sim; do \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for target in signoff-bank signoff-codec signoff-top own-checks four-state-sim; do \
+		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory scan-shift-sim LEVEL=$$level || failed="$$failed scan-shift-sim:$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every run and check passed"
