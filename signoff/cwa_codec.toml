@@ -40,8 +40,8 @@ output_ns = [0.0, 0.577]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# the codec has no reset synchronizer or test mux, so test mode reaches nothing inside it
+# inputs that reach no cell of the codec
 [[allow]]
 what = "unread_input"
-names = ["test_mode"]
-reason = "the codec's port list carries test_mode like every partition, and nothing in the codec is bypassed in test mode"
+names = ["test_mode", "rsec_last"]
+reason = "the codec's port list carries test_mode like every partition, and nothing in the codec is bypassed in test mode; the fill path counts each read's beats itself, and an assertion alone compares rsec_last with that count"
