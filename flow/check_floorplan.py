@@ -479,7 +479,17 @@ def main():
             chain.append(following[0])
             chained.add(following[0])
             net = net_of.get((following[0], "QN"))
-        ends_right = bool(chain) and net == end["net"]
+        # the port buffer, or any other buffer, may stand between the last flop and scan_out
+        ahead = [net]
+        reached = set()
+        while ahead and len(reached) < 64:
+            current = ahead.pop()
+            reached.add(current)
+            for instance, pin in loads.get(current, []):
+                master = design["components"].get(instance, {}).get("master", "")
+                if re.match(r"(BUF|HB)", master):
+                    ahead.append(net_of.get((instance, "Y")))
+        ends_right = bool(chain) and end["net"] in reached
         clocks = {clock_of(inst) for inst in chain}
         report.check(ends_right, f"chain {index}: scan_in[{index}] to scan_out[{index}] through {len(chain)} flops")
         report.check(len(clocks) == 1 and None not in clocks, f"chain {index}: clocks {sorted(str(c) for c in clocks)}")
