@@ -1356,7 +1356,9 @@ Each partition has M1 rails and M5 and M6 straps, with its supply pins on
 M6. M5 straps cross the SRAMs' M4 supply pins and M6 straps cross the SRAM
 row. The M6 straps run along the rows above and below a partition's M6 band
 at full length, and the M5 straps pass under the band. The codec's band
-crosses its middle, so its M5 straps are wider than the bank's. The top adds
+crosses its middle, so its M5 straps are wider than the bank's. The bank's
+M5 straps were widened from 0.12 um after its first routed drop of 1.24%
+(runs/012_signoff_runs.rst). The top adds
 M5 and M6 straps over its own rows, M7 straps that cross everything and join
 the partitions' M6 supply pins, and an M8 and M9 mesh, fed from bump sites
 on M9 that sign-off uses as the power sources.
@@ -1370,7 +1372,7 @@ on M9 that sign-off uses as the power sources.
      - M6
      - Above
    * - ``cwa_bank``
-     - 0.12 um at 2.7 um
+     - 0.312 um at 2.7 um
      - 0.288 um at 5.4 um
      -
    * - ``cwa_codec``
@@ -1378,7 +1380,7 @@ on M9 that sign-off uses as the power sources.
      - 0.288 um at 5.4 um
      -
    * - ``cwa_top``
-     - 0.12 um at 5.4 um
+     - 0.12 um at 5.4 um, and 0.408 um at 1.62 um over the metadata memories
      - 0.288 um at 10.8 um
      - M7 0.544 um at 10.8 um, M8 and M9 mesh 1.6 um at 21.6 um
 

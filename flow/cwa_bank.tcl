@@ -20,8 +20,10 @@ set spine_band_share 0.34
 set spine_band_position bottom
 
 # power grid
+# the M5 straps carry the rails' current to the M6 pins; at 0.12 um sign-off read 1.23% of drop on VDD and 1.24% on
+# VSS at the register files' clock drivers, against the bank's 1% share
 set rail_layers {M1}
-set strap_m5_width 0.12
+set strap_m5_width 0.312
 set strap_m5_pitch 2.7
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
