@@ -332,9 +332,20 @@ module cwa_bank
   assign fwd_mask = '0;
   assign scan_out = '0;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_enable && write_enable && read_row == write_row));
     end
   end
@@ -351,11 +362,11 @@ module cwa_bank
   assign request_row = {slot_entry, in_line_q};
 
   // a reset inside the window drops the write
-  write_reaches_valid_row: assert property (@(posedge clk) disable iff (!rst_n)
+  write_reaches_valid_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(taken_write, WRITE_EDGES) && $past(rst_n, 2) && $past(rst_n) |-> write_enable && write_row == $past(request_row, WRITE_EDGES - 1));
-  write_apart_from_fill: assert property (@(posedge clk) disable iff (!rst_n)
+  write_apart_from_fill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(taken_write, WRITE_EDGES) && $past(rst_n, 2) && $past(rst_n) |-> !write_fill);
-  valid_row_only_from_write: assert property (@(posedge clk) disable iff (!rst_n)
+  valid_row_only_from_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_enable && !write_fill |-> $past(taken_write, WRITE_EDGES));
 
 endmodule

@@ -332,9 +332,20 @@ module cwa_bank_entries
   assign written = written_q[written_entry][written_line];
   assign tag = tag_q[tag_entry];
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!request_write || merging || next_free_q != '0);
       assert ($onehot0(merge));
       assert (!fill_valid || waiting_q[fill_entry]);

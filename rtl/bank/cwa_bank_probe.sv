@@ -50,9 +50,20 @@ module cwa_bank_probe
   assign fwd_valid = fwd_valid_q;
   assign fwd_hit = fwd_hit_q;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one probe is outstanding in the whole design
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(request_probe && waiting_q));
     end
   end

@@ -202,9 +202,20 @@ module cwa_bank_stream
   assign ev_data = ev_data_q;
   assign ev_mask = ev_mask_q;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!grant || (depth_q != '0 && !read_busy_q));
       assert (!grant || read_entry_q == queue_q[head_q]);
       assert (depth_next <= (ENTRY_BITS + 1)'(ENTRIES));

@@ -106,10 +106,21 @@ module cwa_bank_write_path
   assign write_valid_mask = write_bytes_q | {LINE_BYTES{set_mask_q}};
   assign write_fill = write_enable_q & set_data_q & set_mask_q;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a fill takes the match-stage slot of a write, so the top must never
   // present a write and a fill to the bank in the same cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(request_write && fill_valid));
     end
   end

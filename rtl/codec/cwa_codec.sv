@@ -374,14 +374,25 @@ module cwa_codec
     .fill_mask(fill_mask)
   );
 
-  line_into_free_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  line_into_free_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     block_start |-> !(&busy_q));
-  lines_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  lines_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ln_valid_q |-> ((ln_line_q == 2'd0) == !streaming_q)
                 && (ln_line_q == 2'd0 || landed_q[land_buffer_q] == 3'(ln_line_q)));
-  partial_block_held: assert property (@(posedge clk) disable iff (!rst_n)
+  partial_block_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decide_valid && !decide_full |-> busy_q[decide_buffer]);
-  lines_back_to_back: assert property (@(posedge clk) disable iff (!rst_n)
+  lines_back_to_back: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ln_valid_q && ln_line_q != 2'd3 |=> ln_valid_q);
 
 endmodule

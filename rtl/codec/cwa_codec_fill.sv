@@ -237,13 +237,24 @@ module cwa_codec_fill
     end
   end
 
-  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     meta_rsp_valid_q |-> state_q == LOOKUP);
-  response_code_known: assert property (@(posedge clk) disable iff (!rst_n)
+  response_code_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     meta_rsp_valid_q |-> meta_rsp_code_q <= CODE_DELTA16);
-  sector_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  sector_expected: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rsec_valid_q |-> (state_q == LINES && received_q < expected_q));
-  sector_last_marked: assert property (@(posedge clk) disable iff (!rst_n)
+  sector_last_marked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rsec_valid_q |-> (rsec_last_q == (received_q + 4'd1 == expected_q)));
 
 endmodule

@@ -239,11 +239,22 @@ module cwa_codec_packer
     end
   end
 
-  one_code_per_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_code_per_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decide_taken && !late_code |-> !decided_q[decide_buffer]);
-  wsec_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  wsec_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     wsec_credit_q |-> (wsec_credits_q != WSEC_CREDITS || beat));
-  meta_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  meta_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     meta_upd_credit_q |-> (meta_credits_q != META_CREDITS || update));
 
 endmodule

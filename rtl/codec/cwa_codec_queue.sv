@@ -53,7 +53,18 @@ module cwa_codec_queue #(
     end
   end
 
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> valid_q[0]);
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> (pop || !valid_q[DEPTH - 1]));
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> valid_q[0]);
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (pop || !valid_q[DEPTH - 1]));
 
 endmodule

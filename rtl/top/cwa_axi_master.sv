@@ -381,15 +381,26 @@ module cwa_axi_master (
     assign m_axi_wstrb[8*lane +: 8] = {8{w_lanes_q[lane]}};
   end
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the codec guarantees these
-  one_fill_read: assert property (@(posedge clk) disable iff (!rst_n) !(rsec_req && fill_pending_q));
-  burst_starts_on_first: assert property (@(posedge clk) disable iff (!rst_n) start_sector |-> head_first);
-  burst_continues: assert property (@(posedge clk) disable iff (!rst_n) continue_sector |-> !head_first);
+  one_fill_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rsec_req && fill_pending_q));
+  burst_starts_on_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) start_sector |-> head_first);
+  burst_continues: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) continue_sector |-> !head_first);
 
   // a request held back stays on the bus unchanged
-  w_skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) w_skid_valid_q |-> w_valid_q);
-  w_held: assert property (@(posedge clk) disable iff (!rst_n) w_hold |=> w_valid_q && $stable({w_data_q, w_lanes_q, w_last_q}));
-  aw_held: assert property (@(posedge clk) disable iff (!rst_n) aw_valid_q && !m_axi_awready |=> aw_valid_q && $stable({aw_meta_q, aw_addr_q, aw_len_q}));
-  ar_held: assert property (@(posedge clk) disable iff (!rst_n) ar_valid_q && !m_axi_arready |=> ar_valid_q && $stable({ar_meta_q, ar_addr_q, ar_len_q}));
+  w_skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) w_skid_valid_q |-> w_valid_q);
+  w_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) w_hold |=> w_valid_q && $stable({w_data_q, w_lanes_q, w_last_q}));
+  aw_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) aw_valid_q && !m_axi_awready |=> aw_valid_q && $stable({aw_meta_q, aw_addr_q, aw_len_q}));
+  ar_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ar_valid_q && !m_axi_arready |=> ar_valid_q && $stable({ar_meta_q, ar_addr_q, ar_len_q}));
 
 endmodule

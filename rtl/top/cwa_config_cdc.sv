@@ -106,8 +106,19 @@ module cwa_config_cdc (
     end
   end
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge hclk) begin
+    if (!core_seen_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge hclk) (request_q || acknowledge_sync) |=> $stable({hold_enable_q, hold_drain_q, hold_threshold_q, hold_timeout_q, hold_meta_base_q, hold_clear_q}));
-  assert property (@(posedge hclk) launch |-> !request_q && !acknowledge_sync);
+  assert property (@(posedge hclk) disable iff (!reset_seen) (request_q || acknowledge_sync) |=> $stable({hold_enable_q, hold_drain_q, hold_threshold_q, hold_timeout_q, hold_meta_base_q, hold_clear_q}));
+  assert property (@(posedge hclk) disable iff (!reset_seen) launch |-> !request_q && !acknowledge_sync);
 
 endmodule

@@ -227,8 +227,19 @@ module cwa_input_stage (
     end
   end
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cw_fire & (&slot_valid)));
       assert (!(cr_fire & probe_outstanding));
       assert (!(|(slot_after_probe & slot_valid) & ~probe_pending));
@@ -248,7 +259,7 @@ module cwa_input_stage (
 
     assign clear_path = ~slot_stopped[s] & ~slot_after_probe[s] & (~slot_valid[1 - s] | slot_stopped[1 - s]);
 
-    assert property (@(posedge clk) disable iff (!rst_n) load_slot[s] |=> (!clear_path || issue_slot[s]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_slot[s] |=> (!clear_path || issue_slot[s]));
   end
 
 endmodule

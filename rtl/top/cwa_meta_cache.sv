@@ -430,13 +430,24 @@ module cwa_meta_cache (
   // software sees drain all complete only once every dirty row has been written back and answered
   assign busy = state_q != IDLE || lookup_pending_q || clean_pending_q || writeback_pending_q || (drain && dirty_seen_q);
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a tag is only written with its row
-  tag_with_row: assert property (@(posedge clk) disable iff (!rst_n) tag_write_q |-> data_write_q);
-  op_held: assert property (@(posedge clk) disable iff (!rst_n) (mark_dirty_q || drop_valid_q) |-> $stable(op_block_q));
-  one_lookup: assert property (@(posedge clk) disable iff (!rst_n) !(meta_req && lookup_pending_q));
-  one_clean: assert property (@(posedge clk) disable iff (!rst_n) !(clean_req && clean_pending_q));
-  dirty_is_valid: assert property (@(posedge clk) disable iff (!rst_n) (dirty_q & ~valid_q) == '0);
-  flush_never_reads: assert property (@(posedge clk) disable iff (!rst_n) state_q == FETCH |-> !flush_op);
-  beat_awaited: assert property (@(posedge clk) disable iff (!rst_n) meta_beat_valid |-> state_q == AWAIT);
+  tag_with_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tag_write_q |-> data_write_q);
+  op_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (mark_dirty_q || drop_valid_q) |-> $stable(op_block_q));
+  one_lookup: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(meta_req && lookup_pending_q));
+  one_clean: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(clean_req && clean_pending_q));
+  dirty_is_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (dirty_q & ~valid_q) == '0);
+  flush_never_reads: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) state_q == FETCH |-> !flush_op);
+  beat_awaited: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) meta_beat_valid |-> state_q == AWAIT);
 
 endmodule

@@ -80,9 +80,20 @@ module cwa_probe_return (
     end
   end
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one probe is outstanding in the whole design
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0(bank_fwd_valid));
       assert (!(merge_valid & answer_wait_q));
       assert (!(clean_done & ~answer_wait_q));

@@ -709,6 +709,17 @@ module cwa_top (
   assign cw_slot = {cw_addr[8], cw_addr[9]};
   assign issue_busy = |issue_valid;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_write_bound
     logic       accepted;
     logic       issued;
@@ -755,9 +766,9 @@ module cwa_top (
       end
     end
 
-    write_within_top_share: assert property (@(posedge clk) disable iff (!core_rst_n)
+    write_within_top_share: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
       count_q != 0 |-> age_q[0] < 3'(TOP_WRITE_EDGES));
-    write_arrives_after_issue: assert property (@(posedge clk) disable iff (!core_rst_n)
+    write_arrives_after_issue: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
       arrived |-> sent_q != 0);
   end
 

@@ -122,9 +122,20 @@ module cwa_update_queue (
 
   assign busy = head_q != tail_q;
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the codec holds one credit per slot
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && tail_q == {~head_q[4], head_q[3:0]}));
-  applied_in_queue: assert property (@(posedge clk) disable iff (!rst_n) apply_done |-> apply_valid);
-  responses_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(sector_done && responses_q == 6'h3f));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(update_valid && tail_q == {~head_q[4], head_q[3:0]}));
+  applied_in_queue: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) apply_done |-> apply_valid);
+  responses_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(sector_done && responses_q == 6'h3f));
 
 endmodule

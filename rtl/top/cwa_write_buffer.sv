@@ -83,9 +83,20 @@ module cwa_write_buffer (
   assign head_len = slot_len[read_ptr[2:0]];
   assign head_data = slot_data[read_ptr[2:0]];
 
+  // the checks wait for a first reset, as simulation may start from random state
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the codec holds one credit per slot
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && write_ptr == {~read_ptr[3], read_ptr[2:0]}));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-  slot_matches_pointer: assert property (@(posedge clk) disable iff (!rst_n) write_slot == DEPTH'(1) << write_ptr[2:0]);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && write_ptr == {~read_ptr[3], read_ptr[2:0]}));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
+  slot_matches_pointer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write_slot == DEPTH'(1) << write_ptr[2:0]);
 
 endmodule
