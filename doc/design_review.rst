@@ -79,8 +79,8 @@ which is named.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
        Only the sign-off modes set them by case analysis.
-     - open: sign-off, mode ``shift`` at the fast corner with no hold
-       violation, at every level.
+     - the whole sign-off runs of runs/012_signoff_runs.rst, whose hold
+       slack in mode ``shift`` at FF is positive at every level
    * - R6
      - The threshold counted in-flight entries, so a raw stream evicted
        blocks with one line written. Each needed a fill and a second
@@ -122,10 +122,10 @@ which is named.
        stream, each bank keeps a third of its M6 tracks free as a band
        along its spine edge, and the spine is sized for the final
        revision's buses.
-     - open: final revision, global route of the top with the final
-       revision's buses in place and no overflow, recorded in runs/. The
-       base revision routes globally with no overflow
-       (runs/005_top_placement.rst).
+     - runs/013_spine_final_demand.rst: the placed top routes globally
+       with no overflow with 16% of the spine's M4 and M6 taken off for the
+       final revision's extra nets. open: the final revision's own netlist,
+       which does not exist yet
    * - R10
      - The bank outline had no room for a credit queue of 3 or 4 entries of
        about 610 bits. Cell densities were mixed, and with the old
@@ -136,16 +136,19 @@ which is named.
        first synthesis with room for SRAM hold buffers.
      - runs/001_first_synthesis.rst (cell and area counts per level), the
        outlines derived from it (runs/003_bank_placement.rst,
-       runs/004_codec_placement.rst) and ``flow/check_floorplan.py``
-       (utilization of the placed bank and codec, run by ``mk/ci.sh``)
+       runs/004_codec_placement.rst), ``flow/check_floorplan.py``
+       (utilization of the placed bank and codec, run by ``mk/ci.sh``) and
+       the own utilization check of doc/own_checks.rst (starting 49.90% in
+       the bank and 49.80% in the codec, runs/010_partition_routes.rst)
    * - R11
      - Reserved M6 bands over the SRAM row left the SRAMs fed through thin
        M5 straps, with a drop of 5.4% against the bank's 1% share.
      - medium
      - The band moved to the spine edge and M6 straps cross the SRAM row.
-     - open: bank routing, static IR drop at most 1% at sign-off. The
-       placement-stage estimate is 1.03% (VDD) and 1.34% (VSS)
-       (runs/004_codec_placement.rst).
+     - open: sign-off read 1.23% (VDD) and 1.24% (VSS) on the routed bank,
+       and 1.19% and 1.08% once its M5 straps were widened to 0.312 um,
+       against 1% (runs/012_signoff_runs.rst). The worst spots are the
+       register files' clock drivers in the SRAM row.
 
 Second review
 -------------

@@ -1076,6 +1076,9 @@ The metadata cache covers 1 MiB, so a stream that stays within it and finds
 its sets clean causes no metadata write-back. Beyond it, every 16 blocks
 need a new row, and the dirty row that it replaces takes one W beat. At 2:1
 the sectors already fill the W channel, so 16 blocks take 65 beats instead of
-64 and the stream runs at 4 x 65/64 = 4.06 cycles a block. The long stream
-starts with a dirty row in every set, so every row it needs costs a
-write-back from its first block on.
+64 and the stream runs at 4 x 65/64 = 4.06 cycles a block when every row it
+replaces is dirty. The workload run drains all before the long stream, and
+drain all now writes every dirty row back, so the long stream starts on clean
+rows and pays a write-back only for the rows that it dirties itself and meets
+again past 1 MiB. Its figure (4.002 cycles a block) therefore no longer shows
+the dirty-start cost of 4.06, which stands here by derivation only.

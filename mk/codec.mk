@@ -1,6 +1,6 @@
 CODEC_LAYOUT = flow/open.tcl flow/cwa_codec.tcl $(CODEC_SDC)
 
-.PHONY: codec-floorplan codec-place codec-check codec-ci codec-early clean-codec picture-codec picture-bank
+.PHONY: codec-floorplan codec-place codec-check codec-ci codec-early clean-codec picture-codec picture-bank picture-routed
 
 # codec, floorplan to placement
 $(eval $(call stage_inputs,$(CODEC)/2_1_floorplan,$(CODEC)/1_synth.v,$(CODEC_LAYOUT) flow/floorplan.tcl flow/scan_swap.tcl))
@@ -65,3 +65,12 @@ doc/images/cwa_bank_placed.png: $(BANK)/3_3_place.odb flow/picture.tcl
 
 picture-codec: doc/images/cwa_codec_placed.png
 picture-bank: doc/images/cwa_bank_placed.png
+
+# pictures of the routed partitions
+doc/images/cwa_codec_routed.png: $(CODEC)/6_final.def flow/picture.tcl
+	$(call picture,$(CODEC)/6_final.def,$@)
+
+doc/images/cwa_bank_routed.png: $(BANK)/6_final.def flow/picture.tcl
+	$(call picture,$(BANK)/6_final.def,$@)
+
+picture-routed: doc/images/cwa_codec_routed.png doc/images/cwa_bank_routed.png

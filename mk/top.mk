@@ -98,4 +98,12 @@ top-floorplan: $(TOP)/2_4_taps.odb
 top-place: $(TOP)/3_3_place.odb
 top-check: $(TOP)/check.txt
 top-congestion: $(TOP)/congestion.txt $(TOP)/congestion_final.txt
-top-image: doc/images/cwa_top_placed.png
+# picture of the routed top
+doc/images/cwa_top_routed.png: $(TOP)/6_final.def flow/top_image.tcl flow/shrink_image.py
+	@mkdir -p $(@D)
+	PARTITION_LEFS="$(BANK_LEF) $(CODEC_LEF)" DEF_FILE=$(TOP)/6_final.def IMAGE_FILE=$(TOP)/6_final.png IMAGE_WIDTH=1600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top_image.tcl > $(TOP)/image_routed.log 2>&1 \
+		|| { tail -20 $(TOP)/image_routed.log; exit 1; }
+	$(PYTHON) flow/shrink_image.py $(TOP)/6_final.png $@ --width 800
+
+top-image: doc/images/cwa_top_placed.png doc/images/cwa_top_routed.png
