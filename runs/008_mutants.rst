@@ -139,3 +139,67 @@ order with the age bit of entries 5 and 6 held at 0, and the timeouts with
 the idle counter of entry 4 held at 0 (open block 4 of every bank was never
 written). Both also fail the evict run on the mutant flow's own netlist with
 the drawn mutant switched on.
+
+Codec draw
+----------
+
+The codec-level draw (mutants from ``rtl/codec`` only) caught 24 of 30
+(80 %, bar 85 %) and 18 of 20 in control. Two new checks in the workload run
+answer three of the survivors, each seen to fail the workload run on a copy
+of the RTL with the mutant made by hand:
+
+* Before the long 2:1 stream, a partial write to one block of every bank is
+  drained, so the four partial blocks stand in all four codec buffers at
+  once. Both 2:1 streams must then reach the block rate of Sizes and margins,
+  64/L cycles a block plus 0.1 for the long stream's write-backs (4.1 at 16
+  lanes). A buffer that is never released leaves three, and the long stream
+  takes 4.251.
+* Sixty-four constant blocks with one word raised by one, at every word
+  position, must each be written once, in the code the model picks. A block
+  coded constant decodes to the wrong data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Answer
+   * - ``rtl/codec/cwa_codec.sv:198``, ``:178``
+     - encoded flag of buffer 1, and of buffer 2, never set
+     - a partial block in that buffer is never released; caught by the
+       block rate after the partial blocks
+   * - ``rtl/codec/cwa_codec_encoder.sv:92``
+     - sameness of lane 1 ignored
+     - words 1, 17, 33 and 49 off the constant give code 2; caught by the
+       constant blocks
+   * - ``rtl/codec/cwa_codec_encoder.sv:102``
+     - hold value of ``block_same_q`` inverted
+     - equivalent at the top's ports: the flag is read only for lines 1 to
+       3, which follow line 0 in consecutive cycles, so it is always the
+       value loaded the cycle before
+   * - ``rtl/codec/cwa_codec_encoder.sv:74``
+     - ``base_q`` also loaded in cycles without a line
+     - equivalent at the top's ports by the same argument: no cycle without
+       a line falls between line 0 and line 3 of a block
+   * - ``rtl/codec/cwa_codec_encoder.sv:77``
+     - check registers loaded in every cycle
+     - equivalent: they are read only when ``check_valid`` shows they were
+       loaded with a line; a code taken without ``decide_valid`` is
+       replaced by the late code before any beat or update
+   * - ``rtl/codec/cwa_codec_packer.sv:208``
+     - ``meta_upd_block`` not reset
+     - equivalent: the update queue takes it only with ``meta_upd_valid``
+   * - ``rtl/codec/cwa_codec.sv:194``
+     - at every block start in another buffer the flag of buffer 3 is
+       inverted (set when buffer 3 starts)
+     - open: a partial block in buffer 3 whose fill ends after an odd number
+       of block starts keeps its buffer until the next block start, which
+       frees it a cycle later; only the timing of a later block changes,
+       and only when the other three buffers are held by slow fills
+
+The check on this bench, same draw, in 330 s at 4 threads::
+
+    all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The sign-off bench passes, its twelve runs taking 11 s together.
