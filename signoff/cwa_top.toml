@@ -55,3 +55,20 @@ output_ns = [0.0, 0.4]
 what = "constant_output"
 names = ["fwd_data", "fwd_mask"]
 reason = "the forwarding data and mask are tied low in the base revision, as the specification states"
+
+# fields that the interface keeps constant: every transfer is 32-byte aligned and at most 8 beats long, AW carries
+# IDs 0 and 1 and AR IDs 2 and 3, so ID bits 3 to 1 never change
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+  "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]",
+  "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "AXI4 transfers are 32-byte aligned bursts of at most 8 beats, with IDs 0 and 1 on AW and 2 and 3 on AR, as the interface gives them"
+
+# inputs that the interface ignores: the byte offset within a line, the AHB-Lite address above the register block,
+# and the burst, protection and sequential bits of AHB-Lite, which single register transfers don't use
+[[allow]]
+what = "unread_input"
+names = ["cw_addr[0]", "cw_addr[1]", "cw_addr[2]", "cw_addr[3]", "cw_addr[4]", "cw_addr[5]", "cr_addr[0]", "cr_addr[1]", "cr_addr[2]", "cr_addr[3]", "cr_addr[4]", "cr_addr[5]", "ahb_addr[8]", "ahb_addr[9]", "ahb_addr[10]", "ahb_addr[11]", "ahb_addr[12]", "ahb_addr[13]", "ahb_addr[14]", "ahb_addr[15]", "ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]", "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]", "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]",
+  "ahb_burst[0]", "ahb_burst[1]", "ahb_burst[2]", "ahb_prot[0]", "ahb_prot[1]", "ahb_prot[2]", "ahb_prot[3]", "ahb_trans[0]"]
+reason = "cache addresses are line addresses, the registers decode ahb_addr[7:0], and HBURST, HPROT and the SEQ bit of HTRANS change nothing in a register slave"
