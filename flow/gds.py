@@ -12,19 +12,29 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 EMPTY_ALLOWED = re.compile(r"fake(ram|regfile).*")
 
 
-def copy_cell(layout, target, source_layout, source):
+def copy_cell(layout, target, source_layout, source, prefix, matches):
     for index in source_layout.layer_indexes():
         shapes = source.shapes(index)
         if not shapes.is_empty():
             target.shapes(layout.layer(source_layout.get_info(index))).insert(shapes)
     for inst in source.each_inst():
-        child = source_layout.cell(inst.cell_index)
-        match = layout.cell(child.name)
-        if match is None:
-            match = layout.create_cell(child.name)
-            copy_cell(layout, match, source_layout, child)
+        if inst.cell_index not in matches:
+            child = source_layout.cell(inst.cell_index)
+            # each level's grid names its vias by cut rows and pitch alone, so a partition's via of a name that the
+            # top also uses may have other metal, and keeps its own cell under the partition's prefix
+            name = child.name
+            if re.match(r"(?i)via", name):
+                name = prefix + "_" + name
+            match = layout.cell(name)
+            if match is None and name != child.name:
+                match = layout.create_cell(name)
+                copy_cell(layout, match, source_layout, child, prefix, matches)
+            if match is None:
+                match = layout.create_cell(child.name)
+                copy_cell(layout, match, source_layout, child, prefix, matches)
+            matches[inst.cell_index] = match.cell_index()
         array = inst.cell_inst.dup()
-        array.cell_index = match.cell_index()
+        array.cell_index = matches[inst.cell_index]
         target.insert(array)
 
 
@@ -71,7 +81,7 @@ def main():
             if target is None:
                 sys.exit("gds: %s has top cell %s, which the DEF doesn't use" % (path, source.name))
             target.clear()
-            copy_cell(layout, target, part, source)
+            copy_cell(layout, target, part, source, source.name, {})
         print("gds: merged %s" % path)
 
     # unused library cells

@@ -72,3 +72,26 @@ what = "unread_input"
 names = ["cw_addr[0]", "cw_addr[1]", "cw_addr[2]", "cw_addr[3]", "cw_addr[4]", "cw_addr[5]", "cr_addr[0]", "cr_addr[1]", "cr_addr[2]", "cr_addr[3]", "cr_addr[4]", "cr_addr[5]", "ahb_addr[8]", "ahb_addr[9]", "ahb_addr[10]", "ahb_addr[11]", "ahb_addr[12]", "ahb_addr[13]", "ahb_addr[14]", "ahb_addr[15]", "ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]", "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]", "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]",
   "ahb_burst[0]", "ahb_burst[1]", "ahb_burst[2]", "ahb_prot[0]", "ahb_prot[1]", "ahb_prot[2]", "ahb_prot[3]", "ahb_trans[0]"]
 reason = "cache addresses are line addresses, the registers decode ahb_addr[7:0], and HBURST, HPROT and the SEQ bit of HTRANS change nothing in a register slave"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "in test mode the reset synchronizers pass the tester's resets straight through, and the tester holds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_backend.u_config_cdc.request_q", "u_backend.u_config_cdc.request_seen_q", "u_backend.u_status_cdc.request_q", "u_backend.u_status_cdc.request_seen_q"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop cwa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_backend.u_config_cdc.hold_*", "u_backend.u_status_cdc.hold_*"]
+reason = "held configuration and status words, loaded only with the request and acknowledge low and captured under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "both resets enter through cwa_reset_sync chains, asserted asynchronously and released on the second edge of their clock"
