@@ -112,6 +112,46 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 9,861 (cells and taps)
+   * - ``012_signoff_runs.rst``
+     - 878a6d7
+     - ``cwa_bank``
+     - whole sign-off run, OPEN
+     - +33.4
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 3
+     - 2,680 (sign-off)
+   * - ``012_signoff_runs.rst``
+     - 4570e89
+     - ``cwa_codec``
+     - whole sign-off run, FAIL
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,951 (sign-off)
+   * - ``012_signoff_runs.rst``
+     - 78cac50
+     - ``cwa_top``
+     - whole sign-off run, FAIL
+     - -15.7
+     - -259
+     - +9.4 (FF)
+     - 0
+     - 3,170
+     - 9,471 (sign-off)
+   * - ``013_spine_final_demand.rst``
+     - 95caa48
+     - ``cwa_top``
+     - global route, final demand modelled
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records

@@ -1,0 +1,51 @@
+name,figure,value
+cwa_bank,bench_block_cycles_2to1,4
+cwa_bank,bench_block_cycles_2to1_long,4.002
+cwa_bank,bench_block_cycles_raw,8
+cwa_bank,bench_codec_lanes,16
+cwa_bank,cell_area_um2,2679.77
+cwa_bank,core_area_um2,6900.39
+cwa_bank,die_area_um2,7091.74
+cwa_bank,excepted_endpoints,0
+cwa_bank,exceptions,4
+cwa_bank,hold_slack_ns,0.009122
+cwa_bank,period_ns,0.888
+cwa_bank,power_mw,86.6737
+cwa_bank,setup_slack_ns,0.033399
+cwa_bank,synth_cells,13275
+cwa_bank,timed_endpoints,21252
+cwa_bank,wire_length_um,126473
+cwa_codec,bench_block_cycles_2to1,4
+cwa_codec,bench_block_cycles_2to1_long,4.002
+cwa_codec,bench_block_cycles_raw,8
+cwa_codec,bench_codec_lanes,16
+cwa_codec,cell_area_um2,8951.43
+cwa_codec,core_area_um2,16365.1
+cwa_codec,die_area_um2,16642.5
+cwa_codec,excepted_endpoints,0
+cwa_codec,exceptions,4
+cwa_codec,hold_slack_ns,0.005555
+cwa_codec,period_ns,0.888
+cwa_codec,power_mw,14.2656
+cwa_codec,setup_slack_ns,0.024262
+cwa_codec,synth_cells,45768
+cwa_codec,timed_endpoints,60046
+cwa_codec,wire_length_um,439497
+cwa_top,bench_block_cycles_2to1,4
+cwa_top,bench_block_cycles_2to1_long,4.002
+cwa_top,bench_block_cycles_raw,8
+cwa_top,bench_codec_lanes,16
+cwa_top,block_cycles_2to1_at_16_lanes,4
+cwa_top,cell_area_um2,9470.67
+cwa_top,core_area_um2,80660.1
+cwa_top,die_area_um2,83285.9
+cwa_top,excepted_endpoints,15949
+cwa_top,exceptions,12
+cwa_top,hold_slack_ns,0.009367
+cwa_top,max_delays_ns,0.888
+cwa_top,period_ns,0.888
+cwa_top,power_mw,402.826
+cwa_top,setup_slack_ns,-0.015651
+cwa_top,synth_cells,37119
+cwa_top,timed_endpoints,58000
+cwa_top,wire_length_um,1.04797e+06
