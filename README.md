@@ -19,8 +19,11 @@ below and in `signoff/pending`.
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of run 012 (`runs/012_signoff_runs.rst`,
-commit named there, figures in `runs/signoff.csv`); flow figures name their run.
+Sign-off figures come from the whole runs of run 012
+(`runs/012_signoff_runs.rst`, which names the commit of each run, with the
+figures in `runs/signoff.csv`). Own-check and flow figures name their run. The
+CI dry run of commit 78cac50 passed; later commits change only the sign-off
+configuration, the GDS merge, the pending list and the documents.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,6 +46,7 @@ commit named there, figures in `runs/signoff.csv`); flow figures name their run.
 | mutants caught, all / control | 85% / 70% | bank 26 of 30 / 17 of 20; codec 24 of 30 / 18 of 20 in its whole run, 27 of 30 after two new checks (run 008); top 27 of 30 / 19 of 20 | sign-off, runs 008 and 012 |
 | DRC | none beyond a stock block's | codec 0; bank 3 and top 65 V1.S.3 markers; the top's 3,105 M4 markers came from the GDS merge, since fixed | sign-off, run 012 |
 | whole sign-off run | SIGNOFF PASS | bank OPEN, codec FAIL (its three misses pass in later runs of those checks), top FAIL | run 012 |
+
 ## Status
 
 Closed in this revision:
