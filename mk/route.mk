@@ -2,7 +2,7 @@ PHONY_TOP = top-cts top-route top-detail-route top-final top-gds
 .PHONY: $(PHONY_TOP) bank-cts bank-route bank-detail-route bank-final bank-gds codec-cts codec-route codec-detail-route codec-final \
 	codec-gds
 
-# back end of a level, from its placement: $(call back_end,LEVEL,RESULTS,SDC,MORE INPUTS,ENVIRONMENT,GDS OPTIONS)
+# back end of a level, from its placement: $(call back_end,LEVEL,RESULTS,SDC,MORE INPUTS,ENVIRONMENT,GDS OPTIONS,GDS INPUTS)
 # the more inputs, such as the partitions' views at the top, are built first and their sums kept with the stage's.
 # clock tree: built and repaired at SS, hold at FF in a session of its own, then reported at SS. Global route at SS.
 # Detailed route, to be run once global route leaves no overflow and setup nearly meets, then hold at FF on the
@@ -36,8 +36,8 @@ $(2)/6_final.inputs: $(4)
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.inputs
 	$(5) $$(call layout,$(1),final,$(3),$(2),6_final)
 
-$(eval $(call stage_inputs,$(2)/6_final_gds,$(2)/6_final.def,$(4) flow/gds.py))
-$(2)/6_final_gds.inputs: $(4)
+$(eval $(call stage_inputs,$(2)/6_final_gds,$(2)/6_final.def,$(4) $(7) flow/gds.py))
+$(2)/6_final_gds.inputs: $(4) $(7)
 $(2)/6_final.gds: $(2)/6_final_gds.inputs
 	$(PYTHON_KLAYOUT) flow/gds.py --def $(2)/6_final.def --out $$@ $(6) > $(2)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(2)/6_final_gds.log; exit 1; }
@@ -50,9 +50,10 @@ $(eval $(call back_end,cwa_codec,$(CODEC),$(CODEC_SDC)))
 
 # the top, with the partitions' routed abstracts and timing views at every corner
 TOP_PARTITION_VIEWS = $(foreach part,$(BANK) $(CODEC),$(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(part)/$(notdir $(part))$(view)) \
-	$(part)/final_SS.txt $(part)/6_final.gds)
+	$(part)/final_SS.txt)
 $(eval $(call back_end,cwa_top,$(TOP),$(TOP_SDC),$(TOP_PARTITION_VIEWS),PARTITIONS="$(BANK) $(CODEC)",\
-	$(foreach part,$(BANK) $(CODEC),--lef $(part)/$(notdir $(part)).lef --gds $(part)/6_final.gds)))
+	$(foreach part,$(BANK) $(CODEC),--lef $(part)/$(notdir $(part)).lef --gds $(part)/6_final.gds),\
+	$(BANK)/6_final.gds $(CODEC)/6_final.gds))
 
 top-cts: $(TOP)/4_1_cts.odb
 top-route: $(TOP)/5_1_global_route.odb
