@@ -44,7 +44,7 @@ configuration, the GDS merge, the pending list and the documents.
 | global route of the top | no overflow | 0, also with the final revision's spine demand modelled | runs 011, 013 |
 | coverage, lines / branches | 90% / 90% | bank 100% / 100%, codec 98.6% / 98.4%, top 99.6% / 98.7% | sign-off, run 012 |
 | mutants caught, all / control | 85% / 70% | bank 26 of 30 / 17 of 20; codec 24 of 30 / 18 of 20 in its whole run, 27 of 30 after two new checks (run 008); top 27 of 30 / 19 of 20 | sign-off, runs 008 and 012 |
-| DRC | none beyond a stock block's | codec 0; bank 3 and top 65 V1.S.3 markers; the top's 3,105 M4 markers came from the GDS merge, since fixed | sign-off, run 012 |
+| DRC | none beyond a stock block's | codec 0; bank 3 and top 65 V1.S.3 markers; the top's 3,105 M4 markers came from the GDS merge, which is fixed, and its LVS passes on the new GDS | sign-off, run 012 |
 | whole sign-off run | SIGNOFF PASS | bank OPEN, codec FAIL (its three misses pass in later runs of those checks), top FAIL | run 012 |
 
 ## Status
@@ -64,7 +64,6 @@ Open, each in `signoff/pending` with its figure:
 - the top's static drop is 7.03% on VDD and 7.29% on VSS once the partitions' own power counts, against 2%, worst at the banks' supply pins under M7 straps of 0.544 um at 10.8 um; the bank's own drop is 1.19% and 1.08% against 1% (R11)
 - DRC rule V1.S.3 (V1 corner spacing, not in the router's rules): 3 markers in the bank and 65 in the top's checked windows
 - the top's crossings: synthesis merged the reset synchronizers' test bypass into the logic behind them, so `rst_n` reaches more than the synchronizer chains in `func`
-- the top's LVS and its M4 DRC markers came from vias of the same names and other metal in the GDS merge; the merge is fixed, and the decks' rerun is in run 012
 - the top's `levels` check waits for passing runs of both partitions; the codec's whole run predates its three fixes
 - the long 2:1 stream now starts on rows that drain all has cleaned, so its 4.002 no longer shows the dirty-start cost (4.06 by derivation)
 - one codec mutant (#27, a buffer flag's clear) and one top mutant (a counter bit above 2^16) survive without a test; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
