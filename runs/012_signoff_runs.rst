@@ -52,6 +52,12 @@ runs 010 and 011. The project's own checks ran by ``make own-checks``,
      - 14.3 mW
      - 402.8 mW, partitions included
 
+The codec was run whole a second time on commit c560154, once its three
+misses were mended: ``SIGNOFF PASS cwa_codec: 26 passed``, with setup
++24.3 ps, hold +5.6 ps, a drop of 0.46%, no DRC marker, coverage 98.7% and
+98.5%, and mutants 27 of 30 and 18 of 20. Its figures replace the first
+run's in ``runs/signoff.csv``.
+
 Own checks on the same layouts:
 
 .. list-table::

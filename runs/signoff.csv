@@ -26,7 +26,7 @@ cwa_codec,excepted_endpoints,0
 cwa_codec,exceptions,4
 cwa_codec,hold_slack_ns,0.005555
 cwa_codec,period_ns,0.888
-cwa_codec,power_mw,14.2656
+cwa_codec,power_mw,14.0457
 cwa_codec,setup_slack_ns,0.024262
 cwa_codec,synth_cells,45768
 cwa_codec,timed_endpoints,60046

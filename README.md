@@ -11,8 +11,8 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
-The design is not signed off. This revision is the first full pass of the
-base revision: every level is routed to GDS and has a whole run of the
+The design is not signed off; of its levels the codec is. This revision is
+the first full pass of the base revision: every level is routed to GDS and has a whole run of the
 sign-off command on record (runs/012_signoff_runs.rst), and the project's own
 checks run in `make signoff`. The misses that closure must burn down are listed
 below and in `signoff/pending`.
@@ -23,7 +23,8 @@ Sign-off figures come from the whole runs of run 012
 (`runs/012_signoff_runs.rst`, which names the commit of each run, with the
 figures in `runs/signoff.csv`). Own-check and flow figures name their run. The
 CI dry run of commit 78cac50 passed; later commits change only the sign-off
-configuration, the GDS merge, the pending list and the documents.
+configuration, the GDS merge and its make dependencies, the pending list and
+the documents.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,9 +44,9 @@ configuration, the GDS merge, the pending list and the documents.
 | static IR drop | top 2%, partitions 1% | bank 1.19%, codec 0.47%, top 7.03% and 7.29% once the partitions' power counts | sign-off, run 012 |
 | global route of the top | no overflow | 0, also with the final revision's spine demand modelled | runs 011, 013 |
 | coverage, lines / branches | 90% / 90% | bank 100% / 100%, codec 98.6% / 98.4%, top 99.6% / 98.7% | sign-off, run 012 |
-| mutants caught, all / control | 85% / 70% | bank 26 of 30 / 17 of 20; codec 24 of 30 / 18 of 20 in its whole run, 27 of 30 after two new checks (run 008); top 27 of 30 / 19 of 20 | sign-off, runs 008 and 012 |
+| mutants caught, all / control | 85% / 70% | bank 26 of 30 / 17 of 20; codec 27 of 30 / 18 of 20 (24 of 30 before two new checks, run 008); top 27 of 30 / 19 of 20 | sign-off, runs 008 and 012 |
 | DRC | none beyond a stock block's | codec 0; bank 3 and top 65 V1.S.3 markers; the top's 3,105 M4 markers came from the GDS merge, which is fixed, and its LVS passes on the new GDS | sign-off, run 012 |
-| whole sign-off run | SIGNOFF PASS | bank OPEN, codec FAIL (its three misses pass in later runs of those checks), top FAIL | run 012 |
+| whole sign-off run | SIGNOFF PASS | codec PASS (its second run, commit c560154), bank OPEN, top FAIL | run 012 |
 
 ## Status
 
@@ -64,7 +65,7 @@ Open, each in `signoff/pending` with its figure:
 - the top's static drop is 7.03% on VDD and 7.29% on VSS once the partitions' own power counts, against 2%, worst at the banks' supply pins under M7 straps of 0.544 um at 10.8 um; the bank's own drop is 1.19% and 1.08% against 1% (R11)
 - DRC rule V1.S.3 (V1 corner spacing, not in the router's rules): 3 markers in the bank and 65 in the top's checked windows
 - the top's crossings: synthesis merged the reset synchronizers' test bypass into the logic behind them, so `rst_n` reaches more than the synchronizer chains in `func`
-- the top's `levels` check waits for passing runs of both partitions; the codec's whole run predates its three fixes
+- the top's `levels` check waits for a passing run of the bank
 - the long 2:1 stream now starts on rows that drain all has cleaned, so its 4.002 no longer shows the dirty-start cost (4.06 by derivation)
 - one codec mutant (#27, a buffer flag's clear) and one top mutant (a counter bit above 2^16) survive without a test; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
 - the final revision (forwarding bus, 8% more logic) is not started, and R9 rests on a modelled demand (run 013)
