@@ -133,6 +133,16 @@ Areas are standard-cell areas without fill.
      - 0
      - 8,951 (sign-off)
    * - ``012_signoff_runs.rst``
+     - c560154
+     - ``cwa_codec``
+     - whole sign-off run, PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,951 (sign-off)
+   * - ``012_signoff_runs.rst``
      - 78cac50
      - ``cwa_top``
      - whole sign-off run, FAIL
