@@ -19,7 +19,11 @@ module cwa_reset_sync (
     end
   end
 
-  // scan bypass
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // scan bypass; the kept net holds the bypass as a selection of its own, so
+  // that synthesis merges no logic across it and, in functional mode, the
+  // reset reaches the registers only through the second stage
+  (* keep *) logic bypassed;
+  assign bypassed = test_mode ? rst_n_in : second;
+  assign rst_n_out = bypassed;
 
 endmodule

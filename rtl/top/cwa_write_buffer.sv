@@ -45,10 +45,19 @@ module cwa_write_buffer (
     end
   end
 
-  // slots
+  // The slots load from the write slot in every cycle in which it is free, so
+  // the codec's valid, which arrives late from the partition, drives only the
+  // pointers and the last flags, not the 293 enables of each slot. Loading a
+  // free slot with a word that is not valid is harmless: the slot becomes
+  // readable only once the write pointer passes it, on in_valid. A full buffer
+  // loads nothing, since its write slot is the head; the codec holds one
+  // credit per slot, so in_valid never comes while it is full.
+  logic full;
+  assign full = write_ptr == {~read_ptr[3], read_ptr[2:0]};
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (in_valid && write_slot[i]) begin
+      if (write_slot[i] && !full) begin
         slot_first[i] <= in_first;
         slot_block[i] <= in_block;
         slot_len[i] <= in_len;
@@ -95,7 +104,7 @@ module cwa_write_buffer (
   end
 
   // the codec holds one credit per slot
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && write_ptr == {~read_ptr[3], read_ptr[2:0]}));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && full));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
   slot_matches_pointer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write_slot == DEPTH'(1) << write_ptr[2:0]);
 
