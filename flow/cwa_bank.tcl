@@ -21,8 +21,11 @@ set spine_band_position bottom
 
 # power grid
 # the M5 straps carry the rails' current to the M6 pins; at 0.12 um sign-off read 1.23% of drop on VDD and 1.24% on
-# VSS at the register files' clock drivers, against the bank's 1% share
-set rail_layers {M1}
+# VSS at the register files' clock drivers, against the bank's 1% share, and 1.19% at 0.312 um. The drivers stand at
+# the ends of the rows between the register files, where the nearest strap lies in the files' halo and takes no
+# vias, so their current ran up to 2.3 um along the M1 rail (70 ohm/um). M2 rails over the M1 rails halve that
+# resistance: 0.59% in a run of power and drop alone.
+set rail_layers {M1 M2}
 set strap_m5_width 0.312
 set strap_m5_pitch 2.7
 set strap_m6_width 0.288
