@@ -161,10 +161,11 @@ if {$pass eq "tree"} {
 
 # constraints again, now against the built tree
 # the port budgets take the registers' mean arrival, which the SDC reads only once the tree is marked built.
+# the parasitics come first, since the SDC takes the mean arrival when it is read
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # hold margin for the flat timing at the top, which read a block's hold a few ps worse than alone
 set setup_margin 0

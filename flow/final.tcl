@@ -29,6 +29,9 @@ write_verilog $results/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+# again with the wires, since the port budgets take the registers' mean arrival when the SDC is read
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set report [open $results/final_$corner.txt w]
 puts $report "corner $corner"

@@ -9,9 +9,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the port budgets count from the registers' mean clock arrival, which the SDC takes when it is read: it is read
+# again whenever new parasitics are loaded, or the budgets stand on the arrivals without wires (38 ps early at the
+# top, where the flow read +5.0 ps of setup on m_axi_wready and sign-off -31.0 ps)
+proc read_constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 if {$pass eq "global"} {
   global_route -congestion_report_file $results/5_1_congestion.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing
+  read_constraints_again
   save_stage 5_1_global_route
 } elseif {$pass eq "detail"} {
   detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
@@ -26,6 +35,7 @@ if {$pass eq "global"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/5_2_route_$pass.spef
   read_spef $results/5_2_route_$pass.spef
+  read_constraints_again
   set latencies [partition_latencies]
   set target [mean_clock_arrival clk]
   set step 20.0
@@ -62,6 +72,7 @@ if {$pass eq "global"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/5_2_route_$pass.spef
   read_spef $results/5_2_route_$pass.spef
+  read_constraints_again
   set cells_in [llength [$block getInsts]]
   global_route -start_incremental
   # the last few setup misses on the extracted routes, at the slow corner only
@@ -84,6 +95,7 @@ if {$pass eq "global"} {
 if {$pass ne "global"} {
   write_spef $results/5_2_route_$pass.spef
   read_spef $results/5_2_route_$pass.spef
+  read_constraints_again
 }
 
 # figures of the pass
