@@ -38,17 +38,28 @@ set reset_gated_outputs {cw_ready cr_ready m_axi_awvalid m_axi_wvalid m_axi_arva
 # power grid
 # the top's rows get M1 rails and M5 and M6 straps like the partitions, M7 straps cross everything and join the
 # partitions' M6 supply pins, and M8 and M9 form the mesh under the bumps.
+# Sign-off draws each partition's current from its supply pins at the partition's centre line, so every partition
+# gets three M7 straps of each net there, VDD west and VSS east of the line (M7 is at most 0.544 um wide), with an
+# M9 pair of the mesh above them and M8 crossing every 5.4 um. The M7 and M9 pitches are set so that the pairs of the
+# core grid straddle the centre of every bank: the bank columns' centres stand 24 M7 pitches and 12 M9 pitches
+# apart, and the codec's centre comes within 0.033 um of the 49th M7 pitch.
 set rail_layers {M1}
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
 set strap_m6_pitch 10.8
 set strap_m7_width 0.544
-set strap_m7_pitch 10.8
+set strap_m7_spacing 0.128
+set strap_m7_sets_between_columns 24
+set centre_straps_m7 2
+set strap_m7_wide_spacing 0.2
 set ram_strap_m5_width 0.408
 set ram_strap_m5_pitch 1.62
-set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_m8_width 1.2
+set mesh_m8_pitch 5.4
+set mesh_m9_width 1.6
+set mesh_m9_spacing 1.0
+set mesh_m9_sets_between_columns 12
 set via_m6_m7_cut_pitch 0.078
 set via_m8_m9_cut_pitch 0.114
 

@@ -7,15 +7,41 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, straps and mesh
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# the vertical pairs of M7 and M9 straddle the centre line of the first bank, and their pitches come from the distance
+# between the two bank columns' centres
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set columns {}
+foreach name [concat $banks_north $banks_south] {
+  set box [[$block findInst $name] getBBox]
+  lappend columns [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+}
+set columns [lsort -real -unique $columns]
+set centre [lindex $columns 0]
+set column_distance [expr {[lindex $columns end] - $centre}]
+proc pair_offset {centre core_x width spacing pitch} {
+  # the first (VDD) strap's centre from the core's edge, with the pair's gap on the centre line
+  set first [expr {$centre - $spacing / 2.0 - $width / 2.0 - $core_x}]
+  return [format %.3f [expr {$first - floor($first / $pitch) * $pitch}]]
+}
+set strap_m7_pitch [format %.3f [expr {$column_distance / $strap_m7_sets_between_columns}]]
+set mesh_m9_pitch [format %.3f [expr {$column_distance / $mesh_m9_sets_between_columns}]]
+set strap_m7_offset [pair_offset $centre $core_x $strap_m7_width $strap_m7_spacing $strap_m7_pitch]
+set mesh_m9_offset [pair_offset $centre $core_x $mesh_m9_width $mesh_m9_spacing $mesh_m9_pitch]
+puts "power: M7 pairs at a pitch of $strap_m7_pitch um from $strap_m7_offset um, M9 pairs at $mesh_m9_pitch um from\
+  $mesh_m9_offset um"
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
 }
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}]
-add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch \
+  -offset $strap_m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch -offset [expr {$mesh_m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing $mesh_m9_spacing -pitch $mesh_m9_pitch \
+  -offset $mesh_m9_offset -starts_with POWER
 set below [lindex $rail_layers 0]
 foreach layer [concat [lrange $rail_layers 1 end] M5 M6 M7 M8 M9] {
   if {$layer eq "M7"} {
@@ -28,9 +54,41 @@ foreach layer [concat [lrange $rail_layers 1 end] M5 M6 M7 M8 M9] {
   set below $layer
 }
 
-# partitions: their M6 supply pins join the M7 straps
-define_pdn_grid -name partitions -macro -cells [list $bank_master $codec_master] -halo $partition_halo
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
+# partitions: their M6 supply pins join the M7 straps, and on each partition's centre line more M7 straps of each net stand beside the core grid's pair there, VDD to the
+# west and VSS to the east, and the M8 mesh crosses them
+set centre_pitch [expr {$strap_m7_width + $strap_m7_wide_spacing}]
+foreach master [list $bank_master $codec_master] {
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[[$candidate getMaster] getName] eq $master} {
+      set inst $candidate
+      break
+    }
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / 1000.0}]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  # the core grid's VDD strap nearest the west side of the centre line, and its VSS strap
+  set step [expr {round(($middle - $strap_m7_spacing / 2.0 - $strap_m7_width / 2.0 - $core_x - $strap_m7_offset) \
+    / $strap_m7_pitch)}]
+  set vdd [expr {$core_x + $strap_m7_offset + $step * $strap_m7_pitch}]
+  set vss [expr {$vdd + $strap_m7_width + $strap_m7_spacing}]
+  set west [format %.3f [expr {$vdd - $centre_straps_m7 * $centre_pitch - $left}]]
+  set east [format %.3f [expr {$vss + $centre_pitch - $left}]]
+  puts "power: $master centre line at [format %.3f $middle] um, core pair at [format %.3f $vdd] and [format %.3f $vss] um"
+  # the instance grid takes the place of the core grid's M7 over the partition, so it repeats the core's pairs
+  set regular [expr {$vdd - $left}]
+  set regular [format %.3f [expr {$regular - floor($regular / $strap_m7_pitch) * $strap_m7_pitch}]]
+  define_pdn_grid -name centre_$master -macro -cells $master -halo $partition_halo -starts_with POWER
+  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+    -pitch $strap_m7_pitch -offset $regular -starts_with POWER
+  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing -pitch $centre_pitch \
+    -number_of_straps $centre_straps_m7 -offset $west -nets VDD
+  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing -pitch $centre_pitch \
+    -number_of_straps $centre_straps_m7 -offset $east -nets VSS
+  add_pdn_connect -grid centre_$master -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
+  add_pdn_connect -grid centre_$master -layers {M7 M8}
+}
 
 # metadata memories: their supply pins run along M4, so M5 straps over them take them up
 # the core's thin M5 straps gave the tag memory 2.3% of drop at sign-off, so the memories get wide straps of their own
