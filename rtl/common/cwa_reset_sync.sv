@@ -19,11 +19,15 @@ module cwa_reset_sync (
     end
   end
 
-  // scan bypass; the kept net holds the bypass as a selection of its own, so
-  // that synthesis merges no logic across it and, in functional mode, the
-  // reset reaches the registers only through the second stage
-  (* keep *) logic bypassed;
-  assign bypassed = test_mode ? rst_n_in : second;
-  assign rst_n_out = bypassed;
+  // scan bypass
+  // Each term of the selection is a kept net, so that synthesis builds the
+  // bypass as two AND terms and an OR: written as one selection, it was built
+  // as a glitch-free multiplexer whose third term, rst_n_in AND second, let
+  // rst_n_in reach the registers behind it with test_mode held at 0.
+  (* keep *) logic functional_term;
+  (* keep *) logic test_term;
+  assign functional_term = !test_mode && second;
+  assign test_term = test_mode && rst_n_in;
+  assign rst_n_out = functional_term || test_term;
 
 endmodule
