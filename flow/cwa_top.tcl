@@ -39,10 +39,12 @@ set reset_gated_outputs {cw_ready cr_ready m_axi_awvalid m_axi_wvalid m_axi_arva
 # the top's rows get M1 rails and M5 and M6 straps like the partitions, M7 straps cross everything and join the
 # partitions' M6 supply pins, and M8 and M9 form the mesh under the bumps.
 # Sign-off draws each partition's current from its supply pins at the partition's centre line, so every partition
-# gets three M7 straps of each net there, VDD west and VSS east of the line (M7 is at most 0.544 um wide), with an
-# M9 pair of the mesh above them and M8 crossing every 5.4 um. The M7 and M9 pitches are set so that the pairs of the
-# core grid straddle the centre of every bank: the bank columns' centres stand 24 M7 pitches and 12 M9 pitches
-# apart, and the codec's centre comes within 0.033 um of the 49th M7 pitch.
+# gets a pair of narrow M7 straps astride that line, VDD west and VSS east, and two wide straps of each net beside
+# them (M7 is at most 0.544 um wide). M9 pairs of the mesh stand above the banks' centre lines, and M8 crosses every
+# 1.35 um. The M7 and M9 pitches are set so that the pairs of the core grid straddle the centre of every bank: the
+# bank columns' centres stand 24 M7 pitches and 12 M9 pitches apart. A run of power and drop alone read 2.19% on VSS
+# with pairs of 0.544 um and M8 at 5.4 um, a third of it along the banks' M6 pins to the straps 0.336 um off the
+# line, and most of the rest along M7 to the M8 crossings.
 set rail_layers {M1}
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
@@ -51,12 +53,13 @@ set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_spacing 0.128
 set strap_m7_sets_between_columns 24
+set centre_strap_m7_width 0.288
 set centre_straps_m7 2
 set strap_m7_wide_spacing 0.2
 set ram_strap_m5_width 0.408
 set ram_strap_m5_pitch 1.62
-set mesh_m8_width 1.2
-set mesh_m8_pitch 5.4
+set mesh_m8_width 0.6
+set mesh_m8_pitch 2.7
 set mesh_m9_width 1.6
 set mesh_m9_spacing 1.0
 set mesh_m9_sets_between_columns 12

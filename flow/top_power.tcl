@@ -54,38 +54,28 @@ foreach layer [concat [lrange $rail_layers 1 end] M5 M6 M7 M8 M9] {
   set below $layer
 }
 
-# partitions: their M6 supply pins join the M7 straps, and on each partition's centre line more M7 straps of each net stand beside the core grid's pair there, VDD to the
-# west and VSS to the east, and the M8 mesh crosses them
+# partitions: their M6 supply pins join M7 straps of their own grid, a narrow pair astride the centre line at the
+# core's pitch and two wide straps of each net beside the pair, which the M8 mesh crosses
 set centre_pitch [expr {$strap_m7_width + $strap_m7_wide_spacing}]
 foreach master [list $bank_master $codec_master] {
-  set inst ""
-  foreach candidate [$block getInsts] {
-    if {[[$candidate getMaster] getName] eq $master} {
-      set inst $candidate
-      break
-    }
-  }
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] / 1000.0}]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  # the core grid's VDD strap nearest the west side of the centre line, and its VSS strap
-  set step [expr {round(($middle - $strap_m7_spacing / 2.0 - $strap_m7_width / 2.0 - $core_x - $strap_m7_offset) \
-    / $strap_m7_pitch)}]
-  set vdd [expr {$core_x + $strap_m7_offset + $step * $strap_m7_pitch}]
-  set vss [expr {$vdd + $strap_m7_width + $strap_m7_spacing}]
-  set west [format %.3f [expr {$vdd - $centre_straps_m7 * $centre_pitch - $left}]]
-  set east [format %.3f [expr {$vss + $centre_pitch - $left}]]
-  puts "power: $master centre line at [format %.3f $middle] um, core pair at [format %.3f $vdd] and [format %.3f $vss] um"
-  # the instance grid takes the place of the core grid's M7 over the partition, so it repeats the core's pairs
-  set regular [expr {$vdd - $left}]
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] / 1000.0}]
+  set middle [expr {$width / 2.0}]
+  # offsets from the partition's west edge: the narrow pair's VDD strap repeats at the core's pitch, and the wide
+  # straps stand west of the pair's VDD strap and east of its VSS strap
+  set pair_west [expr {$middle - $strap_m7_spacing / 2.0 - $centre_strap_m7_width}]
+  set pair_east [expr {$middle + $strap_m7_spacing / 2.0 + $centre_strap_m7_width}]
+  set regular [expr {$pair_west + $centre_strap_m7_width / 2.0}]
   set regular [format %.3f [expr {$regular - floor($regular / $strap_m7_pitch) * $strap_m7_pitch}]]
+  set west [format %.3f [expr {$pair_west - $centre_straps_m7 * $centre_pitch + $strap_m7_width / 2.0}]]
+  set east [format %.3f [expr {$pair_east + $strap_m7_wide_spacing + $strap_m7_width / 2.0}]]
+  # the instance grid takes the place of the core grid's M7 over the partition
   define_pdn_grid -name centre_$master -macro -cells $master -halo $partition_halo -starts_with POWER
-  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+  add_pdn_stripe -grid centre_$master -layer M7 -width $centre_strap_m7_width -spacing $strap_m7_spacing \
     -pitch $strap_m7_pitch -offset $regular -starts_with POWER
-  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing -pitch $centre_pitch \
-    -number_of_straps $centre_straps_m7 -offset $west -nets VDD
-  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing -pitch $centre_pitch \
-    -number_of_straps $centre_straps_m7 -offset $east -nets VSS
+  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing \
+    -pitch $centre_pitch -number_of_straps $centre_straps_m7 -offset $west -nets VDD
+  add_pdn_stripe -grid centre_$master -layer M7 -width $strap_m7_width -spacing $strap_m7_wide_spacing \
+    -pitch $centre_pitch -number_of_straps $centre_straps_m7 -offset $east -nets VSS
   add_pdn_connect -grid centre_$master -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
   add_pdn_connect -grid centre_$master -layers {M7 M8}
 }
