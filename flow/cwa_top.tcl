@@ -45,7 +45,9 @@ set reset_gated_outputs {cw_ready cr_ready m_axi_awvalid m_axi_wvalid m_axi_arva
 # bank columns' centres stand 24 M7 pitches and 12 M9 pitches apart. A run of power and drop alone read 2.19% on VSS
 # with pairs of 0.544 um and M8 at 5.4 um, a third of it along the banks' M6 pins to the straps 0.336 um off the
 # line, and most of the rest along M7 to the M8 crossings.
-set rail_layers {M1}
+# M2 rails over the M1 rails, as in the bank: with M1 alone the M1-to-M5 via stacks left their V1 cuts without an
+# M2 end-cap, and signal vias on the next M2 track broke rule V1.S.3 (84 markers in 173 windows)
+set rail_layers {M1 M2}
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
