@@ -3,18 +3,18 @@ cwa_bank,bench_block_cycles_2to1,4
 cwa_bank,bench_block_cycles_2to1_long,4.002
 cwa_bank,bench_block_cycles_raw,8
 cwa_bank,bench_codec_lanes,16
-cwa_bank,cell_area_um2,2679.77
+cwa_bank,cell_area_um2,2689.06
 cwa_bank,core_area_um2,6900.39
 cwa_bank,die_area_um2,7091.74
 cwa_bank,excepted_endpoints,0
 cwa_bank,exceptions,4
-cwa_bank,hold_slack_ns,0.009122
+cwa_bank,hold_slack_ns,0.009614
 cwa_bank,period_ns,0.888
-cwa_bank,power_mw,86.6737
-cwa_bank,setup_slack_ns,0.033399
+cwa_bank,power_mw,86.5412
+cwa_bank,setup_slack_ns,0.029756
 cwa_bank,synth_cells,13275
 cwa_bank,timed_endpoints,21252
-cwa_bank,wire_length_um,126473
+cwa_bank,wire_length_um,125558
 cwa_codec,bench_block_cycles_2to1,4
 cwa_codec,bench_block_cycles_2to1_long,4.002
 cwa_codec,bench_block_cycles_raw,8
