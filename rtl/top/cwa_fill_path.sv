@@ -39,13 +39,15 @@ module cwa_fill_path (
     end
   end
 
+  // The near stage holds a fill for one cycle only, the cycle in which
+  // near_valid is set and the stage beside the banks takes it, so it loads in
+  // every cycle. The codec's valid, which arrives late from the partition,
+  // then drives the valid flags alone and none of the 580 data enables.
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      near_entry <= fill_entry;
-      near_line <= fill_line;
-      near_data <= fill_data;
-      near_mask <= fill_mask;
-    end
+    near_entry <= fill_entry;
+    near_line <= fill_line;
+    near_data <= fill_data;
+    near_mask <= fill_mask;
   end
 
   // stage beside the banks
