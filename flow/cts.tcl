@@ -169,6 +169,9 @@ set_propagated_clock [all_clocks]
 
 # hold margin for the flat timing at the top, which read a block's hold a few ps worse than alone
 set setup_margin 0
+if {[info exists repair_setup_margin]} {
+  set setup_margin $repair_setup_margin
+}
 set hold_margin 6
 if {$pass eq "tree"} {
   repair_timing -setup -setup_margin $setup_margin

@@ -41,7 +41,7 @@ set reset_gated_outputs {cw_ready cr_ready m_axi_awvalid m_axi_wvalid m_axi_arva
 # Sign-off draws each partition's current from its supply pins at the partition's centre line, so every partition
 # gets a pair of narrow M7 straps astride that line, VDD west and VSS east, and two wide straps of each net beside
 # them (M7 is at most 0.544 um wide). M9 pairs of the mesh stand above the banks' centre lines, and M8 crosses every
-# 1.35 um. The M7 and M9 pitches are set so that the pairs of the core grid straddle the centre of every bank: the
+# 1.62 um. The M7 and M9 pitches are set so that the pairs of the core grid straddle the centre of every bank: the
 # bank columns' centres stand 24 M7 pitches and 12 M9 pitches apart. A run of power and drop alone read 2.19% on VSS
 # with pairs of 0.544 um and M8 at 5.4 um, a third of it along the banks' M6 pins to the straps 0.336 um off the
 # line, and most of the rest along M7 to the M8 crossings.
@@ -60,8 +60,9 @@ set centre_straps_m7 2
 set strap_m7_wide_spacing 0.2
 set ram_strap_m5_width 0.408
 set ram_strap_m5_pitch 1.62
+# the deck wants 1 um between M8 straps (M8.S.8), so the pitch leaves 1.02 um between VDD and VSS
 set mesh_m8_width 0.6
-set mesh_m8_pitch 2.7
+set mesh_m8_pitch 3.24
 set mesh_m9_width 1.6
 set mesh_m9_spacing 1.0
 set mesh_m9_sets_between_columns 12
@@ -79,5 +80,9 @@ set scan_sync_pattern {*_sync.first*}
 
 # placement and routing
 set place_density 0.60
+# setup repair aims 20 ps above zero at the clock tree and on the extracted routes: builds that changed only the mesh
+# above M7 moved the worst paths (the cache inputs into the 512-bit slots, the codec's fill_valid) by up to 24 ps
+# either way, and sign-off read one of them at -15.7 ps where the flow read -19.4 ps
+set repair_setup_margin 20
 set signal_layers M2-M7
 set clock_layers M4-M7

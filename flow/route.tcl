@@ -77,7 +77,11 @@ if {$pass eq "global"} {
   global_route -start_incremental
   # the last few setup misses on the extracted routes, at the slow corner only
   if {$corner eq "SS"} {
-    repair_timing -setup -setup_margin 5
+    set setup_margin 5
+    if {[info exists repair_setup_margin]} {
+      set setup_margin $repair_setup_margin
+    }
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin 6
   detailed_placement
