@@ -124,8 +124,9 @@ which is named.
        revision's buses.
      - runs/013_spine_final_demand.rst: the placed top routes globally
        with no overflow with 16% of the spine's M4 and M6 taken off for the
-       final revision's extra nets. open: the final revision's own netlist,
-       which does not exist yet
+       final revision's extra nets, and again on the placed top with M1
+       and M2 rails (runs/014_closure.rst). open: the final revision's own
+       netlist, which does not exist yet
    * - R10
      - The bank outline had no room for a credit queue of 3 or 4 entries of
        about 610 bits. Cell densities were mixed, and with the old
@@ -145,10 +146,11 @@ which is named.
        M5 straps, with a drop of 5.4% against the bank's 1% share.
      - medium
      - The band moved to the spine edge and M6 straps cross the SRAM row.
-     - open: sign-off read 1.23% (VDD) and 1.24% (VSS) on the routed bank,
-       and 1.19% and 1.08% once its M5 straps were widened to 0.312 um,
-       against 1% (runs/012_signoff_runs.rst). The worst spots are the
-       register files' clock drivers in the SRAM row.
+     - closed: sign-off read 1.23% (VDD) and 1.24% (VSS) on the routed
+       bank, and 1.19% and 1.08% once its M5 straps were widened to
+       0.312 um (runs/012_signoff_runs.rst), at the register files' clock
+       drivers in the SRAM row. With M2 rails over the M1 rails the bank's
+       whole run reads 0.59% and 0.58% (runs/014_closure.rst).
 
 Second review
 -------------

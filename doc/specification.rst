@@ -1358,10 +1358,22 @@ row. The M6 straps run along the rows above and below a partition's M6 band
 at full length, and the M5 straps pass under the band. The codec's band
 crosses its middle, so its M5 straps are wider than the bank's. The bank's
 M5 straps were widened from 0.12 um after its first routed drop of 1.24%
-(runs/012_signoff_runs.rst). The top adds
-M5 and M6 straps over its own rows, M7 straps that cross everything and join
-the partitions' M6 supply pins, and an M8 and M9 mesh, fed from bump sites
-on M9 that sign-off uses as the power sources.
+(runs/012_signoff_runs.rst), and it got M2 rails over its M1 rails after
+1.19%: the register files' clock drivers stand at the ends of the rows
+between the files, where the nearest M5 strap lies in the files' halo and
+takes no vias (runs/014_closure.rst). The top has M1 and M2 rails, M5 and
+M6 straps over its own rows, M7 straps that cross everything and join the
+partitions' M6 supply pins, and an M8 and M9 mesh whose M9 straps are its
+supply pins.
+
+Sign-off draws a partition's current from its supply pins at the
+partition's centre line. Each partition therefore has an M7 grid of its own
+in the top: a pair of 0.288 um straps astride the centre line (VDD west,
+VSS east, 0.208 um off the line) repeated at the core's M7 pitch, and two
+0.544 um straps of each net beside the pair (M7 is at most 0.544 um wide).
+The core's M7 and M9 pitches are the distance between the two bank
+columns' centres divided by 24 and by 12, so that the core's pairs straddle
+the centre of every bank too, and M8 crosses every 1.62 um.
 
 .. list-table:: Power straps, width at pitch
    :header-rows: 1
@@ -1382,11 +1394,15 @@ on M9 that sign-off uses as the power sources.
    * - ``cwa_top``
      - 0.12 um at 5.4 um, and 0.408 um at 1.62 um over the metadata memories
      - 0.288 um at 10.8 um
-     - M7 0.544 um at 10.8 um, M8 and M9 mesh 1.6 um at 21.6 um
+     - M7 pairs of 0.544 um at 5.424 um, 0.128 um apart, over the top's
+       rows; over each partition pairs of 0.288 um at 5.424 um and two
+       0.544 um straps of each net beside the centre pair; M8 0.6 um at
+       3.24 um; M9 pairs of 1.6 um at 10.848 um, 1.0 um apart
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add,
-so the limit is split as 2% for the top (bumps to partition supply pins) and
-1% inside each partition (supply pins to cells).
+so the limit is split as 2% for the top (its M9 supply pins to the
+partitions' supply pins) and 1% inside each partition (supply pins to
+cells).
 
 .. list-table:: SRAM power for IR analysis
    :header-rows: 1
