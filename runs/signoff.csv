@@ -19,18 +19,18 @@ cwa_codec,bench_block_cycles_2to1,4
 cwa_codec,bench_block_cycles_2to1_long,4.002
 cwa_codec,bench_block_cycles_raw,8
 cwa_codec,bench_codec_lanes,16
-cwa_codec,cell_area_um2,8951.43
+cwa_codec,cell_area_um2,8953.4
 cwa_codec,core_area_um2,16365.1
 cwa_codec,die_area_um2,16642.5
 cwa_codec,excepted_endpoints,0
 cwa_codec,exceptions,4
 cwa_codec,hold_slack_ns,0.005555
 cwa_codec,period_ns,0.888
-cwa_codec,power_mw,14.0457
-cwa_codec,setup_slack_ns,0.024262
+cwa_codec,power_mw,14.0475
+cwa_codec,setup_slack_ns,0.024263
 cwa_codec,synth_cells,45768
 cwa_codec,timed_endpoints,60046
-cwa_codec,wire_length_um,439497
+cwa_codec,wire_length_um,439499
 cwa_top,bench_block_cycles_2to1,4
 cwa_top,bench_block_cycles_2to1_long,4.002
 cwa_top,bench_block_cycles_raw,8
