@@ -36,16 +36,16 @@ cwa_top,bench_block_cycles_2to1_long,4.002
 cwa_top,bench_block_cycles_raw,8
 cwa_top,bench_codec_lanes,16
 cwa_top,block_cycles_2to1_at_16_lanes,4
-cwa_top,cell_area_um2,9470.67
+cwa_top,cell_area_um2,8954.13
 cwa_top,core_area_um2,80660.1
 cwa_top,die_area_um2,83285.9
-cwa_top,excepted_endpoints,15949
+cwa_top,excepted_endpoints,9625
 cwa_top,exceptions,12
-cwa_top,hold_slack_ns,0.009367
+cwa_top,hold_slack_ns,0.006686
 cwa_top,max_delays_ns,0.888
 cwa_top,period_ns,0.888
-cwa_top,power_mw,402.826
-cwa_top,setup_slack_ns,-0.015651
-cwa_top,synth_cells,37119
-cwa_top,timed_endpoints,58000
-cwa_top,wire_length_um,1.04797e+06
+cwa_top,power_mw,397.386
+cwa_top,setup_slack_ns,0.016098
+cwa_top,synth_cells,31967
+cwa_top,timed_endpoints,58303
+cwa_top,wire_length_um,1.02381e+06
