@@ -124,8 +124,10 @@ which is named.
        revision's buses.
      - runs/013_spine_final_demand.rst: the placed top routes globally
        with no overflow with 16% of the spine's M4 and M6 taken off for the
-       final revision's extra nets, and again on the placed top with M1
-       and M2 rails (runs/014_closure.rst). open: the final revision's own
+       final revision's extra nets. On the final placement of this
+       revision the same model leaves one track of overflow on one M4
+       gcell edge near the south banks' pin edge, and none without the
+       reserve (runs/014_closure.rst). open: the final revision's own
        netlist, which does not exist yet
    * - R10
      - The bank outline had no room for a credit queue of 3 or 4 entries of

@@ -4,8 +4,8 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Run 012 holds the
-sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
+on extracted ones). These slack figures are the flow's. Runs 012 and 014 hold
+the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
 .. list-table::
@@ -162,6 +162,36 @@ Areas are standard-cell areas without fill.
      - 0
      - not run
      - n/a
+   * - ``014_closure.rst``
+     - ff1248b
+     - ``cwa_bank``
+     - whole sign-off run, PASS
+     - +29.8
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 2,689 (sign-off)
+   * - ``014_closure.rst``
+     - ff1248b
+     - ``cwa_codec``
+     - whole sign-off run, PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``014_closure.rst``
+     - ff1248b
+     - ``cwa_top``
+     - whole sign-off run, PASS
+     - +16.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,954 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
