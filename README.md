@@ -14,8 +14,9 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 This revision closes the first full pass of the base revision. Every level
 is routed to GDS, and the last whole run of the sign-off command at each
 level ends SIGNOFF PASS, on the layouts that commit ff1248b builds
-(runs/014_closure.rst, figures in runs/signoff.csv). The project's own checks pass on the same
-layouts. The RTL is frozen from here on. What stays open is listed below.
+(runs/014_closure.rst, figures in runs/signoff.csv). The project's own
+checks pass on the same layouts. The RTL is frozen from here on. What stays
+open is listed below.
 
 ## Targets and results
 
@@ -65,7 +66,7 @@ Open:
 - mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them the top's reset bypass test term (no bench run asserts a reset with `test_mode` high) and a counter bit above 2^16; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
 - the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
-- the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in a partial run)
+- the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
 
 ## Layout of the repository
 
