@@ -1430,10 +1430,41 @@ Clock tree
 ==========
 
 ``clk`` enters on the north edge over the channel between the two bank
-columns, drops to the spine and runs as a trunk along it to each partition's
-clock pin. SRAM clock pins are taken off the macro tree and hung on the
-register tree, so that they are balanced with the registers that drive and
-sample them. Clock gates are inferred by synthesis, with their test enable on
+columns. The tree builder builds the top's register tree from there, and
+each partition's clock pin is then fed from the point of that tree whose
+arrival, plus the partition's own insertion delay, comes closest to the
+top's mean register arrival. SRAM clock pins are taken off the macro tree
+and hung on the register tree in the same way, so that they are balanced
+with the registers that drive and sample them.
+
+The top's insertion delay follows from the codec. The codec's registers sit
+356 ps behind its clock pin at SS, and the shortest feed from the north pin
+to that pin, one buffer over about 200 um, takes 170 ps. The top's registers
+are balanced to the codec's, so their target insertion delay at SS is
+526 ps, and the partitions' registers meet it within the top's skew. The
+banks' registers sit 219 ps behind their pins, which the tree reaches at 300
+to 325 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree figure, SS
+     - Target
+     - Derivation
+   * - top register insertion delay
+     - 526 ps, mean
+     - codec insertion delay 356 ps plus the shortest feed to its pin, 170 ps
+   * - skew over the top's registers
+     - at most 60 ps
+     - 30 ps for the tree builder's own tree, the rest for routing and for
+       the trees below the clock gates
+   * - partition registers against the top's mean
+     - within the same 60 ps
+     - partition pin fed from the tree at the arrival closest to the mean
+       less the partition's insertion delay
+
+A trunk from the floorplan was tried and measured, and the tree builder's
+tree was kept (run 017). Clock gates are inferred by synthesis, with their test enable on
 ``scan_en``. ``hclk`` drives only the AHB-Lite registers and the fabric side
 of the two crossings, which are placed near its north pin.
 

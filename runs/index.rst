@@ -192,6 +192,16 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 8,954 (sign-off)
+   * - ``017_top_clock_tree.rst``
+     - ff1248b
+     - ``cwa_top``
+     - clock tree stage, trunk against the tree builder's tree
+     - -66.2 (trunk, after the FF hold pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
