@@ -195,4 +195,6 @@ Areas are standard-cell areas without fill.
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
-the testbench's throughput figures.
+the testbench's throughput figures. Run 016 (``016_fill_diagnosis.rst``)
+explains the fills of blocks that the bench wrote as four full lines, and
+records the bench's check that every fill read is of a partial block.
