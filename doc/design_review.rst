@@ -28,8 +28,10 @@ which is named.
      - Valid and dirty are 512 flops reset by ``rst_n``. The tag SRAM holds
        tags only.
      - bench run test=metadata (the first update after reset reads its row
-       and writes nothing back). open: sign-off, netlist simulation from
-       all-ones and random SRAM and flop contents.
+       and writes nothing back), and the sign-off command's gate-level
+       simulation in the whole run of runs/014_closure.rst, which passed
+       every bench run on the top's synthesized and routed netlists from an
+       all-ones start and from three random starts
    * - R2
      - Toggle-based crossings capture on either edge. ``hresetn`` alone
        flipped the toggle and loaded the default configuration into the
@@ -79,8 +81,9 @@ which is named.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
        Only the sign-off modes set them by case analysis.
-     - the whole sign-off runs of runs/012_signoff_runs.rst, whose hold
-       slack in mode ``shift`` at FF is positive at every level
+     - the whole sign-off runs of runs/012_signoff_runs.rst and
+       runs/014_closure.rst, whose hold slack in mode ``shift`` at FF is
+       positive at every level
    * - R6
      - The threshold counted in-flight entries, so a raw stream evicted
        blocks with one line written. Each needed a fill and a second

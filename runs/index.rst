@@ -193,13 +193,13 @@ Areas are standard-cell areas without fill.
      - 0
      - 8,954 (sign-off)
    * - ``017_top_clock_tree.rst``
-     - ff1248b
+     - 776a783
      - ``cwa_top``
-     - clock tree stage, trunk against the tree builder's tree
-     - -66.2 (trunk, after the FF hold pass)
-     - n/a
-     - n/a
-     - n/a
+     - routed with the clock trunk, sign-off slack, clocks and electrical
+     - +19.2
+     - 0
+     - +10.9 (FF)
+     - 0
      - n/a
      - n/a
 
