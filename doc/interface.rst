@@ -417,6 +417,153 @@ written with it. A probe hit on a partial block causes a fill. ``fwd_data``
 and ``fwd_mask`` are 0 in the base revision.
 
 
+Forwarding response, final revision
+===================================
+
+This section applies to the final revision only. It replaces the previous
+section's rules for a hit. The handshake, the one outstanding probe, the
+order after earlier writes, ``fwd_hit`` and the miss are as given there.
+
+A probe names one line, the block ``cr_addr[39:8]`` and the line
+``cr_addr[7:6]``, and ``cr_addr[5:0]`` is ignored. A hit no longer drains
+the block. It leaves the block buffered and open, causes no eviction, fill or
+code update, and returns the line on ``fwd_data`` and ``fwd_mask`` together
+with ``fwd_valid`` and ``fwd_hit`` = 1.
+
+Answer
+------
+
+``fwd_mask[i]`` = 1 says that byte i of the line is buffered and given in
+``fwd_data[8i+7:8i]``. Every byte whose mask bit is 0 is 0 in ``fwd_data``,
+and the cache controller takes it from memory. Memory holds the rest of the
+block consistently when ``fwd_valid`` is 1 (see Eviction hold), so the line
+is the buffered bytes laid over the line as memory holds it.
+
+.. list-table:: Answer of a probe
+   :header-rows: 1
+   :widths: 34 66
+
+   * - The block when the probe looks it up
+     - Answer
+   * - not buffered
+     - ``fwd_hit`` = 0, ``fwd_data`` and ``fwd_mask`` 0
+   * - buffered, nothing of it on its way to memory
+     - at once, the buffered bytes of the line. A line with no buffered byte
+       gives ``fwd_mask`` = 0.
+   * - on its way to memory (evicted, streaming, being filled), with or
+       without newer writes buffered
+     - once that copy has retired, the line of the newer buffered copy if
+       there is one, else ``fwd_mask`` = 0
+   * - evicted by a threshold, timeout or drain decision in the cycle of the
+       lookup
+     - as for a block on its way to memory
+
+Number the writes to the block in the order accepted, and let k be the
+number accepted no later than the probe (in the same cycle included). The
+line laid over memory as above equals the line after the first j writes, for
+one j with k <= j that is no more than the writes accepted before
+``fwd_valid``. ``fwd_mask`` is exactly the union of the strobes of those of
+the j writes to the line that memory does not yet hold. Bytes accepted after
+the probe can therefore be in the answer. The answer is exact (j = k) when the
+probe's bank streams no block from the probe's acceptance to its answer and
+nothing of the block was on its way to memory. When nothing of the block was
+on its way to memory, a line with no buffered byte at the lookup gives
+``fwd_mask`` = 0, even if a later write reaches it before the read. The rule
+does not hold when a write after the probe opened a new copy of the block
+that the answer did not read (see Eviction hold), because memory can then
+hold that copy partly written.
+
+Latency
+-------
+
+Counting from the edge that accepted the probe, with no older write ahead of
+it, the metadata cache idle and the block's metadata row clean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - ``fwd_valid`` at 1
+   * - miss
+     - 11th edge, as in the base revision
+   * - hit, nothing on its way to memory, no block streamed by the bank
+     - 14th edge
+   * - hit, a block of the bank streaming when the probe arrives
+     - 15th to 18th edge
+   * - hit on a block on its way to memory
+     - after that copy has retired, 11 edges or more after the edge at which
+       the bank frees its entry
+
+Each write to the probed line that reaches the bank's SRAMs on the edge on
+which the read would be taken moves the answer one edge later. A stream of
+such writes in consecutive cycles, after a stream of the bank, can hold the
+answer for as long as it lasts. A dirty metadata row adds its write-back
+(ID 1) and its B response, as in the base revision.
+
+Eviction hold
+-------------
+
+From the lookup until at least the 64th ``clk`` edge after the edge at which
+``fwd_valid`` is 1, the buffered copy that the answer read is not evicted.
+Writes merge into it as usual. No part of the block therefore reaches memory
+in that window, and memory's sectors and code for the block stay those that
+the answer completes. The hold does not cover a copy opened by a write after
+the lookup found no buffered copy, which can reach memory at any time, as
+in the base revision. Drain all (CTRL.DRAIN) and the timeout evict the copy
+once the window has passed, so STATUS.BUSY can stay 1 up to 64 cycles longer
+after a probe.
+
+A hit whose metadata row is dirty in the metadata cache is still answered
+only after the row has been written back, as in the base revision.
+
+Outputs between answers
+-----------------------
+
+``fwd_data`` and ``fwd_mask`` are 0 in every cycle in which ``fwd_valid`` is
+0, and also when ``fwd_hit`` is 0. They are 0 from the first ``clk`` edge of
+a core reset, and a probe outstanding at the reset is never answered.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - a write and a probe of the same line accepted in the same cycle
+     - The write is ordered first and is in the answer.
+   * - a write to the probed line accepted one or two cycles after the probe
+     - Not in the answer when the answer is exact (see Answer). A line
+       written only by such writes gives ``fwd_mask`` = 0.
+   * - writes to the probed line while the answer waits for a copy on its
+       way to memory
+     - Those that reach the newer copy before the retire are in the answer.
+   * - a stream of another block of the probed bank at the moment of the
+       read
+     - The read follows the stream, 4 cycles at most. Writes to the line
+       that land meanwhile are in the answer only if the line had a buffered
+       byte at the lookup.
+   * - an eviction decision for the probed copy after the lookup
+     - Never made. Another copy is evicted instead.
+   * - an eviction decision for the probed copy in the lookup cycle
+     - The copy counts as on its way to memory, and the probe waits for it.
+   * - the retire of the block's copy in the cycle of the lookup
+     - The probe does not wait for it and reads the newer copy at once.
+   * - the retire of the block's copy and a write that opens a new copy of
+       the block in one cycle
+     - The new copy is not read, and the answer has ``fwd_mask`` = 0.
+   * - a fill of the block's copy
+     - The probe waits for the filled copy to retire. Fill bytes are never
+       in ``fwd_data``.
+   * - a read and a write of one SRAM row in one cycle
+     - Never issued. The read is taken one edge later.
+   * - a second probe of the same block within the hold window
+     - Answered like the first. Its close starts a new window.
+
+
 AXI4 master
 ===========
 
@@ -973,6 +1120,9 @@ from a fabric reset alone.
 
 Ordering and collisions
 =======================
+
+The rows on probes describe the base revision. The final revision's are
+under Forwarding response, final revision (Collisions).
 
 .. list-table::
    :header-rows: 1

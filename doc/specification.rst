@@ -1481,13 +1481,277 @@ Final RTL drop
 The final revision stops draining a block when a probe hits it. It returns
 the buffered line and its byte-valid mask on ``fwd_data`` and ``fwd_mask``
 instead, read through the bank's SRAM read port and brought to the west edge
-through the same 2:1 registers as the probe answer. This 576-bit bus is
-already in the pin lists of the top and the bank, tied low, so pins and
-outlines do not change. The drop adds about 8% logic, mostly in the banks and
-the return path, which the final utilization targets allow for. The
-forwarding read is the one read that can meet a write to the same
-row in one cycle, and its outcome is defined with that drop. The drop is
-built from the frozen base database with its RTL change applied as a patch.
+through the probe return. This 576-bit bus is already in the pin lists of the
+top and the bank, tied low, so pins and outlines do not change. The drop adds
+about 8% logic, mostly in the banks and the return path, which the final
+utilization targets allow for. The drop is built from the frozen base
+database with its RTL change applied as a patch (``eco/final/``), and
+``make final-sources`` assembles the patched sources in ``build/final/``.
+
+Everything in this section applies to the final revision only. Elsewhere
+this document describes the base revision, whose Probe and Eviction sections
+stay as they are. What the ports show in the final revision is given in
+interface.rst (Forwarding response, final revision).
+
+Forwarding read
+---------------
+
+A probe names one line, the block ``cr_addr[39:8]`` and the line
+``cr_addr[7:6]`` in it. The bank looks the block up as in the base revision,
+but a hit sets no drain flag, and the block's open entry stays open and goes
+on merging writes. The answer of a hit carries the probed line of the
+block's open entry, read through the nine SRAM read ports and masked in the
+same way as a stream line. ``fwd_mask`` is the line's byte-valid row when the
+line's captured written flag is set and 0 otherwise, and every byte of
+``fwd_data`` whose mask bit is 0 is 0.
+
+.. list-table:: Answer by the state of the block at the lookup
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Entries of the block
+     - Wait
+     - ``fwd_hit``, ``fwd_data`` and ``fwd_mask``
+   * - none
+     - no
+     - 0, with data and mask 0 (miss)
+   * - open entry only
+     - no
+     - 1, the line of the open entry
+   * - in-flight entry only (QUEUED, STREAM or WAIT, a fill included)
+     - until it retires
+     - 1, the line of the open entry that the retire finds (one opened
+       after the probe), or mask 0 when there is none
+   * - in-flight entry and an open entry held on it
+     - until the in-flight entry retires
+     - 1, the line of the open entry at the retire
+   * - open entry that is the eviction victim of the lookup cycle
+     - until it retires
+     - as for an in-flight entry only
+
+A fill writes only an in-flight entry, so fill bytes never reach
+``fwd_data``. The probe waits for the filled copy to retire, and memory then
+holds those bytes. A hit causes no eviction, no fill and no code update.
+
+Lookup and wait
+---------------
+
+The lookup takes place in the match stage, in the cycle after the bank input
+register took the probe. It records only the block's in-flight entries for
+the wait: the entries that are QUEUED, STREAM or WAIT at the start of the
+cycle and the victim of that cycle's eviction decision, less the entry whose
+retire takes effect in that cycle. A block has at most one in-flight entry,
+so the wait is for one entry at most.
+
+With nothing recorded, the lookup takes the block's open entry for the read
+at once. With an entry recorded, the bank waits, and in the cycle in which
+that entry's retire takes effect it takes the block's open entry instead.
+That is the entry held on the retiring one, because an entry opened while a
+copy of its block is in flight is held on that copy. An entry that a write
+allocates in the cycle of the retire is not held (Retire) and is not taken.
+When no open entry is taken, the answer is a hit with ``fwd_mask`` = 0. The
+bank therefore never reads an entry that has retired, and only an open entry
+under its forward hold (see Eviction hold) is read.
+
+The cycle of the lookup, or of the retire that ends the wait, is the capture
+cycle. In it the bank captures the written flag of the probed line in the
+entry taken, from the entry state at the start of the cycle, and the flag
+masks the read. A write that merges into the entry in the capture cycle is
+not counted in the flag. Capturing the flag later would let a flag set by a
+write accepted after the probe unmask a valid row that the write has not
+written yet. A row of a reused entry still holds the old block's bits, so
+the answer would carry them (doc/design_review.rst, Final revision, F1).
+
+Read slot
+---------
+
+Let edge c be the edge that ends the capture cycle. The read is taken on the
+first edge from c+2 on at which the read port is not taken by a stream and
+the SRAM write register does not hold the probed row. For the lookup, c+2 is
+three edges after the bank input register took the probe. Every write
+matched before the capture cycle is in the SRAMs by edge c+1. A write that
+merges in the capture cycle is captured by the SRAMs at c+2 at the earliest,
+and the read skips that edge when it writes the probed row, because a read
+and a write of one row in one cycle are never issued.
+
+``ev_req`` loads 0 while a probe is in the bank input register, and from the
+capture cycle of a hit until its read. A grant that was on its way earlier
+still streams, and its four reads end by edge c+5. Without a write to the
+probed row on the candidate edges, the read is therefore taken between c+2
+and c+6. Every write to the probed row whose SRAM write falls on a candidate
+edge moves the read one edge later.
+
+A write accepted after the probe that reaches the SRAMs before the read is
+part of the answer when the captured flag is set, because the read returns
+the row as it stands then. The answer is therefore the line at one moment
+between the probe and its read, and it holds every write accepted before the
+probe. With no stream and no wait, the read is at c+2, before any later write
+lands, and the answer holds exactly the writes accepted before the probe.
+
+Eviction hold
+-------------
+
+Each entry has a forward hold flag. The capture cycle sets it on the entry
+taken for the read, and a held entry is not eligible as a victim under any
+trigger, so the eviction picks another victim. The timeout's idle counter
+goes on counting, and an entry whose timeout passed during the hold is
+evicted as soon as the hold ends.
+
+The hold lasts while the probe is outstanding and for 64 cycles after its
+answer has left the top. The input stage notes the answer when ``fwd_valid``
+is 1 and, in the next cycle, issues a probe close to the probed bank ahead of
+every other operation. A close is an operation with ``in_probe`` = 1 and
+``in_strb[0]`` = 1, and a probe itself carries ``in_strb[0]`` = 0. The next
+probe can be accepted at that cycle's end at the earliest, so the close
+always reaches the bank first. The close needs no entry and is not held by
+``in_stop`` or a fill line. A close taken by the bank input register starts a
+64-cycle counter, and when it expires every forward hold flag of the bank is
+cleared, except the one set by a probe whose close has not yet arrived. A later close
+restarts the counter. A probe answered with a miss or with ``fwd_mask`` = 0
+holds no entry, and its close only restarts the counter.
+
+A bank on its own cannot see the top's answer, which waits for the probed
+block's metadata row to be clean in memory for as long as a metadata
+write-back takes. A counter started by the bank's own answer would end the
+hold before a slow write-back had finished (doc/design_review.rst, Final
+revision, F2).
+
+Answer path
+-----------
+
+The bank drives ``fwd_data`` and ``fwd_mask`` from its ``ev_data`` and
+``ev_mask`` flops, so the bank needs no flops of its own for the line. The
+read slot's data stage loads those two sets of flops one cycle after the read
+and sets ``fwd_valid`` and ``fwd_hit`` with them. ``ev_valid``, ``ev_entry``,
+``ev_line`` and ``ev_block`` are not loaded. A stream and a forwarding read
+never use the read port in the same cycle, so they never load these flops in
+the same cycle. When no open entry was taken, the hit still takes a read slot
+with its captured flag clear, which loads zeros. A miss is answered in the
+cycle after the lookup, as in the base revision, without a read, and the
+bank's ``fwd_data`` and ``fwd_mask`` then mean nothing.
+
+In the top, each pair's 2:1 register on the probe return also takes the
+576-bit line when a bank of the pair answers a hit, and loads zero for a
+miss. It keeps the line until the pair's next answer, because only one probe
+is outstanding. ``fwd_valid`` and ``fwd_hit`` go on through the register
+between the pairs and the wait for ``clean_done`` as in the base revision.
+The line's last 2:1 stands at the spine's west end and feeds the port flops
+directly, so only one 576-bit return crosses between the pairs. The port
+flops of ``fwd_data`` and ``fwd_mask`` load the selected line in the cycle in
+which ``fwd_valid``'s flop loads 1 and ``fwd_hit``'s loads 1, and load zero
+in every other cycle. Their synchronous reset on ``core_rst_n`` clears them
+at the first edge of a core reset. The bank's ``ev_`` flops keep their
+contents after a reset, so the top must never pass the bank's line on
+outside an answer (doc/design_review.rst, Final revision, F5).
+
+.. list-table:: Timing of a hit with no wait, a free read port and a clean metadata row
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Place
+     - Register that captures at the edge
+   * - 0
+     - top, west
+     - input register takes the probe
+   * - 1
+     - spine
+     - steer register
+   * - 2
+     - bank
+     - bank input register
+   * - 3 (c)
+     - bank
+     - lookup: forward hold, captured written flag, entry to read, ``ev_req``
+       at 0 (a miss loads ``fwd_valid`` here)
+   * - 5 (c+2)
+     - bank
+     - SRAM read of the line, at the earliest
+   * - 6
+     - bank
+     - ``ev_data``, ``ev_mask``, ``fwd_valid`` and ``fwd_hit``
+   * - 7
+     - spine
+     - the pair's return register
+   * - 8
+     - spine
+     - register between the pairs, clean request to the metadata cache
+   * - 13
+     - top, west
+     - port flops, ``fwd_valid`` at 1 at edge 14
+
+A hit thus answers 3 edges after a miss under the same conditions. A stream
+in the read slot adds up to 4 edges, and a wait adds the time to the retire.
+The metadata cache's clean step adds the same time as in the base revision.
+
+Bank ports in the final revision
+--------------------------------
+
+The bank keeps its pins. Only these ports change their meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Width
+     - Dir
+     - Description in the final revision
+   * - ``in_strb``
+     - 64
+     - in
+     - byte strobe of a write; for a probe, bit 0 is 1 on a probe close
+   * - ``ev_data``, ``ev_mask``
+     - 512, 64
+     - out
+     - also loaded by a forwarding read, with ``ev_valid`` at 0
+   * - ``fwd_valid``
+     - 1
+     - out
+     - probe answer, one-cycle pulse, with a hit's line on ``fwd_data``
+       and ``fwd_mask`` in the same cycle
+   * - ``fwd_data``
+     - 512
+     - out
+     - forwarded line, the ``ev_data`` flops, meaningful only with
+       ``fwd_valid`` and ``fwd_hit`` both 1
+   * - ``fwd_mask``
+     - 64
+     - out
+     - forwarded byte-valid mask, the ``ev_mask`` flops, meaningful only
+       with ``fwd_valid`` and ``fwd_hit`` both 1
+   * - ``sts_busy``
+     - 1
+     - out
+     - registered, an entry allocated, a probe waiting or a forwarding read
+       not yet taken
+
+.. list-table:: Bank state added in the final revision
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register
+     - Bits
+     - Contents
+   * - forward hold flags
+     - 16
+     - one per entry, set in the capture cycle on the entry taken
+   * - hold counter
+     - 7
+     - cycles left of the 64 after the latest probe close
+   * - probe register
+     - 16 + 1
+     - recorded in-flight entry (one-hot) and the waiting flag, as in the
+       base revision but with in-flight entries only
+   * - read request
+     - 1 + 4 + 2 + 1
+     - read pending, entry, line and captured written flag
+   * - drain flags
+     - 0
+     - removed, no trigger 3
+
+The protocol model of the forwarding read checks these rules cycle by cycle
+(doc/protocol_models.rst, Forwarding model).
 
 
 Source layout
