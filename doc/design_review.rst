@@ -214,3 +214,130 @@ bench check.
 
 The findings of the two protocol models, each with its decision and the
 test that covers it, are listed in doc/protocol_models.rst.
+
+Final revision
+--------------
+
+The final revision's forwarding change was reviewed in the same way before
+its RTL was written, with the base revision's specification and interface as
+the description of what it changes. Each finding below has its failing case,
+and the fix is now in the specification (Final RTL drop) and the interface
+(Forwarding response, final revision). The directed cases named here do not
+exist in the base revision's bench. They are to be added by the final
+revision's bench patch and run on the final revision's bench, which
+``make final-sources`` assembles, and each finding stays open until its
+cases pass there. A case named "x in run y" is case x of the bench run with
+``+test=y``.
+
+F1 Written flag applied after the SRAM output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity high. A forwarding read masked by the line's written flag as it
+stands after the SRAM output can return another block's data. Entry 0 held
+block C, whose line 1 was fully valid with bytes 0xCC, and now holds block B.
+A probe of B line 1 is accepted in cycle 0 and a write of B line 1 with
+strobe 0x1 in cycle 1. The write sets the flag at the end of cycle 4 and
+writes the valid row at the end of cycle 6, so a read in cycle 5 or 6 finds
+the flag set over C's row and answers mask all ones with 0xCC, where the
+answer is mask 0. A read in cycle 3 misses a write accepted just before the
+probe.
+
+The fix captures the written flag in the capture cycle and masks the read
+with that copy. The read is taken no earlier than three edges after the bank
+input register, and never on an edge on which the SRAM write register holds
+the probed row.
+
+Covered by, in run probe: fwd_write_behind_1 and fwd_write_behind_2 (the
+case above with the later write one and two cycles behind the probe, on an
+entry that held a fully valid line of another block, answer mask 0),
+fwd_write_ahead_1 (a write of the line accepted one cycle before the probe
+is in the answer), fwd_stream_slot (a stream of another block of the bank
+whose last read falls on the first read slot, and a write one cycle behind
+the probe to a line that had no write before it, answer mask 0 with the
+read one edge after that write), fwd_stream_slot_written (the same with
+the line written before the probe, answer holding the later write too) and fwd_partial_line (a line with 5 of 64 bytes written, mask and
+data exact, zeros outside the mask). The reference model checks
+``fwd_data`` and ``fwd_mask`` of every answer in every run, and the bank's
+assertion against a read and a write of one row in one cycle stays on.
+
+F2 Eviction of the probed entry after the read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity high. Without the drain, an answer no longer means that memory
+holds a consistent block. A probe reads open entry 2 of block B in cycle 3,
+the timeout evicts entry 2 in cycle 4, its sectors are acknowledged at about
+cycle 120, and its code update waits behind a metadata miss until about
+cycle 210, while ``fwd_valid`` leaves at about cycle 9. The cache controller
+then reads B's new sectors under B's old code.
+
+The fix keeps the probed open entry from eviction while the probe is
+outstanding and for 64 cycles after the answer has left the top, and the
+eviction picks another victim. The bank learns of the answer through a probe
+close that the input stage sends in the cycle after ``fwd_valid``, because
+the top's answer waits for a metadata write-back of unbounded length.
+
+Covered by, in run probe: fwd_hold_slow_meta (B and ID 3 responses of
+metadata transfers held back by 300 cycles, the timeout set to expire one
+cycle before, at and one to four cycles after the lookup, one run of the
+case per offset; at every ``fwd_valid`` and on every edge of the following
+64, memory's code for the block decodes memory's sectors to the reference
+image) and fwd_hold_drain (drain all set in the cycle after the answer, the
+probed block's sector write not before the 64th edge after ``fwd_valid``).
+
+F3 Wait rule of the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. The base revision's wait hangs or reads a reused entry once
+the drain is gone. In the first case, with THRESHOLD 2 and TIMEOUT 0, B's
+second entry opens while the first is in flight, a probe records both, the
+first retires, and the second, alone under the threshold, never retires, so
+the probe and ``cr_ready`` stall until a reset. In the second case, B is only
+in flight, in entry 0. Its retire and a write to C that takes entry 0 meet in
+one cycle, and the forwarding read of the recorded entry returns C's line.
+
+The fix records only in-flight entries for the wait. At their retire the
+block's open entry is taken again and read, or the answer carries
+``fwd_mask`` = 0 when there is none, and a retired entry is never read.
+
+Covered by, in run probe: fwd_wait_threshold (the first case, answer within
+2,000 cycles of the first copy's retire, carrying the second entry's line)
+and fwd_retire_reuse (the second case, with the write to C swept over the
+cycles from two before to two after the retire at the bank, one run per
+offset, answer ``fwd_mask`` = 0 every time).
+
+F4 Flops for the forwarded line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. The bank's four points from 50% to 54% are 196 um²
+(core less SRAMs 4,793 um²), and 576 dedicated forwarding flops with their
+port buffers take about 227 um² before any multiplexer, so the bank would
+start near 54.6% and route near 62%.
+
+The fix drives ``fwd_data`` and ``fwd_mask`` from the bank's ``ev_`` output
+flops, which a stream and a forwarding read never load in the same cycle,
+and stands the return's last 2:1 at the spine's west end.
+
+Covered by: synthesis and placement of the final bank with the utilization
+check at 54% and the floorplan check, recorded in runs/ when the final
+revision is built, and the top's global route with the final netlist, which
+also closes R9. In run probe, fwd_stream_slot and the workload run on the
+final bench check that a stream next to a forwarding read keeps every
+``ev_valid`` line and answer intact.
+
+F5 Forwarding outputs without a reset value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity low. ``fwd_data`` and ``fwd_mask`` had no reset value. After a hit
+and a core reset the output flops kept the old line, and at power-up they
+were unknown, against the interface's rule that outputs are 0 from the first
+edge.
+
+The fix loads the port flops with zero in every cycle without an answer and
+clears them in a core reset, so they are 0 whenever ``fwd_valid`` is 0.
+
+Covered by: fwd_reset_after_hit in run core_reset (a hit answered one cycle
+before ``rst_n`` falls, ``fwd_data`` and ``fwd_mask`` 0 from the first edge
+of the reset), the bench's check in every run that both are 0 whenever
+``fwd_valid`` is 0 or ``fwd_hit`` is 0, and the four-state simulation of the
+final revision with ``fwd_data`` and ``fwd_mask`` among the outputs that must
+be known after reset.
