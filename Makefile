@@ -119,3 +119,4 @@ include mk/route.mk
 include mk/checks.mk
 include mk/sim_checks.mk
 include mk/signoff.mk
+include mk/final.mk
