@@ -1,6 +1,20 @@
 --- a/rtl/bank/cwa_bank.sv
 +++ b/rtl/bank/cwa_bank.sv
-@@ -158,12 +158,18 @@
+@@ -140,9 +140,12 @@
+ 
+   logic request_write;
+   logic request_probe;
++  logic request_close;
+ 
++  // a probe close is a probe with strobe bit 0 set, sent by the top after the answer has left
+   assign request_write = in_valid_q & ~in_probe_q;
+-  assign request_probe = in_valid_q & in_probe_q;
++  assign request_probe = in_valid_q & in_probe_q & ~in_strb_q[0];
++  assign request_close = in_valid_q & in_probe_q & in_strb_q[0];
+ 
+   // entry table
+   logic [ENTRIES-1:0] victim;
+@@ -158,12 +161,18 @@
    logic slot_first;
    logic [ENTRIES-1:0] allocate;
    logic [ENTRIES-1:0] eligible;
@@ -11,16 +25,16 @@
    logic [ENTRIES-1:0] probe_hits;
 +  logic [ENTRIES-1:0] probe_in_flight;
 +  logic [ENTRIES-1:0] probe_open;
-+  logic [ENTRIES-1:0] in_flight_hits;
    logic [ENTRIES-1:0] retiring;
-+  logic [ENTRIES-1:0] kept;
-+  logic [ENTRIES-1:0] forward_entry;
-+  logic [1:0] forward_line;
++  logic [ENTRIES-1:0] releasing;
++  logic [ENTRIES-1:0] forward_hold;
++  logic [ENTRIES-1:0] capture_entry;
++  logic [1:0] capture_line;
 +  logic line_written;
    logic requeue;
    logic [ENTRY_BITS-1:0] requeue_entry;
    logic occupied;
-@@ -195,12 +201,18 @@
+@@ -195,12 +204,18 @@
      .slot_first(slot_first),
      .allocate(allocate),
      .eligible(eligible),
@@ -31,16 +45,16 @@
      .probe_hits(probe_hits),
 +    .probe_in_flight(probe_in_flight),
 +    .probe_open(probe_open),
-+    .in_flight_hits(in_flight_hits),
      .retiring(retiring),
-+    .kept(kept),
-+    .forward_entry(forward_entry),
-+    .forward_line(forward_line),
++    .releasing(releasing),
++    .forward_hold(forward_hold),
++    .capture_entry(capture_entry),
++    .capture_line(capture_line),
 +    .line_written(line_written),
      .requeue(requeue),
      .requeue_entry(requeue_entry),
      .in_stop(in_stop),
-@@ -216,7 +228,6 @@
+@@ -216,7 +231,6 @@
      .stream_idle(stream_idle),
      .allocate(allocate),
      .eligible(eligible),
@@ -48,7 +62,7 @@
      .expired(expired),
      .victim(victim)
    );
-@@ -233,6 +244,12 @@
+@@ -233,6 +247,13 @@
    logic [5:0] read_row;
    logic [LINE_BITS-1:0] read_data;
    logic [LINE_BYTES-1:0] read_valid;
@@ -58,10 +72,11 @@
 +  logic [5:0] forward_row;
 +  logic forward_written;
 +  logic forward_done;
++  logic stream_stop;
  
    cwa_bank_write_path u_write_path (
      .clk(clk),
-@@ -291,6 +308,12 @@
+@@ -291,6 +312,13 @@
      .written(written),
      .tag_entry(tag_entry),
      .tag(tag),
@@ -71,22 +86,24 @@
 +    .forward_row(forward_row),
 +    .forward_written(forward_written),
 +    .forward_done(forward_done),
++    .stream_stop(stream_stop),
      .ev_req(ev_req),
      .ev_valid(ev_valid),
      .ev_entry(ev_entry),
-@@ -307,8 +330,25 @@
+@@ -307,8 +335,27 @@
      .clk(clk),
      .rst_n(rst_n),
      .request_probe(request_probe),
++    .request_close(request_close),
 +    .request_line(in_line_q),
      .probe_hits(probe_hits),
 +    .probe_in_flight(probe_in_flight),
 +    .probe_open(probe_open),
++    .victim(victim),
      .retiring(retiring),
-+    .allocate(allocate),
-+    .in_flight_hits(in_flight_hits),
-+    .forward_entry(forward_entry),
-+    .forward_line(forward_line),
++    .releasing(releasing),
++    .capture_entry(capture_entry),
++    .capture_line(capture_line),
 +    .line_written(line_written),
 +    .read_busy(read_busy),
 +    .write_enable(write_enable),
@@ -96,11 +113,12 @@
 +    .forward_row(forward_row),
 +    .forward_written(forward_written),
 +    .forward_done(forward_done),
-+    .kept(kept),
++    .stream_stop(stream_stop),
++    .forward_hold(forward_hold),
      .waiting(probe_waiting),
      .fwd_valid(fwd_valid),
      .fwd_hit(fwd_hit)
-@@ -327,9 +367,9 @@
+@@ -327,9 +374,9 @@
  
    assign sts_busy = sts_busy_q;
  
@@ -124,15 +142,15 @@
    output logic over_threshold,
    output logic stream_idle,
  
-+  // probe lookup, and the probed block's open entry kept from eviction
++  // probe lookup, and the written flag of the line that the forwarding read takes
    output logic [ENTRIES-1:0] probe_hits,
 +  output logic [ENTRIES-1:0] probe_in_flight,
 +  output logic [ENTRIES-1:0] probe_open,
-+  output logic [ENTRIES-1:0] in_flight_hits,
    output logic [ENTRIES-1:0] retiring,
-+  input  logic [ENTRIES-1:0] kept,
-+  input  logic [ENTRIES-1:0] forward_entry,
-+  input  logic [1:0] forward_line,
++  output logic [ENTRIES-1:0] releasing,
++  input  logic [ENTRIES-1:0] forward_hold,
++  input  logic [ENTRIES-1:0] capture_entry,
++  input  logic [1:0] capture_line,
 +  output logic line_written,
  
    output logic requeue,
@@ -145,15 +163,7 @@
    logic [ENTRIES-1:0] expired_q;
    logic [ENTRIES-1:0] next_free_q;
    logic [ENTRY_BITS-1:0] next_free_index_q;
-@@ -110,7 +116,6 @@
-   logic merging;
-   logic allocating;
-   logic [ENTRIES-1:0] in_flight;
--  logic [ENTRIES-1:0] in_flight_hits;
-   logic [ENTRIES-1:0] touched;
-   logic [ENTRIES-1:0] written_at_line;
- 
-@@ -131,6 +136,8 @@
+@@ -131,6 +137,8 @@
    assign in_flight = queued_q | streaming_q | waiting_q;
    assign in_flight_hits = same_block & in_flight & ~retiring;
    assign probe_hits = same_block & ~free_q & ~retiring & {ENTRIES{request_probe}};
@@ -162,7 +172,20 @@
  
    assign slot_entry = encode(merge) | (next_free_index_q & {ENTRY_BITS{~merging}});
    assign slot_first = ~|(merge & written_at_line);
-@@ -208,17 +215,6 @@
+@@ -173,6 +181,12 @@
+   end
+ 
+   // in-flight hold
++  always_comb begin
++    for (int i = 0; i < ENTRIES; i++) begin
++      releasing[i] = held_q[i] & retire_valid & (hold_entry_q[i] == retire_entry);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     for (int i = 0; i < ENTRIES; i++) begin
+       if (!rst_n) begin
+@@ -208,17 +222,6 @@
      end
    end
  
@@ -180,61 +203,59 @@
    // idle counters and timeout
    logic [15:0] idle_step [ENTRIES];
  
-@@ -320,8 +316,9 @@
+@@ -320,8 +323,7 @@
      end
    end
  
 -  assign eligible = open_q & ~held_q;
 -  assign draining = draining_q;
-+  // no eviction is decided in the cycle of a probe lookup, so that the open entry it finds is still open
-+  // when the kept mask takes it over at the next edge
-+  assign eligible = open_q & ~held_q & ~kept & {ENTRIES{~request_probe}};
++  assign eligible = open_q & ~held_q & ~forward_hold;
    assign expired = expired_q;
    assign over_threshold = over_threshold_q;
    assign stream_idle = ~|(queued_q | streaming_q);
-@@ -332,6 +329,13 @@
+@@ -332,6 +334,13 @@
    assign written = written_q[written_entry][written_line];
    assign tag = tag_q[tag_entry];
  
 +  always_comb begin
 +    line_written = 1'b0;
 +    for (int i = 0; i < ENTRIES; i++) begin
-+      line_written = line_written | (forward_entry[i] & written_q[i][forward_line]);
++      line_written = line_written | (capture_entry[i] & written_q[i][capture_line]);
 +    end
 +  end
 +
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -352,6 +356,7 @@
+@@ -352,6 +361,8 @@
        assert (!retire_valid || waiting_q[retire_entry]);
        assert (!stream_start || queued_q[stream_entry]);
        assert ((victim & ~eligible) == '0);
-+      assert ((kept & ~open_q) == '0);
++      assert ((forward_hold & ~open_q) == '0);
++      assert ((releasing & ~open_q) == '0);
      end
    end
  
 --- a/rtl/bank/cwa_bank_probe.sv
 +++ b/rtl/bank/cwa_bank_probe.sv
-@@ -4,28 +4,81 @@
+@@ -4,28 +4,82 @@
    input  logic clk,
    input  logic rst_n,
  
 +  // lookup of the probe in the bank input register
    input  logic request_probe,
++  input  logic request_close,
 +  input  logic [1:0] request_line,
    input  logic [ENTRIES-1:0] probe_hits,
 +  input  logic [ENTRIES-1:0] probe_in_flight,
 +  input  logic [ENTRIES-1:0] probe_open,
++  input  logic [ENTRIES-1:0] victim,
    input  logic [ENTRIES-1:0] retiring,
++  input  logic [ENTRIES-1:0] releasing,
  
-+  // a write that opens an entry held on an in-flight entry
-+  input  logic [ENTRIES-1:0] allocate,
-+  input  logic [ENTRIES-1:0] in_flight_hits,
-+
-+  // written flag of the probed line, looked up in the entry table
-+  output logic [ENTRIES-1:0] forward_entry,
-+  output logic [1:0] forward_line,
++  // written flag of the probed line in the entry taken
++  output logic [ENTRIES-1:0] capture_entry,
++  output logic [1:0] capture_line,
 +  input  logic line_written,
 +
 +  // read port and SRAM write register
@@ -246,16 +267,22 @@
 +  output logic [5:0] forward_row,
 +  output logic forward_written,
 +  input  logic forward_done,
++  output logic stream_stop,
 +
-+  output logic [ENTRIES-1:0] kept,
++  output logic [ENTRIES-1:0] forward_hold,
    output logic waiting,
    output logic fwd_valid,
    output logic fwd_hit
  );
  
 -  // entries that held the block when the probe arrived and have not retired
-+  // cycles after fwd_valid for which the probed open entry stays kept
-+  localparam int KEEP_CYCLES = 8;
++  // cycles after a probe close for which the forward hold flags stay set
++  localparam int HOLD_CYCLES = 64;
++
++  function automatic logic [ENTRIES-1:0] decode(input logic [ENTRY_BITS-1:0] index);
++    decode = '0;
++    decode[index] = 1'b1;
++  endfunction
 +
 +  function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] one_hot);
 +    encode = '0;
@@ -266,44 +293,42 @@
 +    end
 +  endfunction
 +
-+  // in-flight entries that held the block at the lookup and have not retired
++  // in-flight entry of the block at the lookup, until it retires
    logic waiting_q;
    logic [ENTRIES-1:0] wait_mask_q;
    logic fwd_valid_q;
    logic fwd_hit_q;
- 
-+  // probed line and the block's open entry
 +  logic [1:0] line_q;
-+  logic [ENTRIES-1:0] kept_q;
-+  logic [3:0] keep_count_q;
-+
-+  // forwarding read: written flag lookup, then the read
-+  logic lookup_q;
-+  logic pending_q;
-+  logic written_q;
-+
+ 
++  logic [ENTRIES-1:0] recorded;
    logic [ENTRIES-1:0] remaining;
-+  logic [ENTRIES-1:0] joined;
    logic answer_miss;
 -  logic answer_hit;
-+  logic look_now;
-+  logic release_now;
-+  logic row_busy;
-+  logic keep_over;
++  logic capture_lookup;
++  logic capture_release;
++  logic capture;
++  logic [ENTRIES-1:0] taken;
  
++  assign recorded = probe_in_flight | (probe_open & victim);
    assign remaining = wait_mask_q & ~retiring;
    assign answer_miss = request_probe & (probe_hits == '0);
 -  assign answer_hit = waiting_q & (remaining == '0);
-+  assign look_now = request_probe & (probe_hits != '0) & (probe_in_flight == '0);
-+  assign release_now = waiting_q & (remaining == '0);
-+  assign joined = allocate & {ENTRIES{waiting_q & |(in_flight_hits & wait_mask_q)}};
-+  assign keep_over = keep_count_q == 4'd1;
++  assign capture_lookup = request_probe & (probe_hits != '0) & (recorded == '0);
++  assign capture_release = waiting_q & (remaining == '0);
++  assign capture = capture_lookup | capture_release;
++
++  // the release takes the open entry held on the retiring one, which is the block's newer copy
++  assign taken = capture_lookup ? probe_open : releasing;
++  assign capture_entry = taken;
++  assign capture_line = capture_lookup ? request_line : line_q;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -34,19 +87,80 @@
+@@ -33,20 +87,94 @@
+       wait_mask_q <= '0;
        fwd_valid_q <= 1'b0;
        fwd_hit_q <= 1'b0;
++      line_q <= '0;
      end else begin
 -      fwd_valid_q <= answer_miss | answer_hit;
 -      fwd_hit_q <= answer_hit;
@@ -312,100 +337,117 @@
        if (request_probe) begin
 -        waiting_q <= ~answer_miss;
 -        wait_mask_q <= probe_hits;
-+        waiting_q <= (probe_in_flight != '0);
-+        wait_mask_q <= probe_in_flight;
++        waiting_q <= (recorded != '0);
++        wait_mask_q <= recorded;
++        line_q <= request_line;
        end else begin
 -        waiting_q <= waiting_q & ~answer_hit;
-+        waiting_q <= waiting_q & ~release_now;
++        waiting_q <= waiting_q & ~capture_release;
          wait_mask_q <= remaining;
        end
      end
    end
  
 -  assign waiting = waiting_q;
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      line_q <= '0;
-+    end else if (request_probe) begin
-+      line_q <= request_line;
-+    end
-+  end
++  // read request; the read waits one cycle after the capture, so that it falls three edges after the
++  // bank input register at the earliest
++  logic read_settle_q;
++  logic read_pending_q;
++  logic read_enable_q;
++  logic [ENTRY_BITS-1:0] read_entry_q;
++  logic read_written_q;
++  logic row_busy;
 +
-+  // open entry of the probed block, kept from eviction until the window after fwd_valid ends
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      kept_q <= '0;
-+      keep_count_q <= '0;
++      read_settle_q <= 1'b0;
++      read_pending_q <= 1'b0;
++      read_enable_q <= 1'b0;
++      read_entry_q <= '0;
++      read_written_q <= 1'b0;
 +    end else begin
-+      if (request_probe) begin
-+        kept_q <= probe_open;
-+      end else if (joined != '0) begin
-+        kept_q <= joined;
-+      end else if (keep_over) begin
-+        kept_q <= '0;
-+      end
-+      if (request_probe) begin
-+        keep_count_q <= '0;
-+      end else if (forward_done) begin
-+        keep_count_q <= 4'(KEEP_CYCLES);
-+      end else if (keep_count_q != '0) begin
-+        keep_count_q <= keep_count_q - 4'd1;
++      read_settle_q <= capture;
++      if (capture) begin
++        read_pending_q <= 1'b1;
++        read_enable_q <= taken != '0;
++        read_entry_q <= encode(taken);
++        read_written_q <= line_written;
++      end else if (forward_read) begin
++        read_pending_q <= 1'b0;
 +      end
 +    end
 +  end
-+
-+  // the written flag is read one cycle after the lookup or the release, which sees the same flags as the
-+  // lookup, and the read follows no sooner than the next cycle, three edges after the bank input register
-+  assign forward_entry = kept_q;
-+  assign forward_line = line_q;
-+  assign forward_row = {encode(kept_q), line_q};
-+  assign forward_enable = kept_q != '0;
 +
 +  // the read skips every cycle in which the SRAM write register holds the probed row, because a read
-+  // on the edge of that write returns the row as it was before it
++  // on the edge of that write would return the row as it was before it
++  assign forward_row = {read_entry_q, line_q};
 +  assign row_busy = write_enable & (write_row == forward_row);
-+  assign forward_read = pending_q & ~read_busy & ~(forward_enable & row_busy);
++  assign forward_read = read_pending_q & ~read_settle_q & ~read_busy & ~(read_enable_q & row_busy);
++  assign forward_enable = read_enable_q;
++  assign forward_written = read_written_q;
++
++  // no new stream starts from the lookup, or from a capture after a wait, until the read is taken
++  assign stream_stop = request_probe | capture_release | (read_pending_q & ~forward_read);
++
++  // forward hold: set on the entry taken, cleared HOLD_CYCLES after the latest probe close, except on the
++  // entry of a probe whose close has not arrived yet
++  logic [ENTRIES-1:0] forward_hold_q;
++  logic [6:0] hold_count_q;
++  logic unclosed_q;
++  logic [ENTRIES-1:0] hold_kept;
++  logic hold_expired;
++
++  assign hold_expired = hold_count_q == 7'd1;
++  assign hold_kept = unclosed_q ? (forward_hold_q & decode(read_entry_q)) : '0;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      lookup_q <= 1'b0;
-+      pending_q <= 1'b0;
-+      written_q <= 1'b0;
++      forward_hold_q <= '0;
++      hold_count_q <= '0;
++      unclosed_q <= 1'b0;
 +    end else begin
-+      lookup_q <= look_now | release_now;
-+      if (lookup_q) begin
-+        pending_q <= 1'b1;
-+        written_q <= line_written;
-+      end else if (forward_read) begin
-+        pending_q <= 1'b0;
++      forward_hold_q <= (hold_expired ? hold_kept : forward_hold_q) | (taken & {ENTRIES{capture}});
++      if (request_close) begin
++        hold_count_q <= 7'(HOLD_CYCLES);
++      end else if (hold_count_q != '0) begin
++        hold_count_q <= hold_count_q - 7'd1;
++      end
++      if (capture) begin
++        unclosed_q <= taken != '0;
++      end else if (request_close) begin
++        unclosed_q <= 1'b0;
 +      end
 +    end
 +  end
 +
-+  assign forward_written = written_q;
-+  assign kept = kept_q;
-+  assign waiting = waiting_q | lookup_q | pending_q | forward_done;
++  assign forward_hold = forward_hold_q;
++  assign waiting = waiting_q | read_pending_q;
    assign fwd_valid = fwd_valid_q;
    assign fwd_hit = fwd_hit_q;
  
-@@ -64,7 +178,13 @@
-   // one probe is outstanding in the whole design
+@@ -61,10 +189,17 @@
+     end
+   end
+ 
+-  // one probe is outstanding in the whole design
++  // one probe is outstanding in the whole design, and its close follows its answer
    always @(posedge clk) begin
      if (rst_n && reset_seen) begin
 -      assert (!(request_probe && waiting_q));
 +      assert (!(request_probe && waiting));
++      assert (!(request_close && (waiting || forward_done)));
 +      assert ($onehot0(probe_open));
-+      assert ($onehot0(kept_q));
-+      assert (!(look_now && probe_open == '0));
-+      assert (!(joined != '0 && kept_q != '0));
-+      assert ((kept_q & retiring) == '0);
++      assert ($onehot0(recorded));
++      assert ($onehot0(releasing));
++      assert (!(capture_lookup && probe_open == '0));
++      assert ((forward_hold_q & retiring) == '0);
 +      assert (!(answer_miss && forward_done));
      end
    end
  
 --- a/rtl/bank/cwa_bank_stream.sv
 +++ b/rtl/bank/cwa_bank_stream.sv
-@@ -24,6 +24,14 @@
+@@ -24,6 +24,15 @@
    output logic [ENTRY_BITS-1:0] tag_entry,
    input  logic [BLOCK_TAG_BITS-1:0] tag,
  
@@ -416,11 +458,12 @@
 +  input  logic [5:0] forward_row,
 +  input  logic forward_written,
 +  output logic forward_done,
++  input  logic stream_stop,
 +
    output logic ev_req,
    output logic ev_valid,
    output logic [ENTRY_BITS-1:0] ev_entry,
-@@ -113,8 +121,9 @@
+@@ -113,8 +122,9 @@
      end
    end
  
@@ -432,7 +475,7 @@
    assign stream_start = grant;
    assign stream_done = reading & (read_line_q == 2'd3);
    assign stream_entry = read_entry_q;
-@@ -123,6 +132,7 @@
+@@ -123,6 +133,7 @@
  
    // read data stage
    logic data_valid_q;
@@ -440,7 +483,7 @@
    logic [ENTRY_BITS-1:0] data_entry_q;
    logic [1:0] data_line_q;
    logic data_written_q;
-@@ -130,8 +140,10 @@
+@@ -130,8 +141,10 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        data_valid_q <= 1'b0;
@@ -451,7 +494,7 @@
      end
    end
  
-@@ -144,9 +156,13 @@
+@@ -144,9 +157,13 @@
        data_entry_q <= read_entry_q;
        data_line_q <= read_line_q;
        data_written_q <= written;
@@ -465,7 +508,16 @@
    assign tag_entry = data_entry_q;
  
    // output flops; a byte reads as zero unless its valid bit is set in a written line
-@@ -189,6 +205,12 @@
+@@ -171,7 +188,7 @@
+       ev_req_q <= 1'b0;
+       ev_valid_q <= 1'b0;
+     end else begin
+-      ev_req_q <= (depth_next != '0) & ~busy_next;
++      ev_req_q <= (depth_next != '0) & ~busy_next & ~stream_stop;
+       ev_valid_q <= data_valid_q;
+     end
+   end
+@@ -189,6 +206,12 @@
    always_ff @(posedge clk) begin
      if (data_valid_q) begin
        ev_block_q <= tag;
@@ -478,7 +530,7 @@
        ev_data_q <= read_data & byte_enables;
        ev_mask_q <= read_valid & {LINE_BYTES{data_written_q}};
      end
-@@ -219,6 +241,8 @@
+@@ -219,6 +242,8 @@
        assert (!grant || (depth_q != '0 && !read_busy_q));
        assert (!grant || read_entry_q == queue_q[head_q]);
        assert (depth_next <= (ENTRY_BITS + 1)'(ENTRIES));
@@ -519,37 +571,98 @@
        victim = timeout_pick;
      end else if (age_wanted) begin
        victim = oldest;
---- a/rtl/top/cwa_evict_arbiter.sv
-+++ b/rtl/top/cwa_evict_arbiter.sv
-@@ -2,6 +2,7 @@
-   input  logic       clk,
-   input  logic       rst_n,
-   input  logic [3:0] ev_req,
-+  input  logic [3:0] ev_hold,
-   input  logic       ln_free,
-   output logic [3:0] ev_grant
- );
-@@ -18,13 +19,16 @@
-   logic       pick_valid;
-   logic [1:0] pick;
-   logic       grant;
-+  logic [3:0] request;
-+
-+  assign request = ev_req & ~ev_hold;
+--- a/rtl/top/cwa_input_stage.sv
++++ b/rtl/top/cwa_input_stage.sv
+@@ -40,6 +40,7 @@
+   logic [3:0]   probe_bank;
+   logic [29:0]  probe_block;
+   logic [1:0]   probe_line;
++  logic         close_pending;
  
-   // round robin, starting after the last grant
+   logic         cw_ready_reg;
+   logic         cr_ready_reg;
+@@ -103,29 +104,32 @@
+     end
+   end
+ 
+-  assign pick_probe = probe_ok & ~|(older_writes & ~in_stop);
+-  assign write_issue = |(eligible_writes & ~in_stop);
++  // the probe close goes to the probed bank in the cycle after fwd_valid, ahead of every other operation
++  assign pick_probe = probe_ok & ~|(older_writes & ~in_stop) & ~close_pending;
++  assign write_issue = |(eligible_writes & ~in_stop) & ~close_pending;
+ 
+-  assign issue_slot[0] = write_ok[0] & ~pick_probe & ~pick_slot;
+-  assign issue_slot[1] = write_ok[1] & ~pick_probe & pick_slot;
++  assign issue_slot[0] = write_ok[0] & ~pick_probe & ~pick_slot & ~close_pending;
++  assign issue_slot[1] = write_ok[1] & ~pick_probe & pick_slot & ~close_pending;
+ 
    always_comb begin
-     pick_valid = 1'b0;
-     pick = last;
-     for (int step = 4; step >= 1; step--) begin
--      if (ev_req[last + step[1:0]]) begin
-+      if (request[last + step[1:0]]) begin
-         pick_valid = 1'b1;
-         pick = last + step[1:0];
-       end
+     for (int b = 0; b < 4; b++) begin
+-      issue_valid[b] = (pick_probe & probe_bank[b]) | (issue_slot[0] & slot_bank[0][b]) | (issue_slot[1] & slot_bank[1][b]);
++      issue_valid[b] = ((pick_probe | close_pending) & probe_bank[b]) | (issue_slot[0] & slot_bank[0][b]) | (issue_slot[1] & slot_bank[1][b]);
+     end
+   end
+ 
+-  assign issue_probe = pick_probe;
++  // strobe bit 0 tells a close from a probe, which carry no strobe of their own
++  assign issue_probe = pick_probe | close_pending;
+   assign issue_block = pick_probe ? probe_block : slot_block[pick_slot];
+   assign issue_line = pick_probe ? probe_line : slot_line[pick_slot];
+   assign issue_data = slot_data[pick_slot];
+-  assign issue_strb = slot_strb[pick_slot];
++  assign issue_strb[63:1] = slot_strb[pick_slot][63:1];
++  assign issue_strb[0] = close_pending | (~pick_probe & slot_strb[pick_slot][0]);
+ 
+   // the steer registers load the fields whenever an operation may go to
+   // their pair, so only in_valid waits for the issue choice
+   always_comb begin
+     for (int p = 0; p < 2; p++) begin
+-      pair_waiting[p] = (probe_pending & |probe_bank[2 * p +: 2]) | (slot_valid[0] & |slot_bank[0][2 * p +: 2]) | (slot_valid[1] & |slot_bank[1][2 * p +: 2]);
++      pair_waiting[p] = ((probe_pending | close_pending) & |probe_bank[2 * p +: 2]) | (slot_valid[0] & |slot_bank[0][2 * p +: 2]) | (slot_valid[1] & |slot_bank[1][2 * p +: 2]);
+     end
+   end
+ 
+@@ -185,9 +189,11 @@
+     if (!rst_n) begin
+       probe_pending <= 1'b0;
+       probe_outstanding <= 1'b0;
++      close_pending <= 1'b0;
+     end else begin
+       probe_pending <= (probe_pending & ~pick_probe) | cr_fire;
+       probe_outstanding <= probe_outstanding_next;
++      close_pending <= probe_answered;
+     end
+   end
+ 
+@@ -216,7 +222,7 @@
+     end
+   end
+ 
+-  assign busy = |slot_valid | probe_outstanding;
++  assign busy = |slot_valid | probe_outstanding | close_pending;
+ 
+   // checks
+   logic [1:0] slot_probe_bank;
+@@ -249,6 +255,7 @@
+       assert (!(|(issue_slot & slot_after_probe & slot_probe_bank)));
+       assert (write_issue == |issue_slot);
+       assert (slots_full == &slot_valid_next);
++      assert (!(close_pending & probe_pending));
+     end
+   end
+ 
+@@ -257,7 +264,7 @@
+   for (genvar s = 0; s < 2; s++) begin : g_pass
+     logic clear_path;
+ 
+-    assign clear_path = ~slot_stopped[s] & ~slot_after_probe[s] & (~slot_valid[1 - s] | slot_stopped[1 - s]);
++    assign clear_path = ~slot_stopped[s] & ~slot_after_probe[s] & (~slot_valid[1 - s] | slot_stopped[1 - s]) & ~close_pending;
+ 
+     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_slot[s] |=> (!clear_path || issue_slot[s]));
+   end
 --- a/rtl/top/cwa_probe_return.sv
 +++ b/rtl/top/cwa_probe_return.sv
-@@ -1,26 +1,40 @@
+@@ -1,26 +1,35 @@
  module cwa_probe_return (
 -  input  logic        clk,
 -  input  logic        rst_n,
@@ -575,7 +688,6 @@
 +  output logic         clean_req,
 +  output logic [31:0]  clean_block,
 +  input  logic         clean_done,
-+  output logic [3:0]   stream_hold,
 +  output logic         fwd_valid,
 +  output logic         fwd_hit,
 +  output logic [511:0] fwd_data,
@@ -590,17 +702,13 @@
 -  logic [1:0] probe_in_pair;
 -  logic       answer_wait_q;
 -  logic       answer_hit_q;
-+  // cycles after fwd_valid before the answering bank may stream again
-+  localparam int HOLD_CYCLES = 8;
-+
 +  logic [1:0]   pair_valid;
 +  logic [1:0]   pair_hit;
 +  logic [511:0] pair_data [2];
 +  logic [63:0]  pair_mask [2];
 +  logic         merge_valid;
 +  logic         merge_hit;
-+  logic [511:0] merge_data;
-+  logic [63:0]  merge_mask;
++  logic         merge_second;
 +  logic [3:0]   bank_hit;
 +  logic [1:0]   probe_in_pair;
 +  logic         answer_wait_q;
@@ -610,7 +718,7 @@
  
    // probed block, from the steer register that carries the probe
    for (genvar p = 0; p < 2; p++) begin : g_probe_pair
-@@ -37,7 +51,7 @@
+@@ -37,7 +46,7 @@
  
    assign bank_hit = bank_fwd_valid & bank_fwd_hit;
  
@@ -619,24 +727,24 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pair_valid <= '0;
-@@ -54,9 +68,28 @@
+@@ -54,9 +63,28 @@
      end
    end
  
-+  for (genvar p = 0; p < 2; p++) begin : g_pair_data
++  // the pair's line waits here for the metadata row; a miss loads zeros, because the bank's
++  // fwd_data and fwd_mask are its stream flops and mean nothing without a hit
++  for (genvar p = 0; p < 2; p++) begin : g_pair_line
 +    always_ff @(posedge clk) begin
 +      if (bank_fwd_valid[2 * p] | bank_fwd_valid[2 * p + 1]) begin
-+        pair_data[p] <= bank_fwd_valid[2 * p + 1] ? bank_fwd_data[2 * p + 1] : bank_fwd_data[2 * p];
-+        pair_mask[p] <= bank_fwd_valid[2 * p + 1] ? bank_fwd_mask[2 * p + 1] : bank_fwd_mask[2 * p];
++        pair_data[p] <= bank_fwd_valid[2 * p + 1] ? bank_fwd_data[2 * p + 1] & {512{bank_fwd_hit[2 * p + 1]}} : bank_fwd_data[2 * p] & {512{bank_fwd_hit[2 * p]}};
++        pair_mask[p] <= bank_fwd_valid[2 * p + 1] ? bank_fwd_mask[2 * p + 1] & {64{bank_fwd_hit[2 * p + 1]}} : bank_fwd_mask[2 * p] & {64{bank_fwd_hit[2 * p]}};
 +      end
 +    end
 +  end
 +
-+  // the merged line waits here for the metadata row
 +  always_ff @(posedge clk) begin
 +    if (|pair_valid) begin
-+      merge_data <= pair_valid[1] ? pair_data[1] : pair_data[0];
-+      merge_mask <= pair_valid[1] ? pair_mask[1] : pair_mask[0];
++      merge_second <= pair_valid[1];
 +    end
 +  end
 +
@@ -648,7 +756,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -69,8 +102,8 @@
+@@ -69,8 +97,8 @@
        end else if (clean_done) begin
          answer_wait_q <= 1'b0;
        end
@@ -659,51 +767,25 @@
      end
    end
  
-@@ -80,6 +113,43 @@
+@@ -80,6 +108,17 @@
      end
    end
  
-+  // output flops load the line with a hit and zeros in the cycle after, and in reset, so they are 0
-+  // whenever fwd_valid is 0; a miss carries the bank's stale flops, which are not passed on
-+  always_ff @(posedge clk) begin
-+    if (answer || fwd_valid || !rst_n) begin
-+      fwd_data <= merge_data & {512{answer_hit & rst_n}};
-+      fwd_mask <= merge_mask & {64{answer_hit & rst_n}};
-+    end
-+  end
-+
-+  // a hit keeps the answering bank's streams back until HOLD_CYCLES after fwd_valid, so that the kept
-+  // open entry reaches memory no earlier than that, however long the metadata row took to clean
-+  logic [3:0] hold_q;
-+  logic [3:0] hold_count_q;
-+  logic       answer_on_way;
-+
-+  assign answer_on_way = |bank_fwd_valid | |pair_valid | merge_valid | answer_wait_q;
-+
++  // last 2:1 at the west end of the spine, into the port flops, which load zeros without a hit answer
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      hold_q <= '0;
-+      hold_count_q <= '0;
++      fwd_data <= '0;
++      fwd_mask <= '0;
 +    end else begin
-+      if (|bank_hit) begin
-+        hold_q <= hold_q | bank_hit;
-+      end else if (hold_count_q == 4'd1 && !answer_on_way) begin
-+        hold_q <= '0;
-+      end
-+      if (fwd_valid) begin
-+        hold_count_q <= 4'(HOLD_CYCLES);
-+      end else if (hold_count_q != '0) begin
-+        hold_count_q <= hold_count_q - 4'd1;
-+      end
++      fwd_data <= (merge_second ? pair_data[1] : pair_data[0]) & {512{answer_hit}};
++      fwd_mask <= (merge_second ? pair_mask[1] : pair_mask[0]) & {64{answer_hit}};
 +    end
 +  end
-+
-+  assign stream_hold = hold_q;
 +
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -98,6 +168,7 @@
+@@ -98,6 +137,7 @@
        assert (!(merge_valid & answer_wait_q));
        assert (!(clean_done & ~answer_wait_q));
        assert (!(probe_in_pair[0] & probe_in_pair[1]));
@@ -713,22 +795,22 @@
  
 --- a/rtl/top/cwa_top.sv
 +++ b/rtl/top/cwa_top.sv
-@@ -113,11 +113,10 @@
+@@ -113,12 +113,10 @@
    logic [63:0]  bank_ev_mask [4];
    logic [3:0]   bank_fwd_valid;
    logic [3:0]   bank_fwd_hit;
 +  logic [511:0] bank_fwd_data [4];
 +  logic [63:0]  bank_fwd_mask [4];
    logic [3:0]   bank_busy;
--
+ 
 -  // the base revision returns no forwarding data
 -  logic [511:0] unused_fwd_data [4];
 -  logic [63:0]  unused_fwd_mask [4];
-+  logic [3:0]   stream_hold;
- 
+-
    // eviction stream
    localparam int STREAM_BITS = cwa_pkg::BLOCK_TAG_BITS + cwa_pkg::ENTRY_BITS + 2 + cwa_pkg::LINE_BYTES + cwa_pkg::LINE_BITS;
-@@ -201,9 +200,6 @@
+ 
+@@ -201,9 +199,6 @@
    assign unused_scan_in = scan_in[81:60];
    assign scan_out[81:60] = '0;
  
@@ -738,7 +820,7 @@
    // resets
    cwa_reset_sync u_core_reset_sync (
      .clk       (clk),
-@@ -342,8 +338,8 @@
+@@ -342,8 +337,8 @@
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[0]),
      .fwd_hit       (bank_fwd_hit[0]),
@@ -749,7 +831,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -381,8 +377,8 @@
+@@ -381,8 +376,8 @@
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[1]),
      .fwd_hit       (bank_fwd_hit[1]),
@@ -760,7 +842,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -420,8 +416,8 @@
+@@ -420,8 +415,8 @@
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[2]),
      .fwd_hit       (bank_fwd_hit[2]),
@@ -771,7 +853,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -459,8 +455,8 @@
+@@ -459,8 +454,8 @@
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[3]),
      .fwd_hit       (bank_fwd_hit[3]),
@@ -782,15 +864,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -471,6 +467,7 @@
-     .clk      (clk),
-     .rst_n    (core_rst_n),
-     .ev_req   (bank_ev_req),
-+    .ev_hold  (stream_hold),
-     .ln_free  (ln_free),
-     .ev_grant (bank_ev_grant)
-   );
-@@ -585,11 +582,16 @@
+@@ -585,11 +580,15 @@
      .pair_in_block  (pair_in_block),
      .bank_fwd_valid (bank_fwd_valid),
      .bank_fwd_hit   (bank_fwd_hit),
@@ -799,7 +873,6 @@
      .clean_req      (clean_req),
      .clean_block    (clean_block),
      .clean_done     (clean_done),
-+    .stream_hold    (stream_hold),
      .fwd_valid      (fwd_valid),
 -    .fwd_hit        (fwd_hit)
 +    .fwd_hit        (fwd_hit),
