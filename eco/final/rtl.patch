@@ -238,7 +238,7 @@
  
 --- a/rtl/bank/cwa_bank_probe.sv
 +++ b/rtl/bank/cwa_bank_probe.sv
-@@ -4,28 +4,82 @@
+@@ -4,28 +4,84 @@
    input  logic clk,
    input  logic rst_n,
  
@@ -319,12 +319,14 @@
 +
 +  // the release takes the open entry held on the retiring one, which is the block's newer copy
 +  assign taken = capture_lookup ? probe_open : releasing;
-+  assign capture_entry = taken;
-+  assign capture_line = capture_lookup ? request_line : line_q;
++
++  // the flag is looked up for every probe and every release, so that the victim does not reach its select
++  assign capture_entry = request_probe ? probe_open : releasing;
++  assign capture_line = request_probe ? request_line : line_q;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -33,20 +87,94 @@
+@@ -33,20 +89,96 @@
        wait_mask_q <= '0;
        fwd_valid_q <= 1'b0;
        fwd_hit_q <= 1'b0;
@@ -371,9 +373,11 @@
 +        read_pending_q <= 1'b1;
 +        read_enable_q <= taken != '0;
 +        read_entry_q <= encode(taken);
-+        read_written_q <= line_written;
 +      end else if (forward_read) begin
 +        read_pending_q <= 1'b0;
++      end
++      if (request_probe || capture_release) begin
++        read_written_q <= line_written;
 +      end
 +    end
 +  end
@@ -425,7 +429,7 @@
    assign fwd_valid = fwd_valid_q;
    assign fwd_hit = fwd_hit_q;
  
-@@ -61,10 +189,17 @@
+@@ -61,10 +193,17 @@
      end
    end
  
