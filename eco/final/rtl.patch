@@ -326,7 +326,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -33,20 +89,96 @@
+@@ -33,20 +89,98 @@
        wait_mask_q <= '0;
        fwd_valid_q <= 1'b0;
        fwd_hit_q <= 1'b0;
@@ -351,8 +351,9 @@
    end
  
 -  assign waiting = waiting_q;
-+  // read request; the read waits one cycle after the capture, so that it falls three edges after the
-+  // bank input register at the earliest
++  // read request
++  // the read waits one cycle after the capture, so that it falls three edges after the bank input
++  // register at the earliest
 +  logic read_settle_q;
 +  logic read_pending_q;
 +  logic read_enable_q;
@@ -393,8 +394,9 @@
 +  // no new stream starts from the lookup, or from a capture after a wait, until the read is taken
 +  assign stream_stop = request_probe | capture_release | (read_pending_q & ~forward_read);
 +
-+  // forward hold: set on the entry taken, cleared HOLD_CYCLES after the latest probe close, except on the
-+  // entry of a probe whose close has not arrived yet
++  // forward hold
++  // a flag is set on the entry taken and cleared HOLD_CYCLES after the latest probe close, unless its
++  // probe's close has not arrived yet
 +  logic [ENTRIES-1:0] forward_hold_q;
 +  logic [6:0] hold_count_q;
 +  logic unclosed_q;
@@ -429,7 +431,7 @@
    assign fwd_valid = fwd_valid_q;
    assign fwd_hit = fwd_hit_q;
  
-@@ -61,10 +193,17 @@
+@@ -61,10 +195,17 @@
      end
    end
  
@@ -727,16 +729,17 @@
    assign bank_hit = bank_fwd_valid & bank_fwd_hit;
  
 -  // 2:1 under each pair, 2:1 between pairs
-+  // 2:1 under each pair, 2:1 between pairs at the west end of the spine
++  // 2:1 under each pair, then between the pairs
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pair_valid <= '0;
-@@ -54,9 +63,28 @@
+@@ -54,9 +63,29 @@
      end
    end
  
-+  // the pair's line waits here for the metadata row; a miss loads zeros, because the bank's
-+  // fwd_data and fwd_mask are its stream flops and mean nothing without a hit
++  // the pair's line waits here for the metadata row
++  // a miss loads zeros, because the bank's fwd_data and fwd_mask are its stream flops and mean nothing
++  // without a hit
 +  for (genvar p = 0; p < 2; p++) begin : g_pair_line
 +    always_ff @(posedge clk) begin
 +      if (bank_fwd_valid[2 * p] | bank_fwd_valid[2 * p + 1]) begin
@@ -760,7 +763,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -69,8 +97,8 @@
+@@ -69,8 +98,8 @@
        end else if (clean_done) begin
          answer_wait_q <= 1'b0;
        end
@@ -771,7 +774,7 @@
      end
    end
  
-@@ -80,6 +108,17 @@
+@@ -80,6 +109,17 @@
      end
    end
  
@@ -789,7 +792,7 @@
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -98,6 +137,7 @@
+@@ -98,6 +138,7 @@
        assert (!(merge_valid & answer_wait_q));
        assert (!(clean_done & ~answer_wait_q));
        assert (!(probe_in_pair[0] & probe_in_pair[1]));
