@@ -33,3 +33,37 @@ final-model:
 	else echo "forwarding: FAIL (exit $$status), $$summary, $$seconds s, see $(FINAL_PROTOCOL)/forwarding.log"; exit 1; fi
 
 model: final-model
+
+# final revision's bench: the runs of designs/final/cwa_top.json in the simulator on the assembled sources, one log
+# a run in build/final/bench; fails once all have run if any did not end in BENCH PASS
+FINAL_BENCH = $(REVISION_FINAL)/bench
+FINAL_DESIGN = designs/final/cwa_top.json
+
+.PHONY: final-bench
+
+final-bench: final-sources
+	@mkdir -p $(FINAL_BENCH)
+	@{ printf '%s\n' $(SIM_OPTIONS); \
+	  ls $(REVISION_FINAL)/rtl/cwa_pkg.sv $(REVISION_FINAL)/rtl/common/*.sv $(REVISION_FINAL)/rtl/bank/*.sv \
+	    $(REVISION_FINAL)/rtl/codec/*.sv $(REVISION_FINAL)/rtl/top/*.sv $(REVISION_FINAL)/rtl/macros/*.sv; \
+	  sed 's|^|$(REVISION_FINAL)/|' $(REVISION_FINAL)/tb/cwa_top_tb.f; } > $(FINAL_BENCH)/bench.f
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		$(FINAL_DESIGN) > $(FINAL_BENCH)/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); \
+	  log=$(FINAL_BENCH)/$$name.log; \
+	  start=$$(date +%s); \
+	  timeout $(SIM_TIMEOUT) $(call simulate,$(FINAL_BENCH)/bench.f,cwa_top_tb,$(SIM_SEED)) $$plusargs < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s, exit $$status)"; \
+	    grep -m 3 '^ERROR\|^FATAL' $$log | sed 's/^/    /'; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done < $(FINAL_BENCH)/runs.txt; \
+	echo "final-bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
