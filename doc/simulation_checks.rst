@@ -153,3 +153,216 @@ The check was seen to fail on a copy of the RTL in which the reset of
 unknown in the first cycle after ``rst_n`` rose, and the target failed.
 Because the AND with ``core_rst_n`` hides the flop in reset, only a sample
 at every edge finds it.
+
+
+Final revision's testbench
+==========================
+
+The final revision's testbench is a patch like its RTL. ``eco/final/tb.patch``
+changes the top-level testbench of ``tb/`` for the forwarding response
+(interface.rst, Forwarding response, final revision), and ``make
+final-sources`` applies it together with the RTL and model patches in
+``build/final/``. The base testbench is not changed. ``make final-bench``
+assembles the sources and runs the twelve runs of
+``designs/final/cwa_top.json`` in the simulator, with the plusargs of
+``designs/cwa_top.json``. It writes one log a run to ``build/final/bench/``
+and fails when a run does not end in ``BENCH PASS``.
+``signoff/final/cwa_top.toml`` gives the sign-off command the same design
+description, so ``signoff run signoff/final/cwa_top.toml --only
+design,bench`` runs the final bench in Verilator.
+
+Checks of every answer
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Rule
+   * - forwarded line
+     - A hit is the probed line of the writes that memory does not hold
+       after j writes, for some j from the writes accepted up to the probe
+       to those accepted before ``fwd_valid`` (the reference model's
+       ``forward_match``). A write that changes no byte of the copy written
+       to memory leaves open which copy it joined, and either is accepted.
+   * - memory at a hit
+     - No sector write of the block is unacknowledged, and memory decodes
+       the block to its last retired copy. Not checked once a newer copy
+       that the answer did not read has reached memory.
+   * - eviction hold
+     - After a hit with a mask other than 0, no sector write of the block
+       is issued up to the 64th edge after ``fwd_valid``.
+   * - bus between answers
+     - ``fwd_data`` and ``fwd_mask`` are 0 while ``fwd_valid`` or
+       ``fwd_hit`` is 0, and from the first ``clk`` edge of a core reset.
+   * - probe close
+     - A probe operation to the probed bank issues in the cycle after
+       ``fwd_valid``, ahead of every other operation. It is part of the
+       issue-order check that also counts the write bound.
+
+The probe close, the write bound and the read-slot timing of the directed
+cases need the simulator's taps, so they do not run in Verilator. Random
+traffic pairs 15% of its probes with a write to the probed line in the same
+cycle, and the fabric reset run probes its traffic through ``hresetn``.
+
+Base checks under the final rules
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Base check
+     - Final revision
+   * - ``fwd_data`` and ``fwd_mask`` tied low
+     - the bus between answers
+   * - a hit is answered once memory holds the writes up to the probe
+     - memory at a hit and the forwarded line
+   * - probe run, an open block waits for memory
+     - answered with its line at the 14th edge, and no AXI transfer follows
+       for 200 cycles
+   * - probe run, writes after the probe are not waited for
+     - they merge into the open entry and are not in the answer
+   * - fill run, a probe drains a partial block into a fill
+     - a 40-cycle timeout evicts it under the write stream, and a probe of
+       it during the fill answers hit with mask 0 once the filled copy has
+       retired
+   * - metadata run, a probe hit on a block whose code is only in the cache
+     - the timeout retires a full copy, a write opens the block again, and
+       the answer waits for the row's write-back
+   * - in-flight run, a probe drains the block whose sector write is held
+     - the probe with the last write answers that line at once; the
+       timeout evicts the block after the hold, and a probe of that copy
+       waits and answers the held rewrite's line
+   * - error run, stray responses around a drained block
+     - around a timeout's copy, which a probe waits for and answers with
+       mask 0
+   * - issue order of probes and writes
+     - the probe close is expected in it
+
+Directed cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Case (design_review.rst, Final revision)
+     - Run
+     - Check
+   * - ``fwd_write_behind_1``, ``fwd_write_behind_2``
+     - probe
+     - entry 0 held a line of 0xCC of another block; mask 0 at the 14th
+       edge
+   * - ``fwd_write_ahead_1``, ``fwd_partial_line``
+     - probe
+     - exact mask and data at the 14th edge
+   * - ``fwd_stream_slot``, ``fwd_stream_slot_written``
+     - probe
+     - a stream of the bank started 2 to 9 cycles before the probe; at the
+       offset whose last stream read takes the first read slot, the read
+       follows the write behind the probe by one edge
+   * - ``fwd_hold_slow_meta``
+     - probe
+     - timeout 40 expiring 1 cycle before to 4 after the lookup, B of ID 1
+       and R of ID 3 held back 300 cycles; memory decodes the block at
+       ``fwd_valid`` and on each of the next 64 edges
+   * - ``fwd_hold_drain``
+     - probe
+     - DRAIN written at the answer, which the core takes 12 edges later;
+       the block's sector write comes 97 edges after ``fwd_valid``
+   * - ``fwd_wait_threshold``
+     - probe
+     - answered within 2,000 cycles of the first copy's retire with the
+       second entry's line
+   * - ``fwd_retire_reuse``
+     - probe
+     - the write of another block reaches the match stage 2 cycles before
+       to 2 after the retire; mask 0 every time
+   * - ``fwd_reset_after_hit``
+     - core_reset
+     - the first reset edge one edge after the answer, at it and one edge
+       before it; the bus is 0 from that edge
+
+The workload run probes blocks that its streams have just written, one
+probe at a time, over the whole raw stream and the first 44 blocks of each
+2:1 stream. A probe and its close each take the input stage's one issue
+slot, and the 2:1 stream needs every slot. With probes inside the measured
+2:1 window (a probe every 40 cycles) the figures were 4.167 and 4.209, so
+they are kept out of it.
+
+Results
+-------
+
+``make final-bench`` on the sources of ``eco/final/`` at the commit that
+adds this section:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Run
+     - Result
+     - Figures
+   * - ``+test=workload``
+     - pass
+     - 4.000, 8.000 and 4.002 cycles a block, 16 lanes, 62 probes, longest
+       uncontended write 5 cycles
+   * - ``+test=probe +seed=4``
+     - pass
+     - 141 probes, 60 lines checked against the model, 36 directed cases
+   * - the ten other runs
+     - pass
+     - longest uncontended write 5 cycles in each
+
+``signoff run signoff/final/cwa_top.toml --only design,bench`` passes all
+twelve runs in Verilator in 7.3 s of simulation.
+
+Each check was seen to fail on a copy of the final sources with one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Fault
+     - Checks that failed
+   * - written flag taken at read time (F1)
+     - forwarded line (probe, workload), ``fwd_write_behind_1``,
+       ``fwd_stream_slot`` at every offset
+   * - no skip of the SRAM write register's row
+     - read-slot timing of both ``fwd_stream_slot`` cases, and the bank's
+       assertion on a read and a write of one row
+   * - hold cleared at the bank's answer
+     - eviction hold (merge, probe, fabric_reset, inflight, mixed),
+       ``fwd_hold_slow_meta`` offsets 1 to 4, ``fwd_hold_drain`` (written
+       34 edges after ``fwd_valid``)
+   * - no reset of the ``fwd_data`` and ``fwd_mask`` port flops
+     - bus between answers at the first reset edge in every run, and
+       ``fwd_reset_after_hit``
+   * - probe close one cycle late
+     - probe close, in every run with a probe
+   * - forwarding read one cycle later
+     - 14th-edge latency of the directed cases
+   * - no wait for an in-flight copy
+     - memory at a hit, eviction hold, ``fwd_wait_threshold``,
+       ``fwd_hold_slow_meta``, the fill run's probe, the in-flight and
+       error runs' probes
+   * - recorded entry read after its retire
+     - forwarded line, ``fwd_retire_reuse``, ``fwd_wait_threshold``, the
+       probes of the fill, in-flight and error runs
+   * - answer without waiting for the metadata row
+     - memory at a hit, the metadata run's write-back check
+   * - line and mask not passed to the port
+     - every forwarded-line check of the probe, metadata and in-flight
+       runs
+   * - ``fwd_hit`` held at 0
+     - miss of a buffered block, the directed cases' hit, bus between
+       answers
+   * - bench timing offsets moved
+     - read-slot offset search, eviction edges of ``fwd_hold_slow_meta``,
+       answer edge of ``fwd_reset_after_hit``
+
+The four-state simulation (``make four-state-sim`` with ``FOUR_STATE_RTL``
+set to the final sources) passes on the final RTL and reported
+``fwd_mask`` unknown with the port flops' reset removed.
