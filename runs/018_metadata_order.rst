@@ -1,0 +1,95 @@
+Order of metadata write-backs and sector writes
+===============================================
+
+Bench run ``+test=backpressure`` fails with ``+seed=32`` on commit b8f7622.
+Its sign-off seed 6 passes, and of seeds 12 to 40 only 32 fails. The run
+ends with::
+
+    ERROR: cycle 16303: write-back of row 8500300020 gives block 00600045 code 0, expected one of 0000000000001000
+
+Memory received the new code of block 0x00600045 (code 0, raw) in a metadata
+write-back before it received the block's sectors, while it still held the
+block's old sectors under code 3. A reader of memory in that window decodes
+the old sectors with the new code.
+
+Cause
+-----
+
+The metadata controller applies a code update as soon as it reaches the
+update queue's apply pointer, and the codec sends the update with the first
+sector beat of its block into the W buffer. The row then holds a code whose
+sectors may still be in the W buffer, on W or unanswered. Any write-back of
+that row can carry it, and the AXI4 master sends a metadata write-back ahead
+of the next sector burst (doc/specification.rst, AXI4 master and registers).
+In run 32 the write-back is the clean of a probe answer, for a probe miss on
+block 0x00600040 in the same row. The row is at 0x85_0030_0020 (META_BASE
+0x85_0000_0000), holds blocks 0x00600040 to 0x0060004f and travels in lane 0
+of its beat. The test holds W ready at 10% in its second phase, so the
+sector bursts queue in the W buffer.
+
+The signals below come from the simulator's VCD dump of the run. Cycles are
+the bench's ``cycle`` count, as in its messages, and times are those of the
+rising edge at which the handshake or register change takes place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Time (ns)
+     - Signals
+   * - 16,222
+     - 14,405.6
+     - AW ID 0 of block 0x00600032, 8 beats, whose W beats leave slowly
+   * - 16,225
+     - 14,408.2
+     - first beat of block 0x00600045 into the W buffer (``wsec_first``),
+       with its update (``meta_upd_valid``, code 0)
+   * - 16,258
+     - 14,437.5
+     - probe of 0x6000_4080 accepted
+   * - 16,264
+     - 14,442.9
+     - the bank's miss reaches the controller, ``clean_req`` with
+       ``clean_block`` = 0x00600040
+   * - 16,267
+     - 14,445.5
+     - ``apply_done`` for 0x00600045, code 0 written into the open row, which
+       turns dirty
+   * - 16,271
+     - 14,449.1
+     - the probe's clean finds the row dirty, ``writeback_valid`` = 1, and
+       the write-back waits for the end of the burst of 0x00600032
+       (``in_burst_q``)
+   * - 16,298
+     - 14,473.1
+     - AW ID 1, ``m_axi_awaddr`` = 0x85_0030_0020, length 0
+   * - 16,301
+     - 14,475.7
+     - AW ID 0 of block 0x00600045, 0x6000_4500, length 7
+   * - 16,303
+     - 14,477.5
+     - W beat of the write-back, ``wstrb`` = 0x0000_00ff, row code 0 for
+       0x00600045. The bench fails here.
+   * - 16,328 and 16,332
+     - 14,499.7
+     - B ID 1, then ``fwd_valid`` with ``fwd_hit`` = 0 for the probe
+   * - 16,360
+     - 14,528.1
+     - last W beat of 0x00600045, 57 cycles after its code
+   * - 16,394
+     - 14,558.3
+     - B ID 0 of 0x00600045, which then retires
+
+Neither doc/specification.rst nor doc/interface.rst states an order between
+a block's sector write and a write-back that carries its code. The
+specification lets the controller apply updates without waiting for their B
+responses (Retire queue, Metadata cache), and interface.rst orders only a
+metadata read after a write-back of the same row (AXI4 master, Ordering).
+The bench checks each metadata write burst against the reference model: the
+code that the row gives a written block must be the code memory held for it
+at its first write since the core reset, the code of one of its sector
+writes that memory has already taken, or code 1 where the block can be all
+zeros. Because writes with IDs 0 and 1 have no order between them at the
+slave, only a B response of the sector write shows that memory holds the
+sectors.
