@@ -112,6 +112,7 @@ module cwa_backend (
   logic [31:0] apply_block;
   logic [2:0] apply_code;
   logic apply_done;
+  logic applied_open;
   logic sector_done;
   logic queue_busy;
 
@@ -133,6 +134,7 @@ module cwa_backend (
     .ret_valid(ret_valid),
     .ret_bank(ret_bank),
     .ret_entry(ret_entry),
+    .applied_open(applied_open),
     .busy(queue_busy)
   );
 
@@ -161,6 +163,7 @@ module cwa_backend (
     .apply_block(apply_block),
     .apply_code(apply_code),
     .apply_done(apply_done),
+    .applied_open(applied_open),
     .meta_req(meta_req),
     .meta_req_block(meta_req_block),
     .meta_rsp_valid(meta_rsp_valid),

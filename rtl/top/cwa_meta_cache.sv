@@ -8,6 +8,7 @@ module cwa_meta_cache (
   input  logic [31:0] apply_block,
   input  logic [2:0] apply_code,
   output logic apply_done,
+  input  logic applied_open,
 
   input  logic meta_req,
   input  logic [31:0] meta_req_block,
@@ -260,9 +261,10 @@ module cwa_meta_cache (
           state_q <= CHECK;
         end
 
-        // one write-back outstanding at a time, and a flushed row stays valid
+        // one write-back outstanding at a time, and a flushed row stays valid. A row leaves only once every code
+        // applied to the cache has its sectors answered, so memory never takes a code ahead of its sectors.
         EVICT: begin
-          if (!writeback_pending_q) begin
+          if (!writeback_pending_q && !applied_open) begin
             writeback_valid_q <= 1'b1;
             writeback_pending_q <= 1'b1;
             dirty_q[op_set] <= 1'b0;
@@ -364,7 +366,7 @@ module cwa_meta_cache (
       end
 
       EVICT: begin
-        if (!writeback_pending_q) begin
+        if (!writeback_pending_q && !applied_open) begin
           writeback_addr_q <= meta_base + {9'd0, row_tag_q, row_set_q};
           writeback_row_q <= row_data_q;
           writeback_line_q <= {row_tag_q, row_set_q};
@@ -448,6 +450,7 @@ module cwa_meta_cache (
   one_clean: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(clean_req && clean_pending_q));
   dirty_is_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (dirty_q & ~valid_q) == '0);
   flush_never_reads: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) state_q == FETCH |-> !flush_op);
+  evict_after_apply: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) apply_done |=> state_q != EVICT);
   beat_awaited: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) meta_beat_valid |-> state_q == AWAIT);
 
 endmodule

@@ -16,6 +16,7 @@ module cwa_update_queue (
   output logic ret_valid,
   output logic [1:0] ret_bank,
   output logic [3:0] ret_entry,
+  output logic applied_open,
   output logic busy
 );
 
@@ -117,6 +118,16 @@ module cwa_update_queue (
     if (retire) begin
       ret_bank <= slot_bank[head];
       ret_entry <= slot_entry[head];
+    end
+  end
+
+  // an applied update waits for its sector write response. The flag lags a cycle, which the metadata cache
+  // allows because it never starts a write-back in the cycle after an apply.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      applied_open <= 1'b0;
+    end else begin
+      applied_open <= apply_q != head_q;
     end
   end
 
