@@ -409,7 +409,9 @@ follows nearly every probe hit. A miss whose row needs no write-back, with
 the metadata cache idle and no older write ahead of the probe, has
 ``fwd_valid`` at 1 at the 11th ``clk`` edge after the edge that accepted the
 probe. Any other answer comes later, by the time the metadata cache needs to
-finish its current operation and to write the row back.
+finish its current operation and to write the row back. The write-back waits
+for the sector writes of every block whose new code the cache holds (see
+Ordering).
 
 An entry that a later write opens for the block is not waited for. A later
 write that merges into the drained entry before its eviction decision is
@@ -491,7 +493,10 @@ any order between IDs. Within one ID they must return in issue order, as
 AXI4 requires, and the block relies on it for ID 0. At most one metadata
 write, one metadata read and one fill read are outstanding at a time, and a
 metadata read of a row is not issued while a write of that row is
-outstanding. After each AW or AR handshake, ``m_axi_awvalid`` or
+outstanding. A metadata write that carries a block's new code is issued only
+after the B response of the block's sector write with that code, so memory
+never holds a code ahead of the sectors it describes. After each AW or AR
+handshake, ``m_axi_awvalid`` or
 ``m_axi_arvalid`` stays low for at least one cycle before the next request.
 Responses with an ID other than 0 to 3 are accepted and ignored.
 
@@ -1018,6 +1023,10 @@ Ordering and collisions
    * - a metadata write-back and a read of the same row
      - The read waits for the write-back's B response and then returns the
        written data.
+   * - a metadata write-back of a row whose new code for a block has not
+       yet reached memory with the block's sectors
+     - The write-back waits for the B response of that sector write, also
+       when a probe answer or drain all waits for the write-back.
    * - an AXI error response
      - See Responses. Every block still retires.
    * - a reserved code in a metadata row

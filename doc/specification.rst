@@ -556,6 +556,15 @@ that same row is still outstanding, in which case the read waits for its B
 response. The row is installed in both SRAMs and the update applied. One
 write-back is outstanding at a time.
 
+An update is applied before its block's sector write is answered, so the
+cache can hold a code whose sectors are still in the W buffer, on W or
+unanswered. A write-back of any kind therefore starts only once every applied
+update has retired, and memory never takes a code ahead of its sectors. The
+wait holds back the next update but not the sector bursts, which retire the
+applied updates. The retire queue gives the controller this condition as a
+flop (``applied_open``) one cycle late, which is safe because a write-back
+never starts in the cycle after an apply.
+
 A lookup for a fill takes the same path without changing the dirty bit, and
 a miss installs the row clean. A waiting lookup goes ahead of the next
 update, because a fill waits for it. Only lookups read codes. A reserved
