@@ -93,3 +93,62 @@ writes that memory has already taken, or code 1 where the block can be all
 zeros. Because writes with IDs 0 and 1 have no order between them at the
 slave, only a B response of the sector write shows that memory holds the
 sectors.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Old RTL (commit 69e6592)
+     - New RTL (commit 8f70e14)
+   * - twelve runs at their sign-off seeds, simulator
+     - 11 pass, metadata fails
+     - 12 pass
+   * - backpressure, seeds 12 to 40
+     - 28 pass, seed 32 fails
+     - 29 pass
+   * - metadata, probe, mixed, inflight and errors, seeds 12 to 21
+     - 40 pass, metadata fails at all 10 seeds
+     - 50 pass
+   * - sign-off bench, ``cwa_top``
+     - 15 of 16 items, metadata fails
+     - 16 of 16 items, 8.4 s of simulation
+   * - sign-off bench, ``cwa_bank`` and ``cwa_codec``
+     - not run
+     - 15 of 15 items each, 7.2 s and 6.6 s
+   * - workload figures (simulator and sign-off bench)
+     - 4.000, 8.000, 4.002, 16
+     - 4.000, 8.000, 4.002, 16
+   * - top synthesis, partitions as black boxes
+     - 31,974 cells, worst slack -99.7 ps
+     - 31,674 cells, worst slack +6.5 ps
+   * - mutants of ``cwa_top``, all and control
+     - 26 of 30, 19 of 20 (run 014)
+     - 26 of 30, 19 of 20
+
+The workload run printed the same lines on both revisions::
+
+    FIGURE block_cycles_2to1 4.000
+    FIGURE block_cycles_raw 8.000
+    FIGURE block_cycles_2to1_long 4.002
+    FIGURE codec_lanes 16
+
+The sign-off bench (``signoff run signoff/cwa_top.toml --only bench``, and
+the same with ``cwa_bank.toml`` and ``cwa_codec.toml``) passed in 41 s, 45 s
+and 43 s of wall time. Its simulation time was 6.7 s on commit b8f7622,
+5.9 s with the check on the old RTL and 8.4 s on the new RTL, on a shared
+machine. The mutant check of the top (``--only mutants``) caught the same
+share as run 014 and left the same survivors (#4, #14, #25, #27 and control
+#95, run 014's Surviving mutants). The four-state simulation passed with no
+unknown sample.
+
+Synthesis of the top alone (``make top-synth``, bank and codec as black
+boxes) gives the new RTL one more register and 300 fewer cells. Its worst
+slack by ideal clocks moves from -99.7 ps to +6.5 ps, because synthesis no
+longer gates the clock of ``u_axi_master.r_data_q`` (256 bits), whose enable
+comes late from ``m_axi_rvalid``. The layout estimate (FLOW-040) misses the
+clock by 1 ps on both revisions, on the path from the codec's scan output to
+``scan_out[32]``.
