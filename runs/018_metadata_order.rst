@@ -94,6 +94,54 @@ zeros. Because writes with IDs 0 and 1 have no order between them at the
 slave, only a B response of the sector write shows that memory holds the
 sectors.
 
+Check
+-----
+
+Run ``+test=metadata`` has a third part, ``meta_order``, after a reset of
+both domains. It holds W ready at 0%, so that the burst of a delta-8 block
+stops on the W port after its AW with one beat left in the W buffer, and the
+blocks sent next queue behind it while their codes reach the metadata cache.
+Three operations then make the row of such a block leave: a probe miss on a
+neighbour in the row, a conflict miss by a later block of the same set, and
+drain all. Every metadata AW to the row of a watched block must come after
+that block's sector write response, and each case must see its write-back.
+W ready is only ever 0% or 100% in this part, so the order does not depend
+on the seed.
+
+On commit 69e6592 (the check on the old RTL) the part failed at seeds 5 and
+12 to 21 alike, with six errors each, in the simulator and in the sign-off
+bench at the same cycles::
+
+    ERROR: cycle 10934: write-back of row 8b00700000 gives block 00e00001 code 4, expected one of 0000000000000001
+    ERROR: cycle 10934: probe of a neighbour: metadata row 8b00700000 written back before the sector write of block 00e00001 was answered
+    ERROR: cycle 11755: conflict miss: metadata row 8b00700000 written back before the sector write of block 00e00005 was answered
+    ERROR: cycle 12891: drain all: metadata row 8b00700020 written back before the sector write of block 00e00041 was answered
+
+Fix
+---
+
+The retire queue now drives a flop, ``applied_open``, that is set while an
+applied update has not retired, and the controller's EVICT state raises a
+write-back only when it is clear (commit 8f70e14). A retire needs the sector
+write's B response, so every code in a written-back row has its sectors
+acknowledged. The flop holds the previous cycle's compare of the apply and
+head pointers. The lag is harmless, because the controller never enters
+EVICT in the cycle after an apply (assertion ``evict_after_apply``) and a
+late retire only delays the write-back. The change adds one flop and a 5-bit
+compare of flops, and the EVICT condition stays a function of flops.
+
+The wait covers every applied update and not only those of the row being
+written back. A row-exact wait would compare the row with all 16 queue
+entries. Neither rule holds the sector bursts, which retire the applied
+updates, so the wait always ends. A probe answer or a conflict miss can be
+later by the B latency of the bursts in flight, and the workload figures did
+not move.
+
+The specification (Metadata cache) and the interface (AXI4 master,
+Ordering, the probe answer's timing, and Ordering and collisions) now state
+the order. The second-review table of doc/design_review.rst holds the cases
+of that review alone, so this case is recorded here and not there.
+
 Results
 -------
 
@@ -139,16 +187,36 @@ The workload run printed the same lines on both revisions::
 The sign-off bench (``signoff run signoff/cwa_top.toml --only bench``, and
 the same with ``cwa_bank.toml`` and ``cwa_codec.toml``) passed in 41 s, 45 s
 and 43 s of wall time. Its simulation time was 6.7 s on commit b8f7622,
-5.9 s with the check on the old RTL and 8.4 s on the new RTL, on a shared
-machine. The mutant check of the top (``--only mutants``) caught the same
-share as run 014 and left the same survivors (#4, #14, #25, #27 and control
-#95, run 014's Surviving mutants). The four-state simulation passed with no
-unknown sample.
+5.9 s with the check on the old RTL and 8.4 s on the new RTL, on a machine
+that other jobs were using. The mutant check of the top (``--only
+mutants``) caught the same share as run 014 and left the same survivors
+(#4, #14, #25, #27 and control #95, run 014's Surviving mutants). The
+four-state simulation passed with no unknown sample.
 
 Synthesis of the top alone (``make top-synth``, bank and codec as black
-boxes) gives the new RTL one more register and 300 fewer cells. Its worst
-slack by ideal clocks moves from -99.7 ps to +6.5 ps, because synthesis no
-longer gates the clock of ``u_axi_master.r_data_q`` (256 bits), whose enable
-comes late from ``m_axi_rvalid``. The layout estimate (FLOW-040) misses the
-clock by 1 ps on both revisions, on the path from the codec's scan output to
+boxes) gives the new RTL one more register and 300 fewer cells, and its
+worst slack by ideal clocks moves from -99.7 ps to +6.5 ps. The new netlist
+no longer gates the clock of ``u_axi_master.r_data_q`` (256 bits, enabled
+from ``m_axi_rvalid``), which the old one did. Which path held the old
+-99.7 ps was not read. The synthesis estimate of the layout misses the clock
+by 1 ps on both revisions, on the path from the codec's scan output to
 ``scan_out[32]``.
+
+Unchecked
+---------
+
+No layout, equivalence or whole sign-off run has been made on the new RTL,
+so the figures of run 014 belong to commit ff1248b and not to this revision.
+The changed clock gating of ``r_data_q`` is seen only in synthesis. Coverage
+and the gate-level runs of the sign-off command were not run. The message
+model (doc/protocol_models.rst) writes its HOME row back while copies of its
+blocks are in flight, but it has no invariant on this order and was not
+changed.
+
+The bench checks that no code reaches memory ahead of its sectors, but not
+the other order. Between a block's sector write and the next write-back of
+its row, memory holds the new sectors under the old code, which the
+interface allows (AXI4 master, Responses). Memory is consistent for a block
+only at its probe answer and after drain all. The reference model also keeps
+every code a block has had as allowed, so a row that carried an older code
+of the block after a newer sector write would pass its check.

@@ -207,4 +207,7 @@ Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
 the testbench's throughput figures. Run 016 (``016_fill_diagnosis.rst``)
 explains the fills of blocks that the bench wrote as four full lines, and
-records the bench's check that every fill read is of a partial block.
+records the bench's check that every fill read is of a partial block. Run
+018 (``018_metadata_order.rst``) explains a metadata write-back that reached
+memory ahead of a block's sectors, and records the check, the RTL change and
+the bench runs on both revisions, which have no layout yet.
