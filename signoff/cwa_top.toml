@@ -82,8 +82,8 @@ reason = "in test mode the reset synchronizers pass the tester's resets straight
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_backend.u_config_cdc.request_q", "u_backend.u_config_cdc.request_seen_q", "u_backend.u_status_cdc.request_q", "u_backend.u_status_cdc.request_seen_q"]
-reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop cwa_sync"
+from = ["u_backend.u_config_cdc.request_q", "u_backend.u_config_cdc.request_seen_q", "u_backend.u_config_cdc.configured_q", "u_backend.u_status_cdc.request_q", "u_backend.u_status_cdc.request_seen_q"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the core's flag that it holds a configuration, each through a two-flop cwa_sync"
 
 [[crossing]]
 scheme = "qualified"

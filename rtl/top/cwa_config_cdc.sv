@@ -32,6 +32,8 @@ module cwa_config_cdc (
   logic request_seen_q;
   logic acknowledge_sync;
   logic capture;
+  logic configured_q;
+  logic configured_sync;
 
   logic hold_enable_q;
   logic hold_drain_q;
@@ -40,8 +42,10 @@ module cwa_config_cdc (
   logic [39:3] hold_meta_base_q;
   logic [4:0] hold_clear_q;
 
-  // four-phase request, a new transfer only after the acknowledge has fallen
-  assign launch = send && !request_q && !acknowledge_sync && fabric_rst_n && core_seen_rst_n;
+  // four-phase request, a new transfer only after the acknowledge has fallen.
+  // A core that has taken nothing since its reset asks for a transfer itself, because in test mode an rst_n
+  // pulse between two hclk edges resets the core and never reaches the fabric side's view of it.
+  assign launch = (send || !configured_sync) && !request_q && !acknowledge_sync && fabric_rst_n && core_seen_rst_n;
 
   // hresetn leaves the handshake alone, so a transfer under way completes and
   // no launch can follow a request that the core may still capture
@@ -74,6 +78,13 @@ module cwa_config_cdc (
     .q(acknowledge_sync)
   );
 
+  cwa_sync u_configured_sync (
+    .clk(hclk),
+    .rst_n(core_seen_rst_n),
+    .d(configured_q),
+    .q(configured_sync)
+  );
+
   // capture on the rising synchronized request only
   cwa_sync u_request_sync (
     .clk(clk),
@@ -87,6 +98,7 @@ module cwa_config_cdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_seen_q <= 1'b0;
+      configured_q <= 1'b0;
       cfg_enable <= RESET_ENABLE;
       cfg_drain <= 1'b0;
       cfg_threshold <= RESET_THRESHOLD;
@@ -97,6 +109,7 @@ module cwa_config_cdc (
       request_seen_q <= request_sync;
       error_clear <= capture ? hold_clear_q : 5'd0;
       if (capture) begin
+        configured_q <= 1'b1;
         cfg_enable <= hold_enable_q;
         cfg_drain <= hold_drain_q;
         cfg_threshold <= hold_threshold_q;
