@@ -111,8 +111,9 @@ which is named.
      - The cost is stated in the interface (Throughput). The measured
        streams stay within the cache reach, and a long-stream figure is
        printed.
-     - bench run test=workload prints ``block_cycles_2to1_long``. open:
-       README results table, at the first complete run.
+     - bench run test=workload prints ``block_cycles_2to1_long`` for a long
+       stream that starts with a dirty row in every set, and fails above
+       4 x 65/64 (4.062 at commit 91f19c1, specification.rst, Block rate).
    * - R9
      - An 80 um spine could not carry its buses. About 2,900 nets crossed
        between the bank pairs in the final revision against about 2,200

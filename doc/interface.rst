@@ -863,6 +863,43 @@ low.
 Edges are counted as rising edges of the named clock after the edge of the
 reset. No port accepts a transfer while the logic behind it is in reset.
 
+Pulse width
+-----------
+
+Each reset reaches its logic through a ``cwa_reset_sync`` on its clock. In
+mode ``func`` the synchronizer output falls with the reset and rises at the
+second rising edge after the reset rises, so the synchronous resets behind it
+act at two edges at least, however short the pulse. In ``test_mode`` the
+synchronizer passes the reset straight through, and the logic behind it is
+reset only at the edges inside the pulse. Two edges are needed, because each
+partition takes its reset from a flop of the top one cycle later, and the top
+must still be in reset at the edge at which a partition's last output from
+before the reset arrives. A reset pulse must therefore span two rising edges
+of its clock in either mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Reset
+     - Clock
+     - Minimum low time
+     - At the nominal clock
+   * - ``rst_n``
+     - ``clk``
+     - 2 cycles
+     - 1.776 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 2 cycles
+     - 5.0 ns
+
+The fabric side's view of the core reset is sampled on ``hclk``, so in
+``test_mode`` an ``rst_n`` pulse of the minimum width can pass between two
+``hclk`` edges unseen. The core then asks for its configuration itself, and
+the configuration is sent as after any core reset (specification.rst, AXI4
+master and registers).
+
 Core reset alone
 ----------------
 
@@ -1077,8 +1114,7 @@ its sets clean causes no metadata write-back. Beyond it, every 16 blocks
 need a new row, and the dirty row that it replaces takes one W beat. At 2:1
 the sectors already fill the W channel, so 16 blocks take 65 beats instead of
 64 and the stream runs at 4 x 65/64 = 4.06 cycles a block when every row it
-replaces is dirty. The workload run drains all before the long stream, and
-drain all now writes every dirty row back, so the long stream starts on clean
-rows and pays a write-back only for the rows that it dirties itself and meets
-again past 1 MiB. Its figure (4.002 cycles a block) therefore no longer shows
-the dirty-start cost of 4.06, which stands here by derivation only.
+replaces is dirty. Before the long stream the workload run writes a zero
+block into every set and lets those blocks leave by threshold and timeout,
+not by drain all, which would write their rows back. The run fails when the
+long stream writes back fewer than one row for every 16 of its blocks.

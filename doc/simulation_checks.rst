@@ -4,7 +4,8 @@ Simulation checks
 
 Two short simulations check what the functional testbench does not: that
 every scan chain of the final netlists shifts, and that no control output of
-the top is unknown after reset. Both run in the simulator through the
+the top is unknown after reset. The cases of the functional testbench that
+concern resets and the long stream are listed last. Both run in the simulator through the
 ``simulate`` macro of ``tools/tools.mk``, and their targets are in
 ``mk/sim_checks.mk``. Each target writes its report to
 ``build/<level>/checks/`` and fails when the report does not end in a pass.
@@ -153,3 +154,70 @@ The check was seen to fail on a copy of the RTL in which the reset of
 unknown in the first cycle after ``rst_n`` rose, and the target failed.
 Because the AND with ``core_rst_n`` hides the flop in reset, only a sample
 at every edge finds it.
+
+
+Reset and long-stream cases of the top testbench
+================================================
+
+The bench runs of ``tb/cwa_top_tb.sv`` (``designs/cwa_top.json``) hold the
+cases below. The reset cases are parts of two runs, and each part starts
+from both resets, like every run, and ends with the final image check. The checks at the ports
+run in the simulator and in the sign-off bench. The checks marked
+white-box read the design through ``tb/cwa_top_taps.sv`` and run in the
+simulator only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run and part
+     - Case
+     - Checks
+   * - ``core_reset``, ``short_pulse``
+     - ``rst_n`` low for exactly two ``clk`` cycles (interface.rst, Pulse
+       width) in the middle of traffic, in mode ``func`` and in
+       ``test_mode``, once between two ``hclk`` edges and once across one
+     - a write waiting from the first cycle after the pulse is taken, within
+       15 cycles in ``func``; later metadata accesses use the programmed
+       ``META_BASE``; white-box, the core holds the programmed configuration
+   * - ``core_reset``, ``test_mode``
+     - a core reset, a fabric reset and both, each asserted with
+       ``test_mode`` high; after both are released ``test_mode`` falls
+     - no write or probe is taken in the core reset, core-domain registers
+       answer ERROR, the AHB-Lite outputs stay idle in the fabric reset, the
+       registers read their reset values after it while the core keeps its
+       ``META_BASE``; after ``test_mode`` falls, the reset values and the
+       traffic of a normal start; white-box, the ports stay low until the
+       core holds its configuration
+   * - ``fabric_reset``, ``power_up``
+     - both resets released with ``hresetn`` first and then with ``rst_n``
+       first, a write waiting from the first cycle after the later release
+       and WRITES read at the third ``hclk`` edge after it
+     - the read answers OKAY, the write is taken within 15 cycles, the
+       registers read their reset values, and the same traffic after either
+       order gives the same numbers of writes, sector writes, fill reads,
+       metadata reads and write-backs
+   * - ``fabric_reset``, ``fabric_pulse``
+     - ``hresetn`` low for exactly two ``hclk`` cycles in the middle of
+       traffic, in ``func`` and in ``test_mode``
+     - the first read at the third ``hclk`` edge gets the reset value, and a
+       new block's metadata address shows that the core kept ``META_BASE``
+   * - ``workload``
+     - the long 2:1 stream starts with a dirty row in every metadata set,
+       left by blocks that time out instead of drain all
+     - at least one metadata write-back for every 16 blocks of the stream,
+       and ``block_cycles_2to1_long`` at most 64/L x 65/64
+
+Each case was seen to fail on a copy of the RTL with one change. A reset
+synchronizer whose test term ignores ``test_mode`` held the design in reset
+whenever ``test_mode`` was high, and the ``test_mode`` part failed on its
+first register read. With the resend flag of the AHB-Lite registers cleared
+by ``hresetn`` and without the core's own flag (specification.rst, AXI4
+master and registers), the first write after the ``rst_n``-first power-up
+was taken only after 36 cycles. A fabric reset that marked a transfer
+pending put the core on the reset ``META_BASE``, which ``fabric_pulse``
+found. Before the core had its own flag, the ``test_mode`` pulse of
+``short_pulse`` between two ``hclk`` edges left the core without a
+configuration, and no write was taken in 200 cycles. With drain all put
+back before the long stream, the workload run saw 9 write-backs for 4,232
+blocks and failed.

@@ -623,6 +623,15 @@ and not a reset value. The core's copy of ENABLE resets to 0, which keeps
 ``cw_ready`` and ``cr_ready`` low after a core reset until the first transfer
 has been captured (interface.rst, Reset).
 
+The core also keeps a flag of its own that its reset clears and a captured
+transfer sets. The flag crosses to ``hclk`` through ``cwa_sync``, reset by
+the fabric side's view of the core reset, and while it reads 0 a transfer is
+launched as for a register write. In ``test_mode`` the bypass passes
+``rst_n`` straight to the core, and a pulse of two ``clk`` cycles that falls
+between two ``hclk`` edges resets the core but never reaches the fabric
+side's view. The core's flag still gets the core its configuration. The flag ignores ``hresetn``,
+so a fabric reset alone still sends nothing.
+
 Status crosses the other way as a held snapshot of BUSY, the error bits and
 the four counters, sent repeatedly with its own four-phase channel. The
 ``hclk`` copies are cleared while the fabric side sees the core in reset.
@@ -1276,6 +1285,15 @@ A 2:1 stream alternates 3- and 5-sector blocks, 4 sectors a block on average.
 At 16 lanes a block therefore retires every 4 cycles at 2:1 and every 8 when
 raw. At L lanes the 2:1 rate is 64/L cycles a block and the raw rate stays at
 8 down to 8 lanes.
+
+Beyond the 1 MiB that the metadata cache covers, every 16 blocks need a new
+row. When the row it replaces is dirty, the write-back takes one W beat, and
+at 2:1 the sectors already take every beat, so 16 blocks take 65 beats and
+the stream runs at 4 x 65/64 = 4.0625 cycles a block at 16 lanes. The
+workload run of the top testbench starts its long stream (4,232 blocks) with
+a dirty row in every set, and the stream wrote back 265 rows. It measured
+``block_cycles_2to1_long`` = 4.062 (4.0622 unrounded) in the sign-off bench
+check at commit 91f19c1, within the stated cost.
 
 The arbiter grants a bank only against a free codec block buffer. The credit
 loop runs from a buffer's release (``ln_free``) through the arbiter's grant

@@ -15,7 +15,8 @@ This revision closes the first full pass of the base revision. Every level
 is routed to GDS, and the last whole run of the sign-off command at each
 level ends SIGNOFF PASS, on the layouts that commit ff1248b builds
 (runs/014_closure.rst, figures in runs/signoff.csv). The project's own
-checks pass on the same layouts. The RTL is frozen from here on. What stays
+checks pass on the same layouts. The RTL is frozen from here on, but for one
+change to the configuration crossing (see Open). What stays
 open is listed below.
 
 ## Targets and results
@@ -33,7 +34,7 @@ change only the run records, the pictures and the documents.
 | flat timing over the hierarchy, SS and FF | slack >= 0 | setup +12.4 ps at SS, hold +21.3 ps at SS and +6.2 ps at FF, in both modes | own check, run 014 |
 | block cycles at 2:1, 16 lanes | 4.0 | 4.000 | bench, run 014 |
 | block cycles, raw | 8.0 | 8.000 | bench, run 014 |
-| block cycles at 2:1 beyond 1 MB | stated | 4.002 on clean rows (4.06 by derivation on dirty ones) | bench, run 014 |
+| block cycles at 2:1 beyond 1 MB | 4 x 65/64 over dirty rows | 4.062 | sign-off bench check, commit 91f19c1 |
 | write to byte-valid SRAM | at most 7 cycles | 5, RTL assertions in every run | specification, Write bound |
 | planned cells | about 110,000 | 109,926 flat at synthesis | run 001 |
 | starting utilization, bank and codec | 50% | 49.90% and 49.80% | own check, run 014 |
@@ -62,8 +63,8 @@ Closed in this revision:
 
 Open:
 
-- the long 2:1 stream starts on rows that drain all has cleaned, so its 4.002 does not show the dirty-start cost (4.06 by derivation)
-- mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them the top's reset bypass test term (no bench run asserts a reset with `test_mode` high) and a counter bit above 2^16; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
+- commit f406186 changes the top's RTL: the core keeps a flag of its own until it holds a configuration, so that an `rst_n` pulse that the fabric side misses in `test_mode` still gets a configuration sent (specification.rst, AXI4 master and registers). The top's netlists, layout and whole sign-off run (run 014) are of the RTL before it and must be made again
+- mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them a counter bit above 2^16 (the reset bypass's test term now has the `test_mode` part of the core_reset run); a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
 - the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
 - the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
