@@ -871,11 +871,14 @@ mode ``func`` the synchronizer output falls with the reset and rises at the
 second rising edge after the reset rises, so the synchronous resets behind it
 act at two edges at least, however short the pulse. In ``test_mode`` the
 synchronizer passes the reset straight through, and the logic behind it is
-reset only at the edges inside the pulse. Two edges are needed, because each
-partition takes its reset from a flop of the top one cycle later, and the top
-must still be in reset at the edge at which a partition's last output from
-before the reset arrives. A reset pulse must therefore span two rising edges
-of its clock in either mode.
+reset only at the edges inside the pulse. The logic is built for the two
+edges that mode ``func`` gives it. Behind ``rst_n`` the second edge is
+needed, because each partition takes its reset from a flop of the top one
+cycle later, and the top must still be in reset at the edge at which a
+partition's last output from before the reset arrives. A pulse of one
+``clk`` cycle in ``test_mode`` was seen to let a bank's stream from before
+the reset into the reset top. A reset pulse must therefore span two rising
+edges of its clock in either mode.
 
 .. list-table::
    :header-rows: 1

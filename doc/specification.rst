@@ -629,8 +629,8 @@ the fabric side's view of the core reset, and while it reads 0 a transfer is
 launched as for a register write. In ``test_mode`` the bypass passes
 ``rst_n`` straight to the core, and a pulse of two ``clk`` cycles that falls
 between two ``hclk`` edges resets the core but never reaches the fabric
-side's view. The core's flag still gets the core its configuration. The flag ignores ``hresetn``,
-so a fabric reset alone still sends nothing.
+side's view. The core's flag still gets the core its configuration. The
+flag ignores ``hresetn``, so a fabric reset alone still sends nothing.
 
 Status crosses the other way as a held snapshot of BUSY, the error bits and
 the four counters, sent repeatedly with its own four-phase channel. The
@@ -1286,14 +1286,13 @@ At 16 lanes a block therefore retires every 4 cycles at 2:1 and every 8 when
 raw. At L lanes the 2:1 rate is 64/L cycles a block and the raw rate stays at
 8 down to 8 lanes.
 
-Beyond the 1 MiB that the metadata cache covers, every 16 blocks need a new
-row. When the row it replaces is dirty, the write-back takes one W beat, and
-at 2:1 the sectors already take every beat, so 16 blocks take 65 beats and
-the stream runs at 4 x 65/64 = 4.0625 cycles a block at 16 lanes. The
-workload run of the top testbench starts its long stream (4,232 blocks) with
-a dirty row in every set, and the stream wrote back 265 rows. It measured
-``block_cycles_2to1_long`` = 4.062 (4.0622 unrounded) in the sign-off bench
-check at commit 91f19c1, within the stated cost.
+Beyond the 1 MiB that the metadata cache covers, each dirty row that a new
+row replaces costs one W beat, which brings the 2:1 stream to 4 x 65/64 =
+4.0625 cycles a block at 16 lanes (interface.rst, Throughput). The long
+stream of the workload run (4,232 blocks) starts with a dirty row in every
+set. In the sign-off bench check at commit 91f19c1 it wrote back 265 rows
+and measured ``block_cycles_2to1_long`` = 4.062 (4.0622 unrounded), within
+the stated cost.
 
 The arbiter grants a bank only against a free codec block buffer. The credit
 loop runs from a buffer's release (``ln_free``) through the arbiter's grant
