@@ -67,3 +67,27 @@ final-bench: final-sources
 	done < $(FINAL_BENCH)/runs.txt; \
 	echo "final-bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# final revision's layouts: the base flow, outlines, pins, macros and grid on the final sources, each level in its
+# own folder under build/final
+FINAL_LAYOUT = $(MAKE) --no-print-directory BUILD=$(REVISION_FINAL) REVISION_FINAL=$(REVISION_FINAL) REVISION=final \
+	BANK_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(REVISION_FINAL)/rtl/common/cwa_rf64x64.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/bank/*.sv))' \
+	CODEC_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/codec/*.sv))' \
+	TOP_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(addprefix $$(REVISION_FINAL)/rtl/,common/*.sv top/*.sv bank/*.sv codec/*.sv)))'
+
+.PHONY: final-layouts final-bank-gds final-codec-gds final-top-gds final-own-checks
+
+final-bank-gds: final-sources
+	$(FINAL_LAYOUT) bank-gds
+
+final-codec-gds: final-sources
+	$(FINAL_LAYOUT) codec-gds
+
+final-top-gds: final-sources
+	$(FINAL_LAYOUT) top-gds
+
+final-layouts: final-sources
+	$(FINAL_LAYOUT) bank-gds codec-gds top-gds
+
+final-own-checks: final-layouts
+	$(FINAL_LAYOUT) own-checks
