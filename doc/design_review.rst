@@ -51,7 +51,14 @@ which is named.
        test=core_reset (``rst_n`` alone in mid-traffic after two writes of
        each of two registers, value in effect equal to the read-back,
        core-domain accesses at the first ``hclk`` edge after each ``rst_n``
-       edge and at the third after the release)
+       edge and at the third after the release). The same runs release the
+       two resets in both orders (part power_up of test=fabric_reset), pulse
+       each reset for its minimum width in mid-traffic (short_pulse of
+       test=core_reset, fabric_pulse of test=fabric_reset), and assert
+       them with ``test_mode`` high (part test_mode of test=core_reset).
+       Since commit f406186 a core that holds no configuration asks for
+       one itself, so the resend no longer rests on the fabric side seeing
+       the core reset.
    * - R3
      - A metadata read answered with SLVERR or DECERR was installed and
        marked dirty, and its later write-back overwrote the codes of 15
