@@ -195,4 +195,6 @@ Areas are standard-cell areas without fill.
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
-the testbench's throughput figures.
+the testbench's throughput figures. Run 015 (``015_mutant_tests.rst``)
+records the bench checks and arguments that answer the mutants surviving
+run 014.

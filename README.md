@@ -63,7 +63,7 @@ Closed in this revision:
 Open:
 
 - the long 2:1 stream starts on rows that drain all has cleaned, so its 4.002 does not show the dirty-start cost (4.06 by derivation)
-- mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them the top's reset bypass test term (no bench run asserts a reset with `test_mode` high) and a counter bit above 2^16; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
+- of the mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants), run 015 catches two with new bench checks and argues the others to be equivalent at the top's ports, except the top's reset bypass test term (no bench run asserts a reset with `test_mode` high) and a bit of the PROBES counter above 2^16, which needs 786,552 cycles of probes and would take the bench check over its 40 s; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
 - the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
 - the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
