@@ -62,10 +62,19 @@ lowest free first, so entry 14 is next free in cycle t only if entries 0 to
 13 are all taken in cycle t, that is occ(t) >= 14. An allocation in cycle t
 comes from an issue in cycle t - 2 with occ(t - 2) <= 11, and only the
 allocations of cycles t - 2 and t - 1 lie between, so occ(t) <= 13, which
-contradicts the above. Entry 15 would need occ(t) >= 15. In a copy of the
-RTL with an assertion on this and a count of taken entries, all twelve runs
-passed in the simulator and reached 14 taken entries (evict and mixed runs)
-and never 15.
+contradicts the above. Entry 15 would need occ(t) >= 15.
+
+A property check of the entry table alone proves the bound
+(``tb/formal/entry_bound.sby``, run from the project's root with ``sby -f
+tb/formal/entry_bound.sby -d build/formal/entry_bound``). It assumes only
+that a write reaches the table two cycles after a cycle with ``in_stop``
+low and the bank out of reset, and proves in about 10 s that at most 14
+entries are taken and that entries 14 and 15 are never allocated. It failed
+on a copy of the table with a reserve of 3 entries (15 entries taken in
+step 18), and with the bound lowered to 13, so 14 is reached. In a copy of
+the RTL with the same assertion and a count of taken entries, all twelve
+bench runs passed in the simulator and reached 14 taken entries (evict and
+mixed runs) and never 15.
 
 The other arguments use the handshakes between the partitions. The stream
 multiplexers load a bank's eviction payload only in a cycle in which that
@@ -227,6 +236,7 @@ need a far longer run. WRITES and BLOCKS pass 65,535 sooner (a write a
 cycle, a block in 4 cycles) and can be tested should a draw pick one of
 their upper bits.
 
-The equivalence arguments above are reasoning, not proofs run by a tool.
-The entry bound rests on the input stage and the bank's pipeline as they
-stand, and a change to either must check it again.
+Apart from the entry bound, the equivalence arguments above are
+reasoning, not proofs run by a tool. The bound's one assumption rests on the
+input stage and the two registers between it and the entry table, and a
+change to either must check it again.
