@@ -73,7 +73,7 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `cwa_pkg.sv`, `top/`, `bank/`, `codec/`, `common/` (SRAM, synchronizer and reset wrappers), `macros/` (behavioural models of the three SRAM macros, simulation only) |
-| `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`) and the four-state bench (`tb/four_state/`) |
+| `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`), the four-state bench (`tb/four_state/`) and the entry table's property check (`tb/formal/`) |
 | `model/` | reference model; `protocol/` holds the Murphi models |
 | `constraints/` | SDC of each level, one file serving the flow and the `func` and `shift` sign-off modes |
 | `flow/` | floorplan, pins, macros, power grid, taps, scan, placement, clock tree, routing, final stage, GDS merge, pictures and layout checks |
@@ -91,7 +91,7 @@ The sign-off command `signoff` (1.6d) judges the design; nothing in this
 repository repeats its checks. Synthesis, layout, simulation and equivalence
 use the tools named in `tools/README.rst`. OpenROAD, KLayout's Python module,
 Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`) are needed too, and rumur for `make model`.
+(`$FLOW_HOME`) are needed too, rumur for `make model`, and SymbiYosys with Yosys's slang reader for `tb/formal/`.
 
 ## Commands
 
