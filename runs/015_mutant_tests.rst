@@ -21,9 +21,8 @@ run's first test.
 In the evict run, the first test is followed by a part with TIMEOUT at
 65535. After an idle point every bank takes entry 0 for the next block, so
 one full block in each bank runs entry 0's idle counter through its whole
-range. Each block must stay until
-65535 cycles after its last write and be written within 800 cycles after
-that. The part lifts the watchdog for its 66,000 cycles. A copy of the RTL
+range. Each block must stay until 65535 cycles after its last write and be
+written within 800 cycles after that. The part lifts the watchdog for its 66,000 cycles. A copy of the RTL
 whose idle counter of entry 0 stops at 64511 (bank mutant #9) failed the
 evict run in the simulator::
 
@@ -50,8 +49,8 @@ switched on, and passed with none on.
 Equivalent mutants
 ------------------
 
-Several survivors of the bank rest on one bound: at most 14 of a bank's 16
-entries are ever taken, and entries 14 and 15 are never allocated. Let
+Three survivors (bank #0 and #18, top #95) rest on one bound: at most 14
+of a bank's 16 entries are ever taken, and entries 14 and 15 are never allocated. Let
 occ(t) be the number of entries that are not free in cycle t. The entry
 reserve flop ``in_stop_q`` is set in cycle t exactly when occ(t) >= 12. The
 input stage issues an operation to a bank in cycle c only if the bank's
