@@ -205,7 +205,9 @@ Areas are standard-cell areas without fill.
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
-the testbench's throughput figures. Run 016 (``016_fill_diagnosis.rst``)
+the testbench's throughput figures. Run 015 (``015_mutant_tests.rst``)
+records the bench checks and arguments that answer the mutants surviving
+run 014. Run 016 (``016_fill_diagnosis.rst``)
 explains the fills of blocks that the bench wrote as four full lines, and
 records the bench's check that every fill read is of a partial block. Run
 018 (``018_metadata_order.rst``) explains a metadata write-back that reached

@@ -64,7 +64,7 @@ Closed in this revision:
 Open:
 
 - commit f406186 changes the top's RTL: the core keeps a flag of its own until it holds a configuration, so that an `rst_n` pulse that the fabric side misses in `test_mode` still gets a configuration sent (specification.rst, AXI4 master and registers). The top's netlists, layout and whole sign-off run (run 014) are of the RTL before it and must be made again
-- mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them a counter bit above 2^16 (the reset bypass's test term now has the `test_mode` part of the core_reset run); a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
+- of the mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants), run 015 catches two with new bench checks and argues the others to be equivalent at the top's ports, and the `test_mode` part of the core_reset run catches the reset bypass's test term; a bit of the PROBES counter above 2^16 stays, since it needs 786,552 cycles of probes and would take the bench check over its 40 s; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
 - the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
 - the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
@@ -74,7 +74,7 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `cwa_pkg.sv`, `top/`, `bank/`, `codec/`, `common/` (SRAM, synchronizer and reset wrappers), `macros/` (behavioural models of the three SRAM macros, simulation only) |
-| `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`) and the four-state bench (`tb/four_state/`) |
+| `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`), the four-state bench (`tb/four_state/`) and the entry table's property check (`tb/formal/`) |
 | `model/` | reference model; `protocol/` holds the Murphi models |
 | `constraints/` | SDC of each level, one file serving the flow and the `func` and `shift` sign-off modes |
 | `flow/` | floorplan, pins, macros, power grid, taps, scan, placement, clock tree, routing, final stage, GDS merge, pictures and layout checks |
@@ -92,7 +92,7 @@ The sign-off command `signoff` (1.6d) judges the design; nothing in this
 repository repeats its checks. Synthesis, layout, simulation and equivalence
 use the tools named in `tools/README.rst`. OpenROAD, KLayout's Python module,
 Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`) are needed too, and rumur for `make model`.
+(`$FLOW_HOME`) are needed too, rumur for `make model`, and SymbiYosys with Yosys's slang reader for `tb/formal/`.
 
 ## Commands
 
