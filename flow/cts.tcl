@@ -45,13 +45,6 @@ if {$pass eq "tree"} {
   set clock_root_buffer BUFx12_ASAP7_75t_R
   set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
-  if {[info exists clock_trunk_buffer]} {
-    source [file dirname [info script]]/top_clock.tcl
-    set taps [rebuild_clock_trunk $clock_port $codec_instance]
-    detailed_placement
-    level_clock_regions $taps
-    detailed_placement
-  }
 
   # register files onto the nearest leaf
   # only leaves that the tree's buffers drive from the file's own clock net qualify: a clock gate's output would

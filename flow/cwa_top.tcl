@@ -86,10 +86,3 @@ set place_density 0.60
 set repair_setup_margin 20
 set signal_layers M2-M7
 set clock_layers M4-M7
-
-# clock trunk
-set clock_cluster_level 4
-set clock_trunk_buffer BUFx16f_ASAP7_75t_R
-set clock_trunk_step 150.0
-set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_delay_step 30.0

@@ -9,7 +9,7 @@ PHONY_TOP = top-cts top-route top-detail-route top-final top-gds
 # extracted routes and a last report at SS. The final stage fills the rows and writes the database, netlist and
 # parasitics that sign-off reads.
 define back_end
-$(eval $(call stage_inputs,$(2)/4_1_cts,$(2)/3_3_place.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/cts.tcl flow/top_clock.tcl flow/partitions.tcl))
+$(eval $(call stage_inputs,$(2)/4_1_cts,$(2)/3_3_place.odb,flow/open.tcl flow/$(1).tcl $(3) $(4) flow/cts.tcl flow/partitions.tcl))
 $(2)/4_1_cts.inputs: $(4)
 $(2)/4_1_cts.odb: $(2)/4_1_cts.inputs
 	$(5) CTS_PASS=tree CTS_OPTIONS="$(CTS_OPTIONS)" $$(call layout,$(1),cts,$(3),$(2),4_1_cts_tree)
