@@ -1456,19 +1456,12 @@ Clock tree
 ==========
 
 ``clk`` enters on the north edge over the channel between the two bank
-columns. A root buffer at the pin drives a hub at the spine's north edge,
-which feeds the taps of the west and middle spine, and a buffer beside the
-codec's clock pin, which feeds the taps of the column above the codec and of
-the memory port column. Below the taps stand the tree builder's own lower
-levels, with the clock gates sized and balanced, so that only the levels
-above the fourth are replaced. Delay buffers ahead of the earlier taps level
-the regions to the latest one. Each partition's clock pin is then fed from
-the point on its way up the tree whose arrival, plus the partition's own
-insertion delay, comes closest to the top's mean register arrival, so that
-the banks branch from their region's delay buffers and share the trunk with
-the top's registers up to there. SRAM clock pins are taken off the macro
-tree and hung on the register tree in the same way, so that they are
-balanced with the registers that drive and sample them.
+columns. The tree builder builds the top's register tree from there, and
+each partition's clock pin is then fed from the point of that tree whose
+arrival, plus the partition's own insertion delay, comes closest to the
+top's mean register arrival. SRAM clock pins are taken off the macro tree
+and hung on the register tree in the same way, so that they are balanced
+with the registers that drive and sample them.
 
 The top's insertion delay follows from the codec. The codec's registers sit
 356 ps behind its clock pin at SS, and the shortest feed from the north pin
@@ -1487,15 +1480,17 @@ are balanced to the codec's, so their insertion delay at SS is at least
      - codec insertion delay 356 ps plus the shortest feed to its pin,
        170 ps
    * - skew over the top's registers
-     - at most 70 ps
-     - 30 ps for the tree builder's clusters, 30 ps for one delay step
-       between regions, 10 ps for routing
+     - at most 60 ps
+     - 30 ps for the tree builder's own tree, the rest for routing and for
+       the trees below the clock gates
    * - partition registers against the top's mean
-     - within the same 70 ps
+     - within the same 60 ps
      - partition pin fed from the tree at the arrival closest to the mean
        less the partition's insertion delay
 
-The measured tree and the trunks that were tried are recorded in runs/017_top_clock_tree.rst.
+A trunk drawn from the floorplan was built and measured, and the tree
+builder's tree was kept, because the trunk's regions drifted apart between
+the slow and the fast corner (runs/017_top_clock_tree.rst).
 
 Clock gates are inferred by synthesis, with their test enable on
 ``scan_en``. ``hclk`` drives only the AHB-Lite registers and the fabric side

@@ -5,12 +5,17 @@ The top's register tree was 505 to 564 ps deep at SS (mean 530.3 ps, run 014,
 ``checks/clock_SS.txt``), and the clock tree and routing stages added 10,308
 hold buffers, most of them on the paths between the partitions and the top.
 This record reads where the depth and the hold buffers come from, compares
-the trunks that were tried, and gives the top rebuilt with the one kept
-(commit 776a783, ``flow/top_clock.tcl``). The trials ran the clock tree stage
-on run 014's placed database (``3_3_place.odb``) at 8 threads, outside the
-repository's build folder, and the routed ones went on through the route and
-final stages in the same way. The rebuilt top's placement equals run 014's,
-and the partitions are run 014's.
+the trunks that were tried, and gives the top rebuilt with the best of them
+(commit 776a783). That trunk was then taken out again (commit 96abf1b),
+because on the later RTL its regions drifted apart between the slow and the
+fast corner and sign-off found a hold miss at FF (last section). The flow
+keeps the tree builder's tree.
+
+The trials ran the clock tree stage on run 014's placed database
+(``3_3_place.odb``) at 8 threads, outside the repository's build folder, and
+the routed ones went on through the route and final stages in the same way.
+The rebuilt top's placement equals run 014's, and the partitions are run
+014's.
 
 Where the depth comes from
 --------------------------
@@ -145,8 +150,8 @@ path, which delayed every region further. BUFx2 delay buffers in 15 ps steps
 left the regions 131 ps apart after routing, because their slow edges
 varied with the load.
 
-Before and after
-----------------
+Before and after, on run 014's RTL
+----------------------------------
 
 The top rebuilt at commit 776a783 with run 014's partitions. Sign-off figures
 come from ``signoff run signoff/cwa_top.toml --only slack,clocks,electrical``
@@ -208,6 +213,52 @@ SS. Flat timing, which times the partitions' own trees with the top's, lost
 The congestion figures come from the placed top, before any clock tree, so
 they do not change. The hold buffers leave the spine's tracks as they were
 at placement, and the global route of the routed top had no overflow.
+
+Why the trunk was taken out
+---------------------------
+
+The metadata write-back fix of run 018 changed the top's RTL, and synthesis
+no longer gates the clock of ``u_axi_master.r_data_q`` (256 flops), which
+now hang straight on the memory port column's leaves. The top rebuilt with
+the trunk on that RTL (commit 0caf7e7) and timed by ``signoff run
+signoff/cwa_top.toml --only slack,electrical`` failed hold at FF by 9.0 ps,
+from ``m_axi_rdata[45]`` into ``u_axi_master.r_data_q[45]``. The input's
+budget counts from the registers' mean arrival (a register at 258.1 ps at FF),
+and the capture register's clock arrived at 314.8 ps. The regions are
+levelled at SS with delay buffers, while the memory port column's trunk is
+about 400 um of mostly wire with one repeater, and wire shrinks less than
+cells from SS to FF, so at FF that column arrives about 30 ps after the
+mean. The flow read the same path at +1.3 ps with its own parasitics, inside
+its 6 ps hold margin, and could not repair it further without costing the
+path's setup.
+
+Both fixes that fit the session were tried on the same placement, with
+``signoff --only slack`` on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at commit 0caf7e7's RTL
+     - Setup at SS, sign-off
+     - Hold at FF, sign-off
+     - Hold buffers after routing
+   * - trunk, repeaters every 150 um
+     - +4.6 ps
+     - -9.0 ps
+     - 9,022
+   * - trunk, repeaters every 70 um
+     - -1.0 ps
+     - -5.1 ps
+     - 9,517
+   * - tree builder's tree
+     - +23.8 ps
+     - +7.5 ps
+     - 11,953
+
+A trunk that holds its regions together at both corners needs the same mix
+of cells and wire on every branch, for example repeaters at one spacing
+everywhere and delay made of the same cells and wire lengths. That was not
+built.
 
 What would shorten the tree
 ---------------------------

@@ -195,7 +195,8 @@ Areas are standard-cell areas without fill.
    * - ``017_top_clock_tree.rst``
      - 776a783
      - ``cwa_top``
-     - routed with the clock trunk, sign-off slack, clocks and electrical
+     - routed with a clock trunk, sign-off slack and electrical (the trunk
+       was taken out again, see the record)
      - +19.2
      - 0
      - +10.9 (FF)
