@@ -228,9 +228,9 @@ and the capture register's clock arrived at 314.8 ps. The regions are
 levelled at SS with delay buffers, while the memory port column's trunk is
 about 400 um of mostly wire with one repeater, and wire shrinks less than
 cells from SS to FF, so at FF that column arrives about 30 ps after the
-mean. The flow read the same path at +1.3 ps with its own parasitics, inside
-its 6 ps hold margin, and could not repair it further without costing the
-path's setup.
+mean. The flow read the same path at +1.3 ps with its own parasitics, so its
+hold repair had left it short of its own 6 ps margin, and sign-off's
+extraction put the capture clock another 10.8 ps later.
 
 Both fixes that fit the session were tried on the same placement, with
 ``signoff --only slack`` on each:
