@@ -120,3 +120,4 @@ include mk/checks.mk
 include mk/sim_checks.mk
 include mk/signoff.mk
 include mk/final.mk
+include mk/handoff.mk
