@@ -1,4 +1,11 @@
-.PHONY: top-abstract
+.PHONY: handoff handoff-base handoff-final handoff-views top-abstract
+
+# hand-off views, a folder a revision and level under build/handoff, each with its manifest
+# Parasitics come from the level's sign-off run where that run read the same layout, else from the final stage's
+# extraction. Both read the platform's one set of RC rules, so every corner gets the same file.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LEVELS ?= cwa_bank cwa_codec cwa_top
+SIGNOFF_RUNS ?= $(BUILD)/signoff
 
 # the top's own abstract and timing views, made as the partitions' are, with the partitions by their views
 $(TOP)/abstract.sdc: $(TOP_SDC)
@@ -27,3 +34,26 @@ endef
 $(eval $(call mode_constraints,cwa_bank,$(BANK),$(BANK_SDC)))
 $(eval $(call mode_constraints,cwa_codec,$(CODEC),$(CODEC_SDC)))
 $(eval $(call mode_constraints,cwa_top,$(TOP),$(TOP_SDC),$(TOP_PARTITION_VIEWS),PARTITIONS="$(BANK) $(CODEC)"))
+
+# one level's folder: $(call handoff_level,LEVEL,RESULTS)
+# the folder is assembled again on every call, since a sign-off run or the checkout can change without any view
+define handoff_level
+$(HANDOFF)/$(REVISION)/$(1)/manifest.tsv: $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/$(1).lef \
+	$(foreach corner,ss tt ff,$(2)/$(1)_$(corner).lib) $(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc \
+	flow/handoff.py FORCE
+	$(PYTHON) flow/handoff.py --level $(1) --revision $(REVISION) --results $(2) --signoff-run $(SIGNOFF_RUNS)/$(1) \
+		--out $$(@D)
+endef
+
+$(eval $(call handoff_level,cwa_bank,$(BANK)))
+$(eval $(call handoff_level,cwa_codec,$(CODEC)))
+$(eval $(call handoff_level,cwa_top,$(TOP)))
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(REVISION)/$(level)/manifest.tsv)
+
+handoff-base: handoff-views
+
+handoff-final: final-sources
+	$(FINAL_LAYOUT) HANDOFF=$(HANDOFF) SIGNOFF_RUNS=$(SIGNOFF_RUNS) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-views
+
+handoff: handoff-base handoff-final
