@@ -1,0 +1,447 @@
+======================
+Sinter-CWA integration
+======================
+
+Sinter-CWA is placed in the SoC as one hard block, ``cwa_top``, once per
+cache slice. The four ``cwa_bank`` instances and the ``cwa_codec`` inside it
+are hardened partitions, and their views are delivered as well, so that the
+top can be timed or checked flat. The block exists in two revisions with the
+same outline, pins and constraints. The base revision ties the forwarding
+bus low, and the final revision drives it (see Revisions).
+
+Ports and their behaviour are given in interface.rst, and how the block is
+built in specification.rst. This document gives what chip integration needs
+beyond them: the views, the physical boundary, clocks and budgets, power and
+reset.
+
+
+Views
+=====
+
+``make handoff`` builds every level of both revisions and copies its views
+into ``build/handoff/<revision>/<level>/``. ``make handoff-base`` and
+``make handoff-final`` make one revision, and ``HANDOFF_LEVELS`` narrows
+either to some levels. The target builds whatever is missing from RTL on,
+and fails when a view cannot be made or when a stage's recorded inputs no
+longer match the checkout. The targets are in ``mk/handoff.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - File
+     - View
+     - Made by
+   * - ``<level>.gds``
+     - layout
+     - GDS merge of the final stage's DEF (``flow/gds.py``), at the top with
+       the partitions' GDS merged in
+   * - ``<level>.lef``
+     - abstract
+     - ``flow/abstract.tcl`` in the slow corner's session
+   * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing
+     - ``flow/abstract.tcl``, one session a corner, from the level's SDC
+       without ``set_driving_cell``
+   * - ``<level>.v``
+     - netlist
+     - final stage (``flow/final.tcl``), after fill
+   * - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics
+     - the level's sign-off run where it read this layout, else the final
+       stage
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints
+     - ``flow/mode_sdc.tcl``, the level's SDC read in each sign-off mode
+   * - ``manifest.tsv``
+     -
+     - ``flow/handoff.py``
+
+The manifest has one row a file, with the revision, level, view, corner,
+mode, the make stage or sign-off run that made the file, its commit, its
+SHA-256 and a note. For a sign-off run the commit is the newest on the
+branch whose files equal the tracked inputs that the run lists.
+
+The platform has one set of extraction rules, so the SS, TT and FF
+parasitics of a level are one extraction, and the three files are equal.
+The base revision's ``cwa_bank`` and ``cwa_codec`` take theirs from the
+whole sign-off runs of run 014, which read the same layouts. The top's whole
+run of run 014 read an earlier layout, so the top's files come from the
+final stage, as do those of the final revision, which has no sign-off run.
+
+The mode constraints are the committed SDC as sign-off reads it in that
+mode, written out whole after the extracted wires are read. They hold the
+mode's case analysis (``scan_en`` and ``test_mode`` at 0 in ``func`` and at
+1 in ``shift``), the clocks, the derates, and the port budgets against this
+layout's register nearest the mean clock arrival at SS. Times are in ps and
+loads in fF, the units of the ASAP7 Liberty files. The timing views are
+written from the flow's own mode, in which ``scan_en`` and ``test_mode`` are
+free.
+
+
+Outlines and pins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 38 30
+
+   * - Level
+     - Outline (um)
+     - Signal pins
+     - Supply pins
+   * - ``cwa_top``
+     - 408.024 x 204.12
+     - west (``cw_``, ``cr_``, ``fwd_``) and east (``m_axi_``) on M4 and
+       M6; north (``ahb_``, clocks, resets, test) on M5 and M7
+     - ``VDD`` and ``VSS`` on M9, the mesh's vertical straps over the full
+       height
+   * - ``cwa_bank``
+     - 118.314 x 59.94
+     - all 2,435 on the long edge that faces the spine (south in R0), on M3
+       and M5, ``clk`` at the middle of the edge
+     - ``VDD`` and ``VSS`` on M6, the horizontal straps
+   * - ``cwa_codec``
+     - 128.952 x 129.06
+     - ``ln_``, ``fill_`` and ``clk`` on the west edge, ``wsec_``,
+       ``rsec_``, ``meta_``, ``rst_n`` and the scan and test ports on the
+       east edge, on M4 and M6
+     - ``VDD`` and ``VSS`` on M6, the horizontal straps
+
+The top's abstract closes M1 to M9 over the whole die, so nothing of the
+chip may be routed over the block. On the north edge ``clk``, ``scan_en``
+and ``test_mode`` enter over the channel between the bank columns and
+``rst_n`` over the channel east of the banks, and the AHB-Lite ports,
+``hclk``, ``hresetn`` and the ``hclk`` scan chain stand above the column
+east of the metadata SRAMs. The outputs that fall with ``rst_n``
+(``cw_ready``, ``cr_ready``, the AXI valids, ``m_axi_bready`` and
+``m_axi_rready``) stand at the north end of their edges.
+
+A partition's abstract closes M1 to M6 over its outline except its M6 band,
+which carries none of its signals and is left to the top's buses. The bank's
+band is the 20.38 um of M6 along its spine edge, and the codec's runs through
+its middle at the spine's height. M7 over the partitions belongs to the top.
+
+
+Clocks
+======
+
+``clk`` (888 ps) clocks every partition and most of the top, and ``hclk``
+(2.5 ns, asynchronous to ``clk``) only the AHB-Lite registers and the fabric
+side of the two crossings. Both enter on the top's north edge. Every port is
+registered next to its pin, and the port budgets count from the mean clock
+arrival at the block's registers, not from the clock pin. The chip's clock
+must therefore allow for the latency below between the clock pin and the
+port registers.
+
+.. list-table:: Latency of ``clk`` from the level's clock pin, min / mean / max (ps)
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Level
+     - Registers
+     - At SS
+     - At FF
+     - Run
+   * - ``cwa_top``
+     - input ports (1,800)
+     - 530.1 / 561.3 / 582.3
+     - 306.1 / 317.1 / 332.1
+     - run 017
+   * -
+     - output ports (349)
+     - 530.1 / 539.9 / 585.8
+     - 316.4 / 326.3 / 329.1
+     - run 017
+   * -
+     - all (10,943)
+     - 527.0 / 556.3 / 594.4
+     - 296.2 / 318.9 / 341.4
+     - run 017
+   * - ``cwa_bank``
+     - input ports (1,221)
+     - 205.7 / 217.4 / 235.7
+     - 105.1 / 115.8 / 123.0
+     - run 014
+   * -
+     - output ports (618)
+     - 207.4 / 216.3 / 234.2
+     - 109.8 / 114.8 / 121.8
+     - run 014
+   * - ``cwa_codec``
+     - input ports (880)
+     - 343.6 / 359.4 / 367.6
+     - 180.3 / 190.9 / 197.8
+     - run 014
+   * -
+     - output ports (992)
+     - 340.5 / 356.3 / 366.8
+     - 177.9 / 191.4 / 200.7
+     - run 014
+
+The figures are those of the clock report (``checks/clock_SS.txt`` and
+``clock_FF.txt`` of each level), the late rising arrival at each register
+with extracted wires. The top's are of the layout with the clock trunk that
+run 017 records, and the partitions' of the layouts of run 014. The clock
+report groups ``clk`` only, so no latency of ``hclk`` to the AHB-Lite port
+registers is on record. The timing views carry the clock tree's delays in
+their arcs.
+
+In mission mode the chip must hold ``scan_en`` and ``test_mode`` at 0, as
+mode ``func`` assumes. In mode ``shift`` both clocks run at 10 ns.
+
+
+Port budgets
+============
+
+The budgets of the top are the specification's, set in
+``constraints/cwa_top.sdc``. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output loaded with 4 fF in both modes.
+
+.. list-table:: ``cwa_top`` in mode ``func``
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Edge
+   * - ``cw_``, ``cr_``
+     - ``clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+     - west
+   * - ``fwd_``
+     - ``clk``
+     -
+     - 355 / 0 ps
+     - west
+   * - ``m_axi_``
+     - ``clk``
+     - 445 / 0 ps
+     - 445 / 0 ps
+     - east
+   * - ``ahb_``
+     - ``hclk``
+     - 1.0 ns / 0
+     - 1.0 ns / 0
+     - north
+   * - ``scan_in[80:0]``, ``scan_out[80:0]``
+     - ``clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+     - north
+   * - ``scan_in[81]``, ``scan_out[81]``
+     - ``hclk``
+     - 1.0 ns / 0
+     - 1.0 ns / 0
+     - north
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0 / 0
+     -
+     - north
+
+``rst_n`` and ``hresetn`` are bounded at 888 ps from the port, without the
+clock's latency and without a hold check, because both assert
+asynchronously through the reset synchronizers. In mode ``shift`` the
+functional ports are false paths, and the scan ports keep the budgets above
+against the 10 ns clocks.
+
+The partitions' budgets are the same for every port, set in their SDC
+against the partition's own mean register arrival (specification.rst,
+Boundary budgets): inputs 266 ps maximum and 44 ps minimum, outputs 577 ps
+maximum and 0 minimum, 30% and 65% of 888 ps. The top's tree feeds each
+partition's clock pin at the point that brings the partition's registers
+nearest the top's mean (specification.rst, Clock tree).
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` (0.63 V at SS) and ``VSS``, and no
+power domains or switches. The chip's grid joins the top at its M9 straps,
+pairs of 1.6 um at a pitch of 10.848 um, which are the top's supply pins.
+Sign-off takes every M9 pin shape as an ideal source, so the chip must feed
+each strap along its length, through bumps or its own grid above M9, and any
+drop up to the straps comes on top of the block's budget.
+
+Inside the top an M8 mesh crosses the M9 straps, M7 straps cross the whole
+die, and each partition has an M7 grid of its own over its centre line that
+joins the partition's M6 supply straps (specification.rst, Power). A
+partition placed on its own is joined the same way, by M7 straps over its M6
+supply straps.
+
+The static IR limit of 3% a rail is shared out between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 18 18 24
+
+   * - Level
+     - From, to
+     - Share
+     - Worst drop, VDD / VSS
+     - Run
+   * - ``cwa_top``
+     - M9 pins to the partitions' pins and the top's cells
+     - 2%
+     - 1.32% / 1.58%
+     - run 014, whole sign-off run
+   * - ``cwa_bank``
+     - M6 pins to cells
+     - 1%
+     - 0.59% / 0.58%
+     - run 014, whole sign-off run
+   * - ``cwa_codec``
+     - M6 pins to cells
+     - 1%
+     - 0.46% / 0.38%
+     - run 014, whole sign-off run
+
+The top's run counts each bank at 86.5 mW and the codec at 14.0 mW, the
+power of their own runs, and puts the whole block at 397.4 mW on the
+workload at TT (run 014). The SRAMs count at the specification's figures (3 mW a
+``fakeregfile_64x64``, 5 mW for ``fakeram_256x64`` and 4 mW for
+``fakeram7_256x32``).
+
+
+Reset and power-up
+==================
+
+``rst_n`` resets the core side and ``hresetn`` the AHB-Lite port and the
+configuration registers. Both are active low and asserted asynchronously,
+and each is released through a two-flop synchronizer on its own clock. The
+chip must keep both clocks running while either reset is asserted. At
+power-up both resets are asserted, and they can be released in either
+order. Each pulse must span two rising edges of its clock (1.776 ns for
+``rst_n`` and 5.0 ns for ``hresetn`` at the nominal clocks), in
+``test_mode`` too.
+
+The memory side of the AXI4 port must be reset with ``rst_n``, because a core
+reset abandons the outstanding transactions and the block expects no
+response while ``rst_n`` is low. The AHB-Lite master must be reset with
+``hresetn`` and issue only IDLE transfers up to the third ``hclk`` edge after
+``hresetn`` rises.
+
+After ``rst_n`` rises, ``cw_ready`` and ``cr_ready`` stay low until the core
+has taken its configuration from the fabric side, at most about 12 ns at the
+nominal clocks. When ``rst_n`` rises while ``hresetn`` is still low, the transfer
+waits for the fabric reset. In ``test_mode`` the synchronizers pass both
+resets straight through, and the tester holds them. What each port shows
+during and after a reset of one domain alone is given in interface.rst,
+Reset.
+
+
+Estimates
+=========
+
+The SRAMs have a typical Liberty view only, timed at every corner with a 10%
+derate, and their power is the specification's figure. The top is signed
+off with the partitions' abstracts and timing views. Figures that rest on
+either are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Figure
+     - Rests on
+     - Run
+   * - setup and hold slack of the top, +16.1 ps and +6.7 ps
+     - partition timing views, metadata SRAMs' typical view
+     - run 014
+   * - setup and hold slack of the top with the clock trunk, +19.2 ps and
+       +10.9 ps
+     - partition timing views, metadata SRAMs' typical view
+     - run 017
+   * - slack of paths through the bank's register files
+     - typical view
+     - run 014
+   * - flat setup and hold of the top, +6.8 ps at SS and +4.5 ps at FF
+     - typical views of every SRAM
+     - run 017
+   * - the top's IR drop, 1.32% and 1.58%
+     - each partition's current drawn at its centre line, SRAM power
+     - run 014
+   * - the bank's IR drop and power, 0.59% and 86.5 mW
+     - SRAM power
+     - run 014
+   * - arcs of the top's timing views in ``build/handoff``
+     - partition timing views, metadata SRAMs' typical view
+     -
+
+The codec has no SRAM, and its own figures rest on neither.
+
+
+Revisions
+=========
+
+Both revisions have the same outlines, pins, supply grid, constraints and
+budgets. The final revision is the base RTL with ``eco/final/rtl.patch``
+applied by ``make final-sources``, laid out by the base flow into
+``build/final/`` (``make final-layouts``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - ``fwd_data``, ``fwd_mask``
+     - tied low
+     - the probed line and its byte-valid mask with ``fwd_valid`` and
+       ``fwd_hit`` both 1, else 0
+   * - ``cr_addr``
+     - bits [39:8] name the block
+     - bits [39:8] name the block and [7:6] the line
+   * - probe hit
+     - drains the block, answered once it has retired
+     - the block stays open, answered from the 14th edge on (interface.rst,
+       Forwarding response, final revision)
+   * - eviction after a probe hit
+     - the block is drained
+     - the copy read is kept until the 64th ``clk`` edge after the answer,
+       so ``STATUS.BUSY`` can stay 1 up to 64 cycles longer
+   * - logic
+     -
+     - about 8% more, in the banks and the probe return
+   * - starting utilization, bank and codec
+     - 50%, 50%
+     - 54%, 51%
+   * - sign-off configuration
+     - ``signoff/<level>.toml``
+     - ``signoff/final/cwa_top.toml`` for the top
+   * - parasitics in ``build/handoff``
+     - sign-off runs of run 014 for the partitions, the final stage for
+       the top
+     - the final stage at every level
+
+The final revision has no recorded layout or sign-off run.
+
+
+Open items
+==========
+
+- The top's RTL changed after run 017 (the core's flag that it holds a
+  configuration, and the metadata write-back order), so no sign-off run and
+  no run record cover the top's layout at this commit. The top's figures
+  above are those of runs 014 and 017.
+- ``eco/final/tb.patch`` no longer applies to ``tb/`` (two hunks in
+  ``tb/cwa_tb_pkg.sv`` and one in ``tb/cwa_top_tb.sv``), so
+  ``make final-sources``, and with it ``make handoff-final`` and
+  ``make handoff``, fail until the patch is brought up to date.
+- The final revision has no sign-off configuration for ``cwa_bank`` and
+  ``cwa_codec``, and the spine's modelled demand of the final revision left
+  one track of overflow on one M4 gcell edge (run 014).
+- The top's drop is analysed with each partition's current drawn at its
+  centre line. A partition's real current, spread over its supply pins, is
+  not analysed.
+- Mutants that survive the whole runs of run 014 and that run 008 does not
+  argue to be equivalent still need better tests.
+- The top's clock tree is 527 to 594 ps deep at SS (run 017), and the cache
+  inputs into the 512-bit slots have the least setup slack (+16.1 ps, run
+  014).
