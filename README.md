@@ -83,7 +83,7 @@ Open:
 | `tools/` | the synthesis script, the tools' command lines and their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions of each level for the sign-off command |
-| `doc/` | specification, interface, design review, protocol models, own checks, pictures |
+| `doc/` | specification, interface, integration notes, design review, protocol models, own checks, pictures |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## Required tools
@@ -102,6 +102,7 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (partitions first, figures into `runs/signoff.csv`), then the own checks, the flat timing, the four-state simulation and the scan shift of every level; fails at the end if any of them failed |
 | `make bank-gds`, `make codec-gds`, `make top-gds` | one level from RTL to its filled, routed layout and GDS (the top builds the partitions and their views first) |
 | `make own-checks` | the own layout checks and flat timing on the final layouts |
+| `make handoff` | the hand-off views of every level of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, in `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of each file's view, corner, mode, maker, commit and SHA-256 (`doc/integration.rst`); `handoff-base` and `handoff-final` make one revision |
 | `make top-congestion` | global routes of the placed top, with and without the final revision's spine demand |
 | `make model` | the two Murphi protocol models (outside CI) |
 
