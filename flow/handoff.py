@@ -56,11 +56,11 @@ def check_stages(results):
                 fail(f"{name} changed since stage {stage} was made ({record}); run make again")
 
 
-# the newest commit whose files equal the tracked inputs that a sign-off run lists
+# the newest commit on the branch whose files equal the tracked inputs that a sign-off run lists
 def run_commit(inputs):
     tracked = {name: digest for name, digest in inputs.items() if not name.startswith("build/")}
     blobs = {}
-    for commit in git("rev-list", f"--max-count={COMMIT_SEARCH}", "HEAD").split():
+    for commit in git("rev-list", "--first-parent", f"--max-count={COMMIT_SEARCH}", "HEAD").split():
         listing = git("ls-tree", "-r", commit, "--", *tracked)
         found = {}
         for line in listing.splitlines():
