@@ -10,9 +10,7 @@ same outline, pins and constraints. The base revision ties the forwarding
 bus low, and the final revision drives it (see Revisions).
 
 Ports and their behaviour are given in interface.rst, and how the block is
-built in specification.rst. This document gives what chip integration needs
-beyond them: the views, the physical boundary, clocks and budgets, power and
-reset.
+built in specification.rst.
 
 
 Views
@@ -94,8 +92,8 @@ Outlines and pins
      - 408.024 x 204.12
      - west (``cw_``, ``cr_``, ``fwd_``) and east (``m_axi_``) on M4 and
        M6; north (``ahb_``, clocks, resets, test) on M5 and M7
-     - ``VDD`` and ``VSS`` on M9, the mesh's vertical straps over the full
-       height
+     - ``VDD`` and ``VSS`` on M9, the mesh's vertical straps over the
+       core's height
    * - ``cwa_bank``
      - 118.314 x 59.94
      - all 2,435 on the long edge that faces the spine (south in R0), on M3
