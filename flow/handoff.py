@@ -122,7 +122,7 @@ def main():
     views = [(f"{level}.gds", "6_final.gds", "GDS", "", "", "6_final_gds", "flow/gds.py",
               "the partitions' GDS merged in" if top else "")]
     views.append((f"{level}.lef", f"{level}.lef", "LEF abstract", "", "", "abstract", "flow/abstract.tcl",
-                  "" if top else "the M6 band along the spine edge left open for the top's buses"))
+                  "" if top else "the M6 band left open for the top's buses"))
     for corner in CORNERS:
         stage = "abstract" if corner == "SS" else f"abstract_{corner.lower()}"
         notes = ["written from the SDC without set_driving_cell"]
