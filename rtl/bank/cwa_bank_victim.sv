@@ -50,8 +50,9 @@ module cwa_bank_victim
     end
   end
 
-  // oldest eligible entry
+  // oldest eligible entry, and the entry allocated last
   logic [ENTRIES-1:0] oldest;
+  logic [ENTRIES-1:0] newest;
 
   always_comb begin
     logic [ENTRIES-1:0] older;
@@ -66,6 +67,7 @@ module cwa_bank_victim
         end
       end
       oldest[candidate] = eligible[candidate] & ~|(eligible & older);
+      newest[candidate] = &(older | (ENTRIES'(1) << candidate));
     end
   end
 
@@ -73,11 +75,16 @@ module cwa_bank_victim
   logic [ENTRIES-1:0] drain_pick;
   logic [ENTRIES-1:0] timeout_pick;
   logic age_wanted;
+  logic stop_wanted;
 
   assign drain_pick = lowest(eligible & draining);
   assign timeout_pick = lowest(eligible & expired);
-  assign age_wanted = over_threshold | drain | (in_stop & stream_idle);
+  assign age_wanted = over_threshold | drain;
+  assign stop_wanted = in_stop & stream_idle;
 
+  // the stop trigger never takes the entry allocated last, whose block can
+  // still have lines waiting in the input stage. The older open entries and
+  // those in flight free the bank instead.
   always_comb begin
     if (drain_pick != '0) begin
       victim = drain_pick;
@@ -85,6 +92,8 @@ module cwa_bank_victim
       victim = timeout_pick;
     end else if (age_wanted) begin
       victim = oldest;
+    end else if (stop_wanted) begin
+      victim = oldest & ~newest;
     end else begin
       victim = '0;
     end
