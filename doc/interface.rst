@@ -1070,7 +1070,14 @@ addresses with the memory side always ready. With N = 257 the window holds
 after each measured stream, so that the eviction threshold also takes the
 last measured blocks. At L lanes the 2:1 limit is 64/L, so the figure times
 L/16 must not exceed 4. The raw limit is 8 at every lane count from 8 to 16.
-A full-block stream causes no fill.
+
+A full-block stream causes no fill while THRESHOLD is 2 or more and no
+drain, probe or timeout meets a block whose later lines are still to
+arrive. A bank that stops between the lines of a block keeps that block
+open, and evicts an older block or waits for a block in flight to retire
+(the specification, Stop and entry reserve). With THRESHOLD above 12 a bank
+evicts only from its entry reserve, and the streams run slower than the
+limits above.
 
 The metadata cache covers 1 MiB, so a stream that stays within it and finds
 its sets clean causes no metadata write-back. Beyond it, every 16 blocks

@@ -41,12 +41,12 @@ threads.
    * - ``messages.m``
      - 1,060,040
      - 4,127,809
-     - 22 s
+     - 15 s
      - no error, every cover reached
    * - ``bank_pipeline.m``
-     - 4,297,436
-     - 6,706,042
-     - 81 s
+     - 2,580,183
+     - 3,772,771
+     - 32 s
      - no error, every cover reached
 
 Each model is also run with one rule broken on purpose (see `Broken
@@ -420,6 +420,10 @@ or states less exactly. The RTL must follow them.
   timeout, then threshold or drain. The probe and timeout triggers take the
   lowest-numbered entry, the others the oldest. An entry is eligible when it
   is open and not held at the start of the cycle.
+* The ``in_stop`` trigger passes over the entry allocated last, so that a
+  block whose later lines are still on their way is not split. The model
+  marks that entry with a flag set at allocation and cleared when the entry
+  is freed.
 * The idle counter stops at ``cfg_timeout`` and the trigger fires while the
   counter is at the timeout, so a held entry past its timeout is evicted as
   soon as it is released.
@@ -488,6 +492,10 @@ covers removed so that the broken property itself is reported.
    * - pipeline
      - No ``in_stop`` eviction
      - deadlock, two open blocks and ``in_stop`` high (35,803 states)
+   * - pipeline
+     - ``in_stop`` eviction passes over the oldest entry as well as the
+       entry allocated last
+     - deadlock, two open blocks and ``in_stop`` high (32,245 states)
    * - pipeline
      - Probe lookup includes the retiring entry (F1)
      - invariant "probe waits only on allocated entries" (133,098 states)

@@ -265,9 +265,25 @@ Stop and entry reserve
 ``in_stop`` is registered and is high while the free entries left after the
 current cycle's allocation number 4 or fewer (``RESERVE`` = 4). The reserve
 is derived in Sizes and margins. While ``in_stop`` is high and no entry is
-QUEUED or STREAM, the bank evicts its oldest eligible open entry, so a high
-threshold cannot deadlock the bank. An RTL assertion checks that every write
-finds a free entry.
+QUEUED or STREAM, the bank evicts its oldest eligible open entry unless that
+entry is the one allocated last. The entry allocated last is the one that
+every other entry is older than in the age matrix, whatever its state. It
+usually holds the block whose later lines wait in the input stage behind
+``in_stop``, and evicting it would split the block into two partial copies,
+each filled from memory. An RTL assertion checks that every write finds a
+free entry.
+
+The bank cannot deadlock under a high threshold. ``in_stop`` is high only
+while 12 or more entries are allocated. When none of them is in flight,
+all of them are open and none is held, because an entry is held only on an
+in-flight copy of its block. At least 11 open entries are then older than
+the entry allocated last, and the oldest of them is evicted. When an entry
+is in flight, it leaves the bank without any further write to the bank: a
+QUEUED entry is streamed, and a WAIT entry is either encoded and retires or
+is filled, streamed again and retires. Each retire frees an entry and
+releases the entry held on it. The stop trigger therefore never takes the
+entry allocated last. The threshold, timeout, probe and drain triggers can
+still take it.
 
 Eviction
 --------
@@ -298,7 +314,7 @@ are checked every cycle, and at most one eviction decision is made per cycle.
      - oldest eligible entry, one per cycle
    * - 5
      - ``in_stop`` is high and nothing is QUEUED or STREAM
-     - oldest eligible entry
+     - oldest eligible entry, unless it is the entry allocated last
 
 Age is kept as an allocation-order matrix. When several entries qualify under
 trigger 2 or 3, the lowest index goes first. Trigger 1 evicts one block per

@@ -59,6 +59,7 @@ type
     hold_on: entry_t;
     drain: boolean;
     idle: idle_t;
+    newest: boolean;
   end;
 
   bank_r: record
@@ -240,6 +241,7 @@ begin
   undefine bank.entry[e].hold_on;
   bank.entry[e].drain := false;
   undefine bank.entry[e].idle;
+  bank.entry[e].newest := false;
   undefine bank.sram[e];
   undefine copy[e];
 end;
@@ -337,6 +339,9 @@ begin
             bank.entry[target].hold_on := f;
           end;
         end;
+        for f: entry_t do
+          bank.entry[f].newest := f = target;
+        end;
         bank.age[now.open_count] := target;
         bank.open_count := now.open_count + 1;
       end;
@@ -413,7 +418,9 @@ begin
     bank.fwd_hit := true;
   end;
 
-  -- one eviction decision a cycle, by probe drain, in_stop, timeout, then threshold or drain
+  -- one eviction decision a cycle, by probe drain, in_stop, timeout, then
+  -- threshold or drain. The in_stop eviction passes over the entry allocated
+  -- last, which stands last in the age order when it is open.
   evict := false;
   for f: entry_t do
     if !evict & now.entry[f].state = OPEN & !now.entry[f].held & now.entry[f].drain then
@@ -423,7 +430,7 @@ begin
   end;
   for i: entry_t do
     if !evict & i < now.open_count then
-      if !now.entry[now.age[i]].held
+      if !now.entry[now.age[i]].held & !now.entry[now.age[i]].newest
          & (now.in_stop & !now.stream_busy & now.victim_count = 0) then
         evict := true;
         victim := now.age[i];
@@ -729,7 +736,16 @@ cover "probe looks up in the cycle a copy of its block retires"
 
 cover "in_stop evicts"
   bank.in_stop & !bank.stream_busy & bank.victim_count = 0
-  & exists e: entry_t do bank.entry[e].state = OPEN & !bank.entry[e].held end;
+  & exists e: entry_t do
+      bank.entry[e].state = OPEN & !bank.entry[e].held & !bank.entry[e].newest
+    end;
+
+cover "in_stop passes over the entry allocated last"
+  bank.in_stop & !bank.stream_busy & bank.victim_count = 0
+  & (exists e: entry_t do bank.entry[e].state = OPEN & bank.entry[e].newest end)
+  & !(exists e: entry_t do
+        bank.entry[e].state = OPEN & !bank.entry[e].held & !bank.entry[e].newest
+      end);
 
 cover "timeout reached"
   timeout != 0 & exists e: entry_t do bank.entry[e].state = OPEN & bank.entry[e].idle >= timeout end;
