@@ -127,3 +127,129 @@ A split costs a fill read of up to eight beats and one more sector write.
 The statement that a full-block stream causes no fill (doc/interface.rst,
 Throughput) holds only while the bank stays above its entry reserve and no
 drain meets a block with lines still in the input stage.
+
+Split by the stop trigger
+-------------------------
+
+Commit a056731 added a port-level check: a block whose four lines arrive as
+consecutive writes with every strobe bit set must never be filled, unless a
+drain, a probe, a timeout or a threshold that can evict a block part way met
+it. On the committed RTL run ``+test=workload`` failed it with 81 fill reads
+in fault, the first at cycle 5,552::
+
+    ERROR: cycle 5552: fill read of block 04000740, written as four full lines from cycle 5503, with no drain, probe, timeout or threshold that could evict it part way
+    blocks written as four full lines: 5386, fill reads in fault: 81, let pass after a drain 7, probe 0, timeout 0, under the threshold 0
+
+These are the splits traced above. Trigger 5 took the oldest eligible
+entry, and with every older entry waiting or held that was the entry of the
+block being written.
+
+A first fix, on another branch, let trigger 5 fire only while no entry was
+QUEUED, STREAM or WAIT. It removed the fills but was rejected. With
+THRESHOLD above 12 a bank evicts almost only from its entry reserve, and a
+stopped bank then had one block in flight at a time. That variant's figures,
+with THRESHOLD 13 or 16 and TIMEOUT 0, were 17.365 cycles a block at 2:1
+(7.344 before) and 20.807 raw (9.568 before), and the evict run's longest
+``cw_ready`` stall rose from 115 to 205 cycles. It also lost bank mutant
+#25 (bit 24 of a tag write port stuck at 0), which only the split had
+caught, so the bank scored 25 of 30 against a bar of 85%.
+
+The fix (commit 9332a0e) keeps trigger 5 as it was, but holds it back while
+the oldest eligible entry is the entry allocated last, which the age matrix
+gives as the entry that every other entry is older than. A stopped bank
+with nothing in flight has at least 12 open entries and none held, so the
+trigger then always finds an older one. Otherwise an entry in flight
+retires without any write to the bank and frees it. The change is one
+15-input AND per entry beside the existing oldest-entry search and one AND
+on its result. In a synthesis of the bank at SS with ideal clocks and no
+wires, read in the static timer, the worst path from the age matrix has
+148 ps of slack (216 ps before) and the worst into ``over_threshold_q`` 95 ps
+(99.6 ps before). The bank's worst endpoint is elsewhere and is unchanged.
+
+.. list-table:: Fill reads, the twelve runs in the simulator
+   :header-rows: 1
+
+   * - Run
+     - Before (a056731)
+     - After (9332a0e)
+   * - workload
+     - 92 (81 in fault, 7 after a drain), BENCH FAIL
+     - 8 (none in fault, 4 after a drain), BENCH PASS
+   * - merge, fill, evict, probe, metadata, backpressure, errors,
+       core_reset, fabric_reset, inflight, mixed
+     - 258, 38, 326, 99, 3, 362, 3, 43, 243, 1, 492
+     - the same, with the same cycle counts, BENCH PASS
+
+The workload run prints the same figures before and after::
+
+    FIGURE block_cycles_2to1 4.000
+    FIGURE block_cycles_raw 8.000
+    FIGURE block_cycles_2to1_long 4.002
+    FIGURE codec_lanes 16
+
+The sign-off bench passed at every level on 9332a0e: top 16 of 16 items in
+29 s, bank 15 of 15 in 30 s, codec 15 of 15 in 33 s, with the same figures.
+
+A scratch copy of the bench, not committed, set THRESHOLD and TIMEOUT at
+the start of the workload run. Its own 2:1 limit then fails the run, and
+the figures were read from its FIGURE lines.
+
+.. list-table:: Workload streams with TIMEOUT 0, cycles a block
+   :header-rows: 1
+
+   * - THRESHOLD
+     - RTL
+     - 2:1
+     - raw
+     - 2:1 beyond 1 MB
+     - Fill reads
+   * - 13
+     - a056731
+     - 7.344
+     - 9.568
+     - 7.431
+     - 116
+   * - 13
+     - 9332a0e
+     - 7.344
+     - 9.568
+     - 7.414
+     - 4
+   * - 16
+     - a056731
+     - 7.344
+     - 9.568
+     - 7.431
+     - 116
+   * - 16
+     - 9332a0e
+     - 7.344
+     - 9.568
+     - 7.414
+     - 4
+
+The evict run's longest ``cw_ready`` stalls are unchanged at 148, 82, 115
+and 82 cycles (THRESHOLD 8, 13, 16 and 16 with gaps of 0, 3, 0 and 3).
+
+The pipeline model now passes over the entry allocated last in its in_stop
+eviction. Both models pass: ``messages.m`` 1,060,040 states in 15 s, and
+``bank_pipeline.m`` 2,580,183 states in 32 s (4,297,436 states in 54 s with
+the old trigger, in the same session), with no deadlock and every cover
+reached. A scratch copy that also passed over the oldest entry deadlocked
+with two open blocks and ``in_stop`` high after 32,245 states.
+
+The bank's mutants (``signoff run signoff/cwa_bank.toml --only mutants``,
+305 s, on 9332a0e) fall below the bar::
+
+    FAIL  mutants      1 of 2 items passed, 305 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+            note: survivor 23 (all): rtl/bank/cwa_bank_victim.sv:64: '~order_q[pair(candidate, other)]' stuck at 0, in the logic of u_victim.newest
+            note: survivor 28 (all): in_block_q[24] stuck at 0 in 'memwr_v2', in the logic of u_entries.tag_q (Yosys's $memwr_v2, pin DATA, bit 24 of 30)
+
+Survivor 28 is the tag bit that only the split had caught (#25 before the
+change renumbered the draw). Survivor 23 is new logic: one term of the
+entry-allocated-last decode held at 0, so that one entry can again be taken
+by trigger 5 while it is the newest, and its workload run matches the
+correct RTL cycle for cycle. The control draw keeps its earlier survivors
+(91, 99 and 108). Neither survivor has a port-level check yet, so the bank
+is below its bar on this branch. The top's mutant run was not finished.
