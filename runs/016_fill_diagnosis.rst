@@ -253,3 +253,78 @@ by trigger 5 while it is the newest, and its workload run matches the
 correct RTL cycle for cycle. The control draw keeps its earlier survivors
 (91, 99 and 108). Neither survivor has a port-level check yet, so the bank
 is below its bar on this branch. The top's mutant run was not finished.
+
+Checks for survivors 23 and 28
+------------------------------
+
+Run 015 (Tests for the surviving mutants) is not on this branch, so its
+rows for the two survivors are kept here. Both checks are new parts of
+``+test=inflight +seed=10`` with THRESHOLD 31 and TIMEOUT 0, after the
+run's held rewrite, and both see the design only at its ports.
+
+Survivor 28 holds bit 24 of the tag that entry 12 stores at 0, so the
+entry keeps a block 0x0400_0000 below its own. The first part stops bank 0
+with twelve single-line writes, and the next write, which the stop lets
+through, allocates entry 12 for a block with block-address bit 26 set. Its
+partner with that bit clear is written line by line in turn with it, with
+other content. Survivor 23 holds at 0 the age term of entry 12 in the
+decode of entry 8 as the entry allocated last, so trigger 5 can take entry
+8 while it is the newest. The second part frees entry 8 by a probe while
+entries 9 to 11 stay taken, holds the sector-write responses of the blocks
+in entries 8 and 0, and releases entry 8's once entries 0 to 10 are in
+flight. A full block then takes entry 8 last and stops the bank before its
+last line, with every older entry in flight, and the check that a block
+written as four full lines is never filled sees a split of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 36 18
+
+   * - Mutant
+     - Change
+     - Answer
+     - Bench run
+   * - bank #23
+     - ``cwa_bank_victim.sv:64``, ``~order_q[pair(8, 12)]`` held at 0 in
+       ``u_victim.newest``
+     - caught, fill read of the block that entry 8 takes last
+     - inflight
+   * - bank #28
+     - ``u_entries.tag_q[12]``, bit 24 of the write port held at 0
+     - caught, sector write of the high block whose content matches none
+       of its writes
+     - inflight
+
+Each check failed the inflight run in the simulator on a scratch copy of
+the RTL with its mutation written by hand, and the committed RTL passes::
+
+    ERROR: cycle 1757: sector write of block 04b00034 matches no prefix of its 4 pending writes: word 0 is 9d4a240e, the writes give d2eea4d6
+    ERROR: cycle 2632: fill read of block 00b01030, written as four full lines from cycle 2593, with no drain, probe, timeout or threshold that could evict it part way
+
+The inflight run grows from 1,865 to 3,878 cycles. The twelve runs pass in
+the simulator with no fill read in fault. The bank's mutant check
+(``signoff run signoff/cwa_bank.toml --only mutants -j 3``, 185 s) now
+passes::
+
+    PASS  mutants      2 of 2 items passed, 185 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 9332a0e
+     - With the two checks
+   * - all
+     - 24 of 30 (80%)
+     - 26 of 30 (86.7%)
+   * - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+The survivors left are 0, 2, 9 and 18 in the full draw and 91, 99 and 108
+in the control draw, as before the trigger-5 change. The sign-off bench
+passes at every level with the same figures: top 16 of 16 items in 30 s,
+bank 15 of 15 in 29 s, codec 15 of 15 in 37 s. The top's mutant check was
+not run on this revision.
