@@ -1,6 +1,8 @@
+diff --git a/rtl/bank/cwa_bank.sv b/rtl/bank/cwa_bank.sv
+index 1be3c3a..4a90b05 100644
 --- a/rtl/bank/cwa_bank.sv
 +++ b/rtl/bank/cwa_bank.sv
-@@ -140,9 +140,12 @@
+@@ -140,9 +140,12 @@ module cwa_bank
  
    logic request_write;
    logic request_probe;
@@ -14,7 +16,7 @@
  
    // entry table
    logic [ENTRIES-1:0] victim;
-@@ -158,12 +161,18 @@
+@@ -158,12 +161,18 @@ module cwa_bank
    logic slot_first;
    logic [ENTRIES-1:0] allocate;
    logic [ENTRIES-1:0] eligible;
@@ -34,7 +36,7 @@
    logic requeue;
    logic [ENTRY_BITS-1:0] requeue_entry;
    logic occupied;
-@@ -195,12 +204,18 @@
+@@ -195,12 +204,18 @@ module cwa_bank
      .slot_first(slot_first),
      .allocate(allocate),
      .eligible(eligible),
@@ -54,7 +56,7 @@
      .requeue(requeue),
      .requeue_entry(requeue_entry),
      .in_stop(in_stop),
-@@ -216,7 +231,6 @@
+@@ -216,7 +231,6 @@ module cwa_bank
      .stream_idle(stream_idle),
      .allocate(allocate),
      .eligible(eligible),
@@ -62,7 +64,7 @@
      .expired(expired),
      .victim(victim)
    );
-@@ -233,6 +247,13 @@
+@@ -233,6 +247,13 @@ module cwa_bank
    logic [5:0] read_row;
    logic [LINE_BITS-1:0] read_data;
    logic [LINE_BYTES-1:0] read_valid;
@@ -76,7 +78,7 @@
  
    cwa_bank_write_path u_write_path (
      .clk(clk),
-@@ -291,6 +312,13 @@
+@@ -291,6 +312,13 @@ module cwa_bank
      .written(written),
      .tag_entry(tag_entry),
      .tag(tag),
@@ -90,7 +92,7 @@
      .ev_req(ev_req),
      .ev_valid(ev_valid),
      .ev_entry(ev_entry),
-@@ -307,8 +335,27 @@
+@@ -307,8 +335,27 @@ module cwa_bank
      .clk(clk),
      .rst_n(rst_n),
      .request_probe(request_probe),
@@ -118,7 +120,7 @@
      .waiting(probe_waiting),
      .fwd_valid(fwd_valid),
      .fwd_hit(fwd_hit)
-@@ -327,9 +374,9 @@
+@@ -327,9 +374,9 @@ module cwa_bank
  
    assign sts_busy = sts_busy_q;
  
@@ -131,9 +133,11 @@
    assign scan_out = '0;
  
    // the checks wait for a first reset, as simulation may start from random state
+diff --git a/rtl/bank/cwa_bank_entries.sv b/rtl/bank/cwa_bank_entries.sv
+index 6a9ec68..18ad115 100644
 --- a/rtl/bank/cwa_bank_entries.sv
 +++ b/rtl/bank/cwa_bank_entries.sv
-@@ -37,13 +37,20 @@
+@@ -37,13 +37,20 @@ module cwa_bank_entries
  
    output logic [ENTRIES-1:0] allocate,
    output logic [ENTRIES-1:0] eligible,
@@ -155,7 +159,7 @@
  
    output logic requeue,
    output logic [ENTRY_BITS-1:0] requeue_entry,
-@@ -92,7 +99,6 @@
+@@ -92,7 +99,6 @@ module cwa_bank_entries
    logic [ENTRIES-1:0] waiting_q;
  
    logic [ENTRIES-1:0] held_q;
@@ -163,7 +167,7 @@
    logic [ENTRIES-1:0] expired_q;
    logic [ENTRIES-1:0] next_free_q;
    logic [ENTRY_BITS-1:0] next_free_index_q;
-@@ -131,6 +137,8 @@
+@@ -131,6 +137,8 @@ module cwa_bank_entries
    assign in_flight = queued_q | streaming_q | waiting_q;
    assign in_flight_hits = same_block & in_flight & ~retiring;
    assign probe_hits = same_block & ~free_q & ~retiring & {ENTRIES{request_probe}};
@@ -172,7 +176,7 @@
  
    assign slot_entry = encode(merge) | (next_free_index_q & {ENTRY_BITS{~merging}});
    assign slot_first = ~|(merge & written_at_line);
-@@ -173,6 +181,12 @@
+@@ -173,6 +181,12 @@ module cwa_bank_entries
    end
  
    // in-flight hold
@@ -185,7 +189,7 @@
    always_ff @(posedge clk) begin
      for (int i = 0; i < ENTRIES; i++) begin
        if (!rst_n) begin
-@@ -208,17 +222,6 @@
+@@ -208,17 +222,6 @@ module cwa_bank_entries
      end
    end
  
@@ -203,7 +207,7 @@
    // idle counters and timeout
    logic [15:0] idle_step [ENTRIES];
  
-@@ -320,8 +323,7 @@
+@@ -320,8 +323,7 @@ module cwa_bank_entries
      end
    end
  
@@ -213,7 +217,7 @@
    assign expired = expired_q;
    assign over_threshold = over_threshold_q;
    assign stream_idle = ~|(queued_q | streaming_q);
-@@ -332,6 +334,13 @@
+@@ -332,6 +334,13 @@ module cwa_bank_entries
    assign written = written_q[written_entry][written_line];
    assign tag = tag_q[tag_entry];
  
@@ -227,7 +231,7 @@
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -352,6 +361,8 @@
+@@ -352,6 +361,8 @@ module cwa_bank_entries
        assert (!retire_valid || waiting_q[retire_entry]);
        assert (!stream_start || queued_q[stream_entry]);
        assert ((victim & ~eligible) == '0);
@@ -236,9 +240,11 @@
      end
    end
  
+diff --git a/rtl/bank/cwa_bank_probe.sv b/rtl/bank/cwa_bank_probe.sv
+index 1a4e2b0..01b1503 100644
 --- a/rtl/bank/cwa_bank_probe.sv
 +++ b/rtl/bank/cwa_bank_probe.sv
-@@ -4,28 +4,84 @@
+@@ -4,28 +4,84 @@ module cwa_bank_probe
    input  logic clk,
    input  logic rst_n,
  
@@ -326,7 +332,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -33,20 +89,98 @@
+@@ -33,20 +89,98 @@ module cwa_bank_probe
        wait_mask_q <= '0;
        fwd_valid_q <= 1'b0;
        fwd_hit_q <= 1'b0;
@@ -431,7 +437,7 @@
    assign fwd_valid = fwd_valid_q;
    assign fwd_hit = fwd_hit_q;
  
-@@ -61,10 +195,17 @@
+@@ -61,10 +195,17 @@ module cwa_bank_probe
      end
    end
  
@@ -451,9 +457,11 @@
      end
    end
  
+diff --git a/rtl/bank/cwa_bank_stream.sv b/rtl/bank/cwa_bank_stream.sv
+index 3923084..7aa7ec2 100644
 --- a/rtl/bank/cwa_bank_stream.sv
 +++ b/rtl/bank/cwa_bank_stream.sv
-@@ -24,6 +24,15 @@
+@@ -24,6 +24,15 @@ module cwa_bank_stream
    output logic [ENTRY_BITS-1:0] tag_entry,
    input  logic [BLOCK_TAG_BITS-1:0] tag,
  
@@ -469,7 +477,7 @@
    output logic ev_req,
    output logic ev_valid,
    output logic [ENTRY_BITS-1:0] ev_entry,
-@@ -113,8 +122,9 @@
+@@ -113,8 +122,9 @@ module cwa_bank_stream
      end
    end
  
@@ -481,7 +489,7 @@
    assign stream_start = grant;
    assign stream_done = reading & (read_line_q == 2'd3);
    assign stream_entry = read_entry_q;
-@@ -123,6 +133,7 @@
+@@ -123,6 +133,7 @@ module cwa_bank_stream
  
    // read data stage
    logic data_valid_q;
@@ -489,7 +497,7 @@
    logic [ENTRY_BITS-1:0] data_entry_q;
    logic [1:0] data_line_q;
    logic data_written_q;
-@@ -130,8 +141,10 @@
+@@ -130,8 +141,10 @@ module cwa_bank_stream
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        data_valid_q <= 1'b0;
@@ -500,7 +508,7 @@
      end
    end
  
-@@ -144,9 +157,13 @@
+@@ -144,9 +157,13 @@ module cwa_bank_stream
        data_entry_q <= read_entry_q;
        data_line_q <= read_line_q;
        data_written_q <= written;
@@ -514,7 +522,7 @@
    assign tag_entry = data_entry_q;
  
    // output flops; a byte reads as zero unless its valid bit is set in a written line
-@@ -171,7 +188,7 @@
+@@ -171,7 +188,7 @@ module cwa_bank_stream
        ev_req_q <= 1'b0;
        ev_valid_q <= 1'b0;
      end else begin
@@ -523,7 +531,7 @@
        ev_valid_q <= data_valid_q;
      end
    end
-@@ -189,6 +206,12 @@
+@@ -189,6 +206,12 @@ module cwa_bank_stream
    always_ff @(posedge clk) begin
      if (data_valid_q) begin
        ev_block_q <= tag;
@@ -536,7 +544,7 @@
        ev_data_q <= read_data & byte_enables;
        ev_mask_q <= read_valid & {LINE_BYTES{data_written_q}};
      end
-@@ -219,6 +242,8 @@
+@@ -219,6 +242,8 @@ module cwa_bank_stream
        assert (!grant || (depth_q != '0 && !read_busy_q));
        assert (!grant || read_entry_q == queue_q[head_q]);
        assert (depth_next <= (ENTRY_BITS + 1)'(ENTRIES));
@@ -545,9 +553,11 @@
      end
    end
  
+diff --git a/rtl/bank/cwa_bank_victim.sv b/rtl/bank/cwa_bank_victim.sv
+index a0b3e1d..5baa30d 100644
 --- a/rtl/bank/cwa_bank_victim.sv
 +++ b/rtl/bank/cwa_bank_victim.sv
-@@ -10,7 +10,6 @@
+@@ -10,7 +10,6 @@ module cwa_bank_victim
    input  logic stream_idle,
    input  logic [ENTRIES-1:0] allocate,
    input  logic [ENTRIES-1:0] eligible,
@@ -555,7 +565,7 @@
    input  logic [ENTRIES-1:0] expired,
  
    output logic [ENTRIES-1:0] victim
-@@ -69,19 +68,15 @@
+@@ -71,13 +70,11 @@ module cwa_bank_victim
      end
    end
  
@@ -564,11 +574,15 @@
 +  // trigger priority: timeout, then the oldest entry
    logic [ENTRIES-1:0] timeout_pick;
    logic age_wanted;
+   logic stop_wanted;
  
 -  assign drain_pick = lowest(eligible & draining);
    assign timeout_pick = lowest(eligible & expired);
-   assign age_wanted = over_threshold | drain | (in_stop & stream_idle);
- 
+   assign age_wanted = over_threshold | drain;
+   assign stop_wanted = in_stop & stream_idle;
+@@ -86,9 +83,7 @@ module cwa_bank_victim
+   // still have lines waiting in the input stage. The older open entries and
+   // those in flight free the bank instead.
    always_comb begin
 -    if (drain_pick != '0) begin
 -      victim = drain_pick;
@@ -577,9 +591,11 @@
        victim = timeout_pick;
      end else if (age_wanted) begin
        victim = oldest;
+diff --git a/rtl/top/cwa_input_stage.sv b/rtl/top/cwa_input_stage.sv
+index 1af0de2..7a76d7a 100644
 --- a/rtl/top/cwa_input_stage.sv
 +++ b/rtl/top/cwa_input_stage.sv
-@@ -40,6 +40,7 @@
+@@ -40,6 +40,7 @@ module cwa_input_stage (
    logic [3:0]   probe_bank;
    logic [29:0]  probe_block;
    logic [1:0]   probe_line;
@@ -587,7 +603,7 @@
  
    logic         cw_ready_reg;
    logic         cr_ready_reg;
-@@ -103,29 +104,32 @@
+@@ -103,29 +104,32 @@ module cwa_input_stage (
      end
    end
  
@@ -628,7 +644,7 @@
      end
    end
  
-@@ -185,9 +189,11 @@
+@@ -185,9 +189,11 @@ module cwa_input_stage (
      if (!rst_n) begin
        probe_pending <= 1'b0;
        probe_outstanding <= 1'b0;
@@ -640,7 +656,7 @@
      end
    end
  
-@@ -216,7 +222,7 @@
+@@ -216,7 +222,7 @@ module cwa_input_stage (
      end
    end
  
@@ -649,7 +665,7 @@
  
    // checks
    logic [1:0] slot_probe_bank;
-@@ -249,6 +255,7 @@
+@@ -249,6 +255,7 @@ module cwa_input_stage (
        assert (!(|(issue_slot & slot_after_probe & slot_probe_bank)));
        assert (write_issue == |issue_slot);
        assert (slots_full == &slot_valid_next);
@@ -657,7 +673,7 @@
      end
    end
  
-@@ -257,7 +264,7 @@
+@@ -257,7 +264,7 @@ module cwa_input_stage (
    for (genvar s = 0; s < 2; s++) begin : g_pass
      logic clear_path;
  
@@ -666,6 +682,8 @@
  
      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_slot[s] |=> (!clear_path || issue_slot[s]));
    end
+diff --git a/rtl/top/cwa_probe_return.sv b/rtl/top/cwa_probe_return.sv
+index 376857e..ef1f4c9 100644
 --- a/rtl/top/cwa_probe_return.sv
 +++ b/rtl/top/cwa_probe_return.sv
 @@ -1,26 +1,35 @@
@@ -724,7 +742,7 @@
  
    // probed block, from the steer register that carries the probe
    for (genvar p = 0; p < 2; p++) begin : g_probe_pair
-@@ -37,7 +46,7 @@
+@@ -37,7 +46,7 @@ module cwa_probe_return (
  
    assign bank_hit = bank_fwd_valid & bank_fwd_hit;
  
@@ -733,7 +751,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pair_valid <= '0;
-@@ -54,9 +63,29 @@
+@@ -54,9 +63,29 @@ module cwa_probe_return (
      end
    end
  
@@ -763,7 +781,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -69,8 +98,8 @@
+@@ -69,8 +98,8 @@ module cwa_probe_return (
        end else if (clean_done) begin
          answer_wait_q <= 1'b0;
        end
@@ -774,7 +792,7 @@
      end
    end
  
-@@ -80,6 +109,17 @@
+@@ -80,6 +109,17 @@ module cwa_probe_return (
      end
    end
  
@@ -792,7 +810,7 @@
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -98,6 +138,7 @@
+@@ -98,6 +138,7 @@ module cwa_probe_return (
        assert (!(merge_valid & answer_wait_q));
        assert (!(clean_done & ~answer_wait_q));
        assert (!(probe_in_pair[0] & probe_in_pair[1]));
@@ -800,9 +818,11 @@
      end
    end
  
+diff --git a/rtl/top/cwa_top.sv b/rtl/top/cwa_top.sv
+index 7e27991..aa341b8 100644
 --- a/rtl/top/cwa_top.sv
 +++ b/rtl/top/cwa_top.sv
-@@ -113,12 +113,10 @@
+@@ -113,12 +113,10 @@ module cwa_top (
    logic [63:0]  bank_ev_mask [4];
    logic [3:0]   bank_fwd_valid;
    logic [3:0]   bank_fwd_hit;
@@ -817,7 +837,7 @@
    // eviction stream
    localparam int STREAM_BITS = cwa_pkg::BLOCK_TAG_BITS + cwa_pkg::ENTRY_BITS + 2 + cwa_pkg::LINE_BYTES + cwa_pkg::LINE_BITS;
  
-@@ -201,9 +199,6 @@
+@@ -201,9 +199,6 @@ module cwa_top (
    assign unused_scan_in = scan_in[81:60];
    assign scan_out[81:60] = '0;
  
@@ -827,7 +847,7 @@
    // resets
    cwa_reset_sync u_core_reset_sync (
      .clk       (clk),
-@@ -342,8 +337,8 @@
+@@ -342,8 +337,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[0]),
      .fwd_hit       (bank_fwd_hit[0]),
@@ -838,7 +858,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -381,8 +376,8 @@
+@@ -381,8 +376,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[1]),
      .fwd_hit       (bank_fwd_hit[1]),
@@ -849,7 +869,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -420,8 +415,8 @@
+@@ -420,8 +415,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[2]),
      .fwd_hit       (bank_fwd_hit[2]),
@@ -860,7 +880,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -459,8 +454,8 @@
+@@ -459,8 +454,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[3]),
      .fwd_hit       (bank_fwd_hit[3]),
@@ -871,7 +891,7 @@
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -585,11 +580,15 @@
+@@ -585,11 +580,15 @@ module cwa_top (
      .pair_in_block  (pair_in_block),
      .bank_fwd_valid (bank_fwd_valid),
      .bank_fwd_hit   (bank_fwd_hit),
