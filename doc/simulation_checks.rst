@@ -308,6 +308,23 @@ Base checks under the final rules
        mask 0
    * - issue order of probes and writes
      - the probe close is expected in it
+   * - no fill of a block written as four full lines, a fill let pass
+       after a probe of the block
+     - a probe no longer drains, so a probe of the block lets no fill
+       pass. A fill is let pass when the threshold is 2 and the probed
+       entry of another block of the bank is held while the block is
+       written, because the held entry and the block being written are
+       then the two open entries
+   * - in-flight run, entry 8 freed by a probe hit before it is taken
+       last (bank mutant #23)
+     - a timeout of 1,000 clears entries 0 to 7, and entry 8, written 600
+       cycles after them, is then the oldest open entry, which a threshold
+       of 11 takes as entries 0 to 7, 9 and 10 fill again. Its retire is
+       awaited through its sector write response and 300 cycles, not a
+       probe answer, because a probe of the block waits for the metadata
+       row's write-back, and that waits for the held sector write of
+       entry 0. The base bench's own probe waits in the same way, so its
+       in-flight run fails with "probe not answered after 3000 cycles"
 
 Directed cases
 --------------
@@ -363,8 +380,9 @@ they are kept out of it.
 Results
 -------
 
-``make final-bench`` on the sources of ``eco/final/`` at the commit that
-adds this section:
+``make final-bench`` on the sources of ``eco/final/`` as carried over to
+the base revision with the fill, full-block, metadata-order, reset,
+long-stream and bank mutant checks:
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +393,8 @@ adds this section:
      - Figures
    * - ``+test=workload``
      - pass
-     - 4.000, 8.000 and 4.002 cycles a block, 16 lanes, 62 probes, longest
+     - 4.000, 8.000 and 4.062 cycles a block (the long stream starts on a
+       dirty row in every metadata set), 16 lanes, 62 probes, longest
        uncontended write 5 cycles
    * - ``+test=probe +seed=4``
      - pass
@@ -385,7 +404,7 @@ adds this section:
      - longest uncontended write 5 cycles in each
 
 ``signoff run signoff/final/cwa_top.toml --only design,bench`` passes all
-twelve runs in Verilator in 7.3 s of simulation.
+twelve runs in Verilator in 7.3 s of simulation, 39.6 s with the build.
 
 Each check was seen to fail on a copy of the final sources with one fault.
 
@@ -430,6 +449,10 @@ Each check was seen to fail on a copy of the final sources with one fault.
    * - bench timing offsets moved
      - read-slot offset search, eviction edges of ``fwd_hold_slow_meta``,
        answer edge of ``fwd_reset_after_hit``
+   * - entry 8 never decoded as the entry allocated last (bank mutant
+       #23, written by hand)
+     - no fill of a block written as four full lines, in the in-flight
+       run (the block taken last into entry 8 is filled)
 
 The four-state simulation (``make four-state-sim`` with ``FOUR_STATE_RTL``
 set to the final sources) passes on the final RTL and reported
