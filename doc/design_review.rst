@@ -253,12 +253,16 @@ entry that held a fully valid line of another block, answer mask 0),
 fwd_write_ahead_1 (a write of the line accepted one cycle before the probe
 is in the answer), fwd_stream_slot (a stream of another block of the bank
 whose last read falls on the first read slot, and a write one cycle behind
-the probe to a line that had no write before it, answer mask 0 with the
-read one edge after that write), fwd_stream_slot_written (the same with
-the line written before the probe, answer holding the later write too) and fwd_partial_line (a line with 5 of 64 bytes written, mask and
-data exact, zeros outside the mask). The reference model checks
-``fwd_data`` and ``fwd_mask`` of every answer in every run, and the bank's
-assertion against a read and a write of one row in one cycle stays on.
+the probe to a line that had no write before it, answer mask 0 with the read
+one edge after that write), fwd_stream_slot_written (the same with the line
+written before the probe, answer holding the later write too),
+fwd_partial_line (a line with 5 of 64 bytes written, mask and data exact,
+zeros outside the mask) and fwd_empty_strobe (a line reached only by a write
+with a strobe of zeros, from the forwarding model's finding FM1). The
+reference model checks ``fwd_data`` and ``fwd_mask`` of every answer in
+every run, and the bank's assertion against a read and a write of one row in
+one cycle stays on. The forwarding model finds the failing case when the
+flag is taken at the read (doc/protocol_models.rst, Forwarding model).
 
 F2 Eviction of the probed entry after the read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,6 +287,10 @@ case per offset; at every ``fwd_valid`` and on every edge of the following
 64, memory's code for the block decodes memory's sectors to the reference
 image) and fwd_hold_drain (drain all set in the cycle after the answer, the
 probed block's sector write not before the 64th edge after ``fwd_valid``).
+The forwarding model finds a copy of the probed block reaching memory within
+the window when the hold ends with the bank's answer, and fwd_newer_copy
+covers the stated exception (doc/protocol_models.rst, Forwarding model,
+FM4).
 
 F3 Wait rule of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +311,10 @@ Covered by, in run probe: fwd_wait_threshold (the first case, answer within
 2,000 cycles of the first copy's retire, carrying the second entry's line)
 and fwd_retire_reuse (the second case, with the write to C swept over the
 cycles from two before to two after the retire at the bank, one run per
-offset, answer ``fwd_mask`` = 0 every time).
+offset, answer ``fwd_mask`` = 0 every time). The forwarding model finds the
+first case as a deadlock when the wait also records the open entry, and a
+wrong answer when the recorded entry is read after its retire
+(doc/protocol_models.rst, Forwarding model).
 
 F4 Flops for the forwarded line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

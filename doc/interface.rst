@@ -467,8 +467,10 @@ the j writes to the line that memory does not yet hold. Bytes accepted after
 the probe can therefore be in the answer. The answer is exact (j = k) when the
 probe's bank streams no block from the probe's acceptance to its answer and
 nothing of the block was on its way to memory. When nothing of the block was
-on its way to memory, a line with no buffered byte at the lookup gives
-``fwd_mask`` = 0, even if a later write reaches it before the read. The rule
+on its way to memory, a line that no buffered write had reached at the lookup
+gives ``fwd_mask`` = 0, even if a later write reaches it before the read. A
+write with a strobe of zeros counts as reaching its line, so a later write
+can show in the answer of a line that such a write alone had reached. The rule
 does not hold when a write after the probe opened a new copy of the block
 that the answer did not read (see Eviction hold), because memory can then
 hold that copy partly written.

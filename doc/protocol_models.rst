@@ -507,3 +507,262 @@ covers removed so that the broken property itself is reported.
    * - pipeline
      - Fill line written straight from the fill port (F3)
      - "SRAM write port taken by a write and a fill line in one cycle"
+
+
+Forwarding model
+----------------
+
+The forwarding model (``eco/final/forwarding.m``) checks the forwarding read
+of the final revision (specification, Final RTL drop) cycle by cycle, in the
+manner of the pipeline model. It belongs to the final revision and stands
+beside its patches. ``make model`` runs it through the target
+``final-model`` of ``mk/final.mk`` before the two models above, with the
+same rumur options, ``--deadlock-detection stuttering``, two threads and a
+limit of 300 s, and builds it in ``build/final/protocol``.
+
+One bank runs with the registers that read the entry state and later write
+it: the bank input register, the match stage with the lookup and the capture
+of the written flag, the SRAM write register, the SRAMs, the read slot, the
+eviction decision, the stream and the retire. The top has its steer
+register, the arbiter with its grant spacing of 4 cycles, the passage of the
+answer to the ports and the probe close. Every write carries its own value,
+its number in the order accepted, so every byte shows which write it came
+from. The SRAM rows start fully valid with a value that no write has, which
+stands for power-up contents and for a row left behind by another block.
+
+.. list-table:: Size of the forwarding model
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bank entries
+     - 3 (16 in the design)
+   * - Blocks
+     - 2, as a scalarset
+   * - Lines a block, bytes a line
+     - 2, 1
+   * - Writes and probes in a run
+     - 3 and 1; one write of a run may have a strobe of zeros
+   * - Stream
+     - 4 read cycles taking the 2 lines in turn, grants 4 cycles apart
+   * - Hold window after the close
+     - 2 cycles (64 in the design)
+   * - Top's answer after the bank's
+     - 0 or 1 cycle, which stands for the clean wait
+
+Two configurations run in one check. In THRESHOLD_TWO the threshold is 2,
+the timeout is off and the threshold is the only trigger, as in the third
+finding of the design review (doc/design_review.rst, Final revision, F3).
+In ANY_EVICTION any open entry that is neither held nor under a forward
+hold can be evicted in any cycle, which covers the threshold, timeout,
+drain and ``in_stop`` triggers at every timing.
+
+.. list-table:: Checks of the forwarding model
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Data
+     - At the bank's answer, the answer laid over memory equals the line
+       after the first j writes, for some j from the writes accepted before
+       the probe to the writes accepted so far. Bytes outside the mask are 0.
+   * - Exact answer
+     - With no wait and no stream between the probe and its answer, j is
+       the number of writes accepted before the probe.
+   * - Written flag
+     - With no wait, a line that no write had reached in the open entry at
+       the lookup answers with mask 0.
+   * - Order
+     - A miss is answered only when memory holds every write accepted before
+       the probe. A hit that passed an in-flight copy fails the data check,
+       because memory does not yet hold that copy.
+   * - Hold
+     - No eviction decision takes an entry under its forward hold, and no
+       copy of the probed block reaches memory from the read until the
+       window after the close has passed, except a copy opened after a
+       capture that found no open entry.
+   * - Read slot
+     - Only an open entry under its hold is read, and the read comes no
+       later than 2 + 4 cycles after the capture, plus one cycle for each
+       cycle skipped for a write of the probed row.
+   * - SRAM ports
+     - No row is read and written in one cycle, and a stream reads what its
+       writes put into the row.
+   * - Ownership
+     - A block has at most one open and one in-flight copy, a forward hold
+       is only on an open entry, and the probe waits only on an in-flight
+       entry.
+   * - Deadlock
+     - As in the pipeline model, once the last operation has been issued the
+       codec retires at once and the top answers at once. A state that then
+       only repeats itself before the probe is answered, the hold has ended
+       and nothing is in flight is reported.
+
+.. list-table:: Result of the forwarding model
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``forwarding.m``
+     - 4,855,548
+     - 8,401,078
+     - 126 s
+     - no error, every cover reached
+
+The covers include a read delayed by a stream, a read that skips a write of
+its row, a stale valid row under a clear flag, a wait with an open entry
+held on the in-flight one, a wait that ends with no open entry, the victim
+of the lookup cycle, the retire of the block's copy in the lookup cycle,
+another block taking the entry that the probe waited on before the read, an
+answer that holds a write accepted after the probe, and an entry held past
+the answer.
+
+The model leaves out fills (a streamed entry retires at any time with its
+bytes laid over memory, which is what a fill and the encoding give), the
+codec, the metadata cache's clean step beyond one cycle of lag, sectors and
+codes apart (memory changes at once at a retire, so the hold is checked on
+the copy that reaches memory), other banks, the skid buffer (a write is
+issued only when a free entry is sure to be left for it, in place of
+``in_stop``), byte strobes wider than one byte, a second probe (the window
+restarted by a second close and the hold kept for a probe still open are not
+exercised), configuration changes, reset and the idle counters. With two
+blocks no two victims can be queued around a read, so back-to-back streams
+never meet a pending read, and lowering ``ev_req`` for a pending read is
+not shown to be needed (see the broken rules). A run with 4 lines a block
+did not end within 300 s.
+
+Findings of the forwarding model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Counterexamples, decisions and tests
+   :header-rows: 1
+
+   * - ID
+     - Counterexample
+     - Decision
+     - Test for the final revision's bench
+   * - FM1
+     - A write with a strobe of zeros allocates entry 0 for block X through
+       line 0. A probe of X line 0 follows, a stream of another entry takes
+       the read slot, and a write of X line 0 accepted after the probe lands
+       before the read. The zero-strobe write had set the written flag, so
+       the answer carries the later byte, where the interface as first
+       written promised mask 0 for a line with no buffered byte.
+     - The interface states the rule by writes and not by bytes. A line
+       that no buffered write had reached at the lookup answers with mask 0,
+       and a write with a strobe of zeros counts (interface, Forwarding
+       response, final revision, Answer).
+     - fwd_empty_strobe in run probe: a zero-strobe write to line 1 of an
+       open block, a probe of line 1 and a write of line 1 one cycle behind
+       it, once with the bank idle (mask 0) and once with a stream on the
+       read slot (mask 0 or the later write, as the rule allows).
+   * - FM2
+     - With the answer required to hold exactly the writes accepted before
+       the probe, a probe of X line 0 is accepted while Y's entry is queued.
+       Y's grant was on its way, its stream holds the read port for 4
+       cycles, and a write of X line 0 accepted one cycle after the probe
+       lands before the read. The answer holds that write.
+     - An answer is the line at one moment between the probe and its read.
+       It is exact only when no stream and no wait come between
+       (interface, Forwarding response, final revision, Answer).
+     - fwd_stream_slot_written in run probe (doc/design_review.rst, Final
+       revision, F1)
+   * - FM3
+     - None. With the row skip kept, a read two edges after the bank input
+       register, one edge earlier than the rule, passes every check
+       (4,766,068 states). Without the skip it fails at once.
+     - The specification keeps three edges. Two edges would need the skip
+       whenever the write just ahead of the probe goes to the probed row,
+       while three edges need it only behind a stream, and the two rules
+       together are what the plan states.
+     - fwd_write_ahead_1 in run probe (doc/design_review.rst, Final
+       revision, F1)
+   * - FM4
+     - With the copies that a write opens after a capture found no open
+       entry held to the same rule, the wait for X's in-flight copy ends
+       with no open entry. A write opens a new copy of X, which is evicted
+       and retired before the window after the close has passed.
+     - The hold covers only the entry that the answer read. The interface
+       states that a copy opened after a lookup that found none can reach
+       memory at any time, as in the base revision (interface, Forwarding
+       response, final revision, Eviction hold).
+     - fwd_newer_copy in run probe: X only in flight, a write of X in the
+       cycle of its retire at the bank and the timeout at 1; the answer has
+       mask 0, and the bench exempts X from the memory check at that answer.
+
+The model confirms two findings of the design review. With the written flag
+taken at the read instead of the capture, a zero-strobe write opens entry 0
+for X through line 0, a probe of X line 1 follows and a write of X line 1
+one cycle behind it sets the flag before the read, which then forwards the
+power-up row (F1). With the base revision's wait, which also records the
+open entry held on the in-flight one, THRESHOLD_TWO ends in a deadlock with
+the probe unanswered and one open entry alone under the threshold (F3).
+
+Broken rules of the forwarding model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule was broken once in a scratch copy with its covers removed, and
+where another check stood in front of the one to be shown, that check was
+removed too (noted in the table).
+
+.. list-table:: Runs of the forwarding model with a broken rule
+   :header-rows: 1
+
+   * - Broken rule
+     - Reported
+   * - Written flag taken at the read instead of the capture (F1)
+     - "answer is not the block after the writes up to the probe or later"
+       (105,047 states)
+   * - Read two edges after the bank input register, row skip kept (FM3)
+     - no error (4,766,068 states)
+   * - Read two edges after the bank input register, no row skip
+     - "SRAM row read and written in one cycle" (11,153 states), and with that
+       check removed "answer is not the block after the writes up to the probe
+       or later" (39,677 states)
+   * - Read three edges after the bank input register, no row skip
+     - "SRAM row read and written in one cycle" (426,751 states)
+   * - Read one cycle later than the rule
+     - "answer with no wait and no stream is not exact" (224,043 states)
+   * - Read waits for a cycle with no write of any row
+     - "forwarding read later than the stated slot" (474,254 states)
+   * - ``ev_req`` not held low for a pending read
+     - no error (4,912,184 states), see the limits above
+   * - Wait also records the open entry held on the in-flight one (F3)
+     - invariant "probe waits only on an in-flight entry" (69,971 states), and
+       with it removed a deadlock in THRESHOLD_TWO (654,389 states)
+   * - Recorded entry read after its retire (F3)
+     - "answer is not the block after the writes up to the probe or later"
+       (553,959 states)
+   * - No wait at all, the victim of the lookup cycle read at once
+     - invariant "forward hold only on an open entry" (1,859 states)
+   * - No wait for in-flight copies, the victim of the lookup cycle still
+       waited for
+     - "probe miss while a write before it is not in memory" (67,285 states)
+   * - No forward hold
+     - "forwarding read of an entry that is not open and held" (44,353 states),
+       and with the hold left out of that check "forwarding read of an entry
+       that is not open" (76,221 states)
+   * - Victim choice ignores the forward hold
+     - "probed entry evicted within its hold" (16,040 states)
+   * - Hold ends with the bank's answer, top's answer up to 3 cycles later (F2)
+     - "probed block changed in memory within the hold" (717,192 states)
+   * - No exception for a copy opened after a capture that found none (FM4)
+     - "probed block changed in memory within the hold" (1,512,676 states)
+   * - Every answer required to be exact (FM2)
+     - "answer with no wait and no stream is not exact" (488,944 states)
+   * - Written flag rule stated by bytes (FM1)
+     - "line with no write before the lookup is forwarded" (482,114 states)
+   * - First write of a line sets valid bits only under its strobe
+     - "answer is not the block after the writes up to the probe or later"
+       (101,295 states)
+   * - Bytes outside the mask not cleared
+     - "byte outside the mask is not 0" (111,181 states)
+
+The checks that the forwarding model takes over from the pipeline model, a
+stream that reads what its writes put there and one open and one in-flight
+copy a block, were seen to fail there and not again here. The message checks
+(a grant, retire or answer that nothing expects, a second probe, a write
+with no free entry, a read never taken) were not broken on their own.

@@ -1790,4 +1790,7 @@ Protocol models
 ===============
 
 The ordering rules above are also model-checked in Murphi. The models are
-in ``model/protocol/`` and are run by ``model/protocol/run.sh``.
+in ``model/protocol/`` and are run by ``model/protocol/run.sh``. The final
+revision's forwarding read has a model of its own, ``eco/final/forwarding.m``,
+which ``make model`` runs as well (doc/protocol_models.rst, Forwarding
+model).

@@ -22,13 +22,14 @@ FINAL_PROTOCOL = $(REVISION_FINAL)/protocol
 
 final-model:
 	@mkdir -p $(FINAL_PROTOCOL)
-	rumur --threads 2 --pack-state off --deadlock-detection stuck \
+	rumur --threads 2 --pack-state off --deadlock-detection stuttering \
 		--output $(FINAL_PROTOCOL)/forwarding.c eco/final/forwarding.m > $(FINAL_PROTOCOL)/forwarding.log 2>&1
 	cc -std=c11 -O2 -mcx16 -o $(FINAL_PROTOCOL)/forwarding $(FINAL_PROTOCOL)/forwarding.c -lpthread
 	@start=$$(date +%s); \
 	timeout 300 $(FINAL_PROTOCOL)/forwarding > $(FINAL_PROTOCOL)/forwarding.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	summary=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(FINAL_PROTOCOL)/forwarding.log | tail -1); \
+	summary=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(FINAL_PROTOCOL)/forwarding.log | tail -1 \
+		| awk '{print $$1 " states, " $$3 " rules"}'); \
 	if [ $$status -eq 0 ]; then echo "forwarding: PASS, $$summary, $$seconds s"; \
 	else echo "forwarding: FAIL (exit $$status), $$summary, $$seconds s, see $(FINAL_PROTOCOL)/forwarding.log"; exit 1; fi
 
