@@ -64,7 +64,7 @@ Open:
 
 - the long 2:1 stream starts on rows that drain all has cleaned, so its 4.002 does not show the dirty-start cost (4.06 by derivation)
 - mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants) and that run 008 does not argue to be equivalent still need better tests, among them the top's reset bypass test term (no bench run asserts a reset with `test_mode` high) and a counter bit above 2^16; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
-- the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
+- the final revision (forwarding bus, 8% more logic) has its specification (doc/specification.rst, Final RTL drop; doc/interface.rst, Forwarding response, final revision), its review findings F1 to F5 (doc/design_review.rst), the reference model's patch and a protocol model of its forwarding read, but no RTL or bench patch yet, so none of its bench cases has run; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
 - the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
 
@@ -75,6 +75,7 @@ Open:
 | `rtl/` | SystemVerilog: `cwa_pkg.sv`, `top/`, `bank/`, `codec/`, `common/` (SRAM, synchronizer and reset wrappers), `macros/` (behavioural models of the three SRAM macros, simulation only) |
 | `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`) and the four-state bench (`tb/four_state/`) |
 | `model/` | reference model; `protocol/` holds the Murphi models |
+| `eco/` | the final revision's patches to `rtl/`, `tb/` and `model/`, and its forwarding model (`eco/final/`) |
 | `constraints/` | SDC of each level, one file serving the flow and the `func` and `shift` sign-off modes |
 | `flow/` | floorplan, pins, macros, power grid, taps, scan, placement, clock tree, routing, final stage, GDS merge, pictures and layout checks |
 | `checks/` | the project's own layout checks (utilization, SLVT share, channels, M6 band, routing layers) |
@@ -102,7 +103,8 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make bank-gds`, `make codec-gds`, `make top-gds` | one level from RTL to its filled, routed layout and GDS (the top builds the partitions and their views first) |
 | `make own-checks` | the own layout checks and flat timing on the final layouts |
 | `make top-congestion` | global routes of the placed top, with and without the final revision's spine demand |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the three Murphi protocol models, the final revision's forwarding model first (outside CI) |
+| `make final-sources` | the final revision's sources in `build/final/`: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/final/` applied |
 
 Each level's synthesis and layout run at a pinned thread count (bank 4,
 codec 8, top 8), since their results repeat exactly only at the same count.
