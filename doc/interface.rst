@@ -448,8 +448,7 @@ is the buffered bytes laid over the line as memory holds it.
    * - not buffered
      - ``fwd_hit`` = 0, ``fwd_data`` and ``fwd_mask`` 0
    * - buffered, nothing of it on its way to memory
-     - at once, the buffered bytes of the line. A line with no buffered byte
-       gives ``fwd_mask`` = 0.
+     - at once, the buffered bytes of the line, by the rule below
    * - on its way to memory (evicted, streaming, being filled), with or
        without newer writes buffered
      - once that copy has retired, the line of the newer buffered copy if
@@ -461,7 +460,7 @@ is the buffered bytes laid over the line as memory holds it.
 Number the writes to the block in the order accepted, and let k be the
 number accepted no later than the probe (in the same cycle included). The
 line laid over memory as above equals the line after the first j writes, for
-one j with k <= j that is no more than the writes accepted before
+one j that is at least k and no more than the writes accepted before
 ``fwd_valid``. ``fwd_mask`` is exactly the union of the strobes of those of
 the j writes to the line that memory does not yet hold. Bytes accepted after
 the probe can therefore be in the answer. The answer is exact (j = k) when the
@@ -511,8 +510,8 @@ From the lookup until at least the 64th ``clk`` edge after the edge at which
 Writes merge into it as usual. No part of the block therefore reaches memory
 in that window, and memory's sectors and code for the block stay those that
 the answer completes. The hold does not cover a copy opened by a write after
-the lookup found no buffered copy, which can reach memory at any time, as
-in the base revision. Drain all (CTRL.DRAIN) and the timeout evict the copy
+the lookup, or the retire that ended the wait, found no buffered copy. Such a
+copy can reach memory at any time, as in the base revision. Drain all (CTRL.DRAIN) and the timeout evict the copy
 once the window has passed, so STATUS.BUSY can stay 1 up to 64 cycles longer
 after a probe.
 
@@ -538,16 +537,18 @@ Collisions
    * - a write and a probe of the same line accepted in the same cycle
      - The write is ordered first and is in the answer.
    * - a write to the probed line accepted one or two cycles after the probe
-     - Not in the answer when the answer is exact (see Answer). A line
-       written only by such writes gives ``fwd_mask`` = 0.
+     - Not in the answer when the answer is exact (see Answer). When
+       nothing of the block was on its way to memory, a line written only
+       by such writes gives ``fwd_mask`` = 0.
    * - writes to the probed line while the answer waits for a copy on its
        way to memory
-     - Those that reach the newer copy before the retire are in the answer.
+     - Those merged into the newer copy before the retire are in the
+       answer, and later ones can be.
    * - a stream of another block of the probed bank at the moment of the
        read
      - The read follows the stream, 4 cycles at most. Writes to the line
-       that land meanwhile are in the answer only if the line had a buffered
-       byte at the lookup.
+       that land meanwhile are in the answer only if a write had reached
+       the line at the lookup.
    * - an eviction decision for the probed copy after the lookup
      - Never made. Another copy is evicted instead.
    * - an eviction decision for the probed copy in the lookup cycle
@@ -563,7 +564,7 @@ Collisions
    * - a read and a write of one SRAM row in one cycle
      - Never issued. The read is taken one edge later.
    * - a second probe of the same block within the hold window
-     - Answered like the first. Its close starts a new window.
+     - Answered like the first. Its close restarts the window.
 
 
 AXI4 master
