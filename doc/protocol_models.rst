@@ -577,10 +577,9 @@ drain and ``in_stop`` triggers at every timing.
        the probe. A hit that passed an in-flight copy fails the data check,
        because memory does not yet hold that copy.
    * - Hold
-     - No eviction decision takes an entry under its forward hold, and no
-       copy of the probed block reaches memory from the read until the
-       window after the close has passed, except a copy opened after a
-       capture that found no open entry.
+     - No eviction decision takes an entry under its forward hold, and after
+       a read of an open entry no copy of the probed block reaches memory
+       until the window after the close has passed.
    * - Read slot
      - Only an open entry under its hold is read, and the read comes no
        later than 2 + 4 cycles after the capture, plus one cycle for each
@@ -607,10 +606,13 @@ drain and ``in_stop`` triggers at every timing.
      - Time
      - Result
    * - ``forwarding.m``
-     - 4,855,548
-     - 8,401,078
-     - 126 s
+     - 4,804,608
+     - 8,349,250
+     - 109 s
      - no error, every cover reached
+
+The figures are those of one run of ``make model`` on two threads, with other
+jobs on the machine. Runs of the same model took 108 to 147 s.
 
 The covers include a read delayed by a stream, a read that skips a write of
 its row, a stale valid row under a clear flag, a wait with an open entry
@@ -628,7 +630,10 @@ the copy that reaches memory), other banks, the skid buffer (a write is
 issued only when a free entry is sure to be left for it, in place of
 ``in_stop``), byte strobes wider than one byte, a second probe (the window
 restarted by a second close and the hold kept for a probe still open are not
-exercised), configuration changes, reset and the idle counters. With two
+exercised), configuration changes, reset and the idle counters. A scratch
+run with two probes and two writes ended without an error (528,088 states)
+but did not reach a read that skips a write of its row, and it is not part
+of ``make model``. With two
 blocks no two victims can be queued around a read, so back-to-back streams
 never meet a pending read, and lowering ``ev_req`` for a pending read is
 not shown to be needed (see the broken rules). A run with 4 lines a block
@@ -673,7 +678,7 @@ Findings of the forwarding model
    * - FM3
      - None. With the row skip kept, a read two edges after the bank input
        register, one edge earlier than the rule, passes every check
-       (4,766,068 states). Without the skip it fails at once.
+       (4,715,640 states). Without the skip it fails at once.
      - The specification keeps three edges. Two edges would need the skip
        whenever the write just ahead of the probe goes to the probed row,
        while three edges need it only behind a stream, and the two rules
@@ -681,10 +686,10 @@ Findings of the forwarding model
      - fwd_write_ahead_1 in run probe (doc/design_review.rst, Final
        revision, F1)
    * - FM4
-     - With the copies that a write opens after a capture found no open
-       entry held to the same rule, the wait for X's in-flight copy ends
-       with no open entry. A write opens a new copy of X, which is evicted
-       and retired before the window after the close has passed.
+     - With the hold check also applied to an answer that read no entry,
+       the wait for X's in-flight copy ends with no open entry. A write
+       opens a new copy of X, which is evicted and retired before the
+       window after the close has passed.
      - The hold covers only the entry that the answer read. The interface
        states that a copy opened after a lookup that found none can reach
        memory at any time, as in the base revision (interface, Forwarding
@@ -715,51 +720,51 @@ removed too (noted in the table).
      - Reported
    * - Written flag taken at the read instead of the capture (F1)
      - "answer is not the block after the writes up to the probe or later"
-       (105,047 states)
+       (100,397 states)
    * - Read two edges after the bank input register, row skip kept (FM3)
-     - no error (4,766,068 states)
+     - no error (4,715,640 states)
    * - Read two edges after the bank input register, no row skip
-     - "SRAM row read and written in one cycle" (11,153 states), and with that
+     - "SRAM row read and written in one cycle" (11,176 states), and with that
        check removed "answer is not the block after the writes up to the probe
-       or later" (39,677 states)
+       or later" (40,769 states)
    * - Read three edges after the bank input register, no row skip
-     - "SRAM row read and written in one cycle" (426,751 states)
+     - "SRAM row read and written in one cycle" (456,925 states)
    * - Read one cycle later than the rule
-     - "answer with no wait and no stream is not exact" (224,043 states)
+     - "answer with no wait and no stream is not exact" (201,613 states)
    * - Read waits for a cycle with no write of any row
-     - "forwarding read later than the stated slot" (474,254 states)
+     - "forwarding read later than the stated slot" (478,116 states)
    * - ``ev_req`` not held low for a pending read
-     - no error (4,912,184 states), see the limits above
+     - no error (4,849,000 states), see the limits above
    * - Wait also records the open entry held on the in-flight one (F3)
-     - invariant "probe waits only on an in-flight entry" (69,971 states), and
-       with it removed a deadlock in THRESHOLD_TWO (654,389 states)
+     - invariant "probe waits only on an in-flight entry" (67,760 states), and
+       with it removed a deadlock in THRESHOLD_TWO (655,553 states)
    * - Recorded entry read after its retire (F3)
      - "answer is not the block after the writes up to the probe or later"
-       (553,959 states)
+       (593,134 states)
    * - No wait at all, the victim of the lookup cycle read at once
-     - invariant "forward hold only on an open entry" (1,859 states)
+     - invariant "forward hold only on an open entry" (1,912 states)
    * - No wait for in-flight copies, the victim of the lookup cycle still
        waited for
-     - "probe miss while a write before it is not in memory" (67,285 states)
+     - "probe miss while a write before it is not in memory" (68,038 states)
    * - No forward hold
-     - "forwarding read of an entry that is not open and held" (44,353 states),
+     - "forwarding read of an entry that is not open and held" (43,529 states),
        and with the hold left out of that check "forwarding read of an entry
-       that is not open" (76,221 states)
+       that is not open" (74,279 states)
    * - Victim choice ignores the forward hold
-     - "probed entry evicted within its hold" (16,040 states)
+     - "probed entry evicted within its hold" (15,089 states)
    * - Hold ends with the bank's answer, top's answer up to 3 cycles later (F2)
-     - "probed block changed in memory within the hold" (717,192 states)
-   * - No exception for a copy opened after a capture that found none (FM4)
-     - "probed block changed in memory within the hold" (1,512,676 states)
+     - "probed block changed in memory within the hold" (720,874 states)
+   * - Hold check also applied to an answer that read no entry (FM4)
+     - "probed block changed in memory within the hold" (2,204,935 states)
    * - Every answer required to be exact (FM2)
-     - "answer with no wait and no stream is not exact" (488,944 states)
+     - "answer with no wait and no stream is not exact" (534,637 states)
    * - Written flag rule stated by bytes (FM1)
-     - "line with no write before the lookup is forwarded" (482,114 states)
+     - "line with no write before the lookup is forwarded" (485,910 states)
    * - First write of a line sets valid bits only under its strobe
      - "answer is not the block after the writes up to the probe or later"
-       (101,295 states)
+       (99,272 states)
    * - Bytes outside the mask not cleared
-     - "byte outside the mask is not 0" (111,181 states)
+     - "byte outside the mask is not 0" (101,722 states)
 
 The checks that the forwarding model takes over from the pipeline model, a
 stream that reads what its writes put there and one open and one in-flight

@@ -148,9 +148,9 @@ var
   probe_wait_entry: entry_t;
   probe_streamed: boolean;
   probe_empty: boolean;
-  probe_found_none: boolean;
-  probe_newer_copy: boolean;
+  lookup_took_victim: boolean;
   protect: boolean;
+  protect_block: block_t;
   protect_left: window_t;
   settle_tick: boolean;
 
@@ -393,13 +393,14 @@ var
 begin
   now := bank;
   closing := close_next;
+  lookup_took_victim := false;
 
   -- retire frees the entry, releases what is held on it and puts the block into memory
   retiring := retire != ENTRIES;
   if retiring then
     assert now.entry[retire].state = WAIT "retire for an entry that is not waiting";
     b := now.entry[retire].block;
-    if protect & b = probe_block & !probe_newer_copy then
+    if protect & b = protect_block then
       error "probed block changed in memory within the hold";
     end;
     for l: line_t do
@@ -485,9 +486,6 @@ begin
           end;
         end;
         undefine copy_value[target];
-        if probe_outstanding & probe_found_none & w.block = probe_block then
-          probe_newer_copy := true;
-        end;
       end;
       bank.match.valid := true;
       bank.match.entry := target;
@@ -520,6 +518,7 @@ begin
          & now.entry[f].block = now.input.block & !(retiring & retire = f) then
         waiting := true;
         bank.wait_entry := f;
+        lookup_took_victim := evict & victim = f;
       end;
     end;
     if waiting then
@@ -575,14 +574,7 @@ begin
     if found then
       capture(true, target, now.probe_line, now.entry[target].written[now.probe_line]);
     else
-      -- a copy that a write opens in this cycle is not held and not read
       capture(false, 0, now.probe_line, false);
-      probe_found_none := true;
-      for f: entry_t do
-        if bank.entry[f].state = OPEN & bank.entry[f].block = probe_block then
-          probe_newer_copy := true;
-        end;
-      end;
     end;
   end;
 
@@ -677,7 +669,12 @@ begin
       undefine bank.read_line;
       undefine bank.read_flag;
       bank.read_delay := 0;
-      protect := true;
+
+      -- only a read entry is held, so a copy opened after a capture that found none is not watched
+      if now.read_found then
+        protect := true;
+        protect_block := probe_block;
+      end;
     end;
   end;
 
@@ -713,6 +710,7 @@ begin
     protect_left := protect_left - 1;
     if protect_left = 0 then
       protect := false;
+      undefine protect_block;
     end;
   end;
 
@@ -828,8 +826,6 @@ ruleset b: block_t; l: line_t; retire: entry_count_t; pick: entry_count_t; answe
     probe_waited := false;
     undefine probe_wait_entry;
     probe_streamed := false;
-    probe_found_none := false;
-    probe_newer_copy := false;
     undefine probe_empty;
   end;
 end;
@@ -891,8 +887,7 @@ cover "wait ends with no open entry"
   bank.read_pending & !bank.read_found;
 
 cover "victim of the lookup cycle waited for"
-  bank.probe_busy & bank.entry[bank.wait_entry].state = QUEUED & !probe_newer_copy
-  & bank.victim_count = 1 & !bank.stream_busy & !bank.grant & !grant_out;
+  bank.probe_busy & lookup_took_victim;
 
 cover "another block takes the entry that the probe waited on before the read"
   bank.read_pending & probe_waited & bank.entry[probe_wait_entry].state = OPEN
@@ -986,9 +981,9 @@ ruleset c: config_t do
     undefine probe_wait_entry;
     probe_streamed := false;
     undefine probe_empty;
-    probe_found_none := false;
-    probe_newer_copy := false;
+    lookup_took_victim := false;
     protect := false;
+    undefine protect_block;
     protect_left := 0;
     settle_tick := false;
   end;
