@@ -628,16 +628,15 @@ codec, the metadata cache's clean step beyond one cycle of lag, sectors and
 codes apart (memory changes at once at a retire, so the hold is checked on
 the copy that reaches memory), other banks, the skid buffer (a write is
 issued only when a free entry is sure to be left for it, in place of
-``in_stop``), byte strobes wider than one byte, a second probe (the window
-restarted by a second close and the hold kept for a probe still open are not
-exercised), configuration changes, reset and the idle counters. A scratch
-run with two probes and two writes ended without an error (528,088 states)
-but did not reach a read that skips a write of its row, and it is not part
-of ``make model``. With two
-blocks no two victims can be queued around a read, so back-to-back streams
-never meet a pending read, and lowering ``ev_req`` for a pending read is
-not shown to be needed (see the broken rules). A run with 4 lines a block
-did not end within 300 s.
+``in_stop``), byte strobes wider than one byte, configuration changes, reset
+and the idle counters. The run of ``make model`` has one probe, so the
+window restarted by a second close and the hold kept for a probe still open
+are not in it. A scratch run with two probes and two writes ended without an
+error (528,088 states) but did not reach a read that skips a write of its
+row. With two blocks no two victims can be queued around a read, so back-to-
+back streams never meet a pending read, and lowering ``ev_req`` for a
+pending read is not shown to be needed (see the broken rules). A run with 4
+lines a block did not end within 300 s.
 
 Findings of the forwarding model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +649,7 @@ Findings of the forwarding model
      - Decision
      - Test for the final revision's bench
    * - FM1
-     - A write with a strobe of zeros allocates entry 0 for block X through
+     - A write with a strobe of zeros opens an entry for block X through
        line 0. A probe of X line 0 follows, a stream of another entry takes
        the read slot, and a write of X line 0 accepted after the probe lands
        before the read. The zero-strobe write had set the written flag, so
