@@ -65,7 +65,7 @@ Open:
 
 - commit f406186 changes the top's RTL: the core keeps a flag of its own until it holds a configuration, so that an `rst_n` pulse that the fabric side misses in `test_mode` still gets a configuration sent (specification.rst, AXI4 master and registers). The top's netlists, layout and whole sign-off run (run 014) are of the RTL before it and must be made again
 - of the mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants), run 015 catches two with new bench checks and argues the others to be equivalent at the top's ports, and the `test_mode` part of the core_reset run catches the reset bypass's test term; a bit of the PROBES counter above 2^16 stays, since it needs 786,552 cycles of probes and would take the bench check over its 40 s; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
-- the final revision (forwarding bus, 8% more logic) is not started; R9 rests on a modelled demand, which leaves one track of overflow on one M4 gcell edge of the final placement (run 014)
+- the final revision (forwarding bus) has its specification, review findings F1 to F5, reference model, forwarding protocol model, RTL and bench patches (`eco/final/`), but no whole sign-off run yet
 - the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
 - the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
 
@@ -76,6 +76,7 @@ Open:
 | `rtl/` | SystemVerilog: `cwa_pkg.sv`, `top/`, `bank/`, `codec/`, `common/` (SRAM, synchronizer and reset wrappers), `macros/` (behavioural models of the three SRAM macros, simulation only) |
 | `tb/` | self-checking top-level testbench, the scan shift bench and chain tracer (`tb/scan/`), the four-state bench (`tb/four_state/`) and the entry table's property check (`tb/formal/`) |
 | `model/` | reference model; `protocol/` holds the Murphi models |
+| `eco/` | the final revision's patches to `rtl/`, `tb/` and `model/`, and its forwarding model (`eco/final/`) |
 | `constraints/` | SDC of each level, one file serving the flow and the `func` and `shift` sign-off modes |
 | `flow/` | floorplan, pins, macros, power grid, taps, scan, placement, clock tree, routing, final stage, GDS merge, pictures and layout checks |
 | `checks/` | the project's own layout checks (utilization, SLVT share, channels, M6 band, routing layers) |
@@ -104,7 +105,8 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make own-checks` | the own layout checks and flat timing on the final layouts |
 | `make handoff` | the hand-off views of every level of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, in `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of each file's view, corner, mode, maker, commit and SHA-256 (`doc/integration.rst`); `handoff-base` and `handoff-final` make one revision |
 | `make top-congestion` | global routes of the placed top, with and without the final revision's spine demand |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the three Murphi protocol models, the final revision's forwarding model first (outside CI) |
+| `make final-sources` | the final revision's sources in `build/final/`: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/final/` applied |
 
 Each level's synthesis and layout run at a pinned thread count (bank 4,
 codec 8, top 8), since their results repeat exactly only at the same count.
