@@ -315,16 +315,6 @@ Base checks under the final rules
        entry of another block of the bank is held while the block is
        written, because the held entry and the block being written are
        then the two open entries
-   * - in-flight run, entry 8 freed by a probe hit before it is taken
-       last (bank mutant #23)
-     - a timeout of 1,000 clears entries 0 to 7, and entry 8, written 600
-       cycles after them, is then the oldest open entry, which a threshold
-       of 11 takes as entries 0 to 7, 9 and 10 fill again. Its retire is
-       awaited through its sector write response and 300 cycles, not a
-       probe answer, because a probe of the block waits for the metadata
-       row's write-back, and that waits for the held sector write of
-       entry 0. The base bench's own probe waits in the same way, so its
-       in-flight run fails with "probe not answered after 3000 cycles"
 
 Directed cases
 --------------

@@ -328,3 +328,80 @@ in the control draw, as before the trigger-5 change. The sign-off bench
 passes at every level with the same figures: top 16 of 16 items in 30 s,
 bank 15 of 15 in 29 s, codec 15 of 15 in 37 s. The top's mutant check was
 not run on this revision.
+
+In-flight run after the metadata write-back order
+-------------------------------------------------
+
+The metadata write-back waits for every applied code update to retire since
+commit 8f70e14 (run 018), so a probe answer waits for its row's write-back.
+The survivor-23 part of ``+test=inflight`` waited for the answer to its
+probe of entry 8 while the sector write of entry 0 was held, and released
+entry 0 only after it. On the merged branch the run deadlocked::
+
+    ERROR: cycle 5573: probe not answered after 3000 cycles
+
+The part now frees entry 8 without a probe, in the way the final revision's
+bench does (commit 44badcf). Under a timeout of 1,000 the blocks in entries
+0 to 7 retire while entry 8, written 600 cycles after them, stays open.
+With the timeout off, a threshold of 11 takes entry 8 as the oldest open
+entry once entries 0 to 7, 9 and 10 are taken again, and entry 8's retire is
+awaited through its sector write response. A first attempt kept the probe
+and only awaited the retire in place of the answer. It passed on the
+hand-mutated copy, because both fill reads that the mutation added were let
+pass after a drain. The testbench patch of the final revision was written
+again against the new base, and gives the same final testbench as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - 2cc062d
+     - 916381b
+   * - twelve runs at their sign-off seeds, simulator
+     - 11 pass, inflight fails
+     - 12 pass
+   * - inflight, seed 10, committed RTL
+     - fails after 6,860 cycles
+     - passes in 5,815 cycles
+   * - inflight, seeds 10 and 12 to 31, survivor 23 written by hand
+     - fails on the probe answer
+     - fails at every seed with a fill read of block 00b01030
+   * - sign-off bench, ``cwa_top``, ``cwa_bank``, ``cwa_codec``
+     - not run
+     - 16 of 16, 15 of 15 and 15 of 15 items, in 37 s, 35 s and 33 s
+   * - bank mutants, all and control
+     - not run
+     - 26 of 30, 16 of 20
+   * - ``make final-bench``
+     - 12 of 12
+     - 12 of 12
+
+The sign-off bench simulated for 7.7 s, 6.7 s and 7.4 s of those times. An
+earlier pass on a busier machine took 43 s for ``cwa_codec``.
+
+The mutated copy fails with::
+
+    ERROR: cycle 4560: fill read of block 00b01030, written as four full lines from cycle 4521, with no drain, probe, timeout or threshold that could evict it part way
+
+The bank's mutant check (``signoff run signoff/cwa_bank.toml --only
+mutants -j 3``, 269 s) passes with 86.7% of the full draw (at least 85) and
+80% of the control draw (at least 70), and the in-flight run catches #23
+and #28::
+
+    PASS  mutants      2 of 2 items passed, 269 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+
+The survivors are 0, 2, 18 and 19 in the full draw and 91, 96, 99 and 108
+in the control draw. The first attempt, with the probe kept, left the same
+survivors, so the new sequence loses no mutant. On 17ae30c #19 was caught
+by the probe run and #96 by the mixed run, and #9 survived, so the changes
+merged since then moved those three and not this one. The workload figures
+are 4.000, 8.000, 4.062 and 16 lanes on both commits.
+
+Note that on the merged branch the workload run also fails on the mutated
+copy, with a fill read of block 04000500 at cycle 5,661, so the first
+attempt's mutant check caught #23 in that run. Why the workload run now
+splits a block was not traced, and the in-flight run stays the directed
+check of the case. The top's mutant check was not run.
