@@ -6,6 +6,12 @@ synth = "build/final/cwa_top/1_synth.v"
 def = "build/final/cwa_top/6_final.def"
 gds = "build/final/cwa_top/6_final.gds"
 
+# the final revision keeps the base revision's outline, ports and pins
+[frozen]
+start = "build/cwa_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision is laid out anew in the base revision's outline, with its pins, pin order and ports unchanged"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cwa_top.sdc"]
@@ -76,8 +82,8 @@ reason = "in test mode the reset synchronizers pass the tester's resets straight
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_backend.u_config_cdc.request_q", "u_backend.u_config_cdc.request_seen_q", "u_backend.u_status_cdc.request_q", "u_backend.u_status_cdc.request_seen_q"]
-reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop cwa_sync"
+from = ["u_backend.u_config_cdc.request_q", "u_backend.u_config_cdc.request_seen_q", "u_backend.u_config_cdc.configured_q", "u_backend.u_status_cdc.request_q", "u_backend.u_status_cdc.request_seen_q"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the core's flag that it holds a configuration, each through a two-flop cwa_sync"
 
 [[crossing]]
 scheme = "qualified"
