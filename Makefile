@@ -73,7 +73,7 @@ $(eval $(call stage_inputs,$(BANK)/3_2_scan_stitch,$(BANK)/3_1_global_place.odb,
 $(BANK)/3_2_scan_stitch.odb: $(BANK)/3_2_scan_stitch.inputs
 	$(call layout,cwa_bank,scan_stitch,$(BANK_SDC),$(BANK),3_2_scan_stitch)
 
-$(eval $(call stage_inputs,$(BANK)/3_3_place,$(BANK)/3_2_scan_stitch.odb,$(LAYOUT_COMMON) flow/place.tcl))
+$(eval $(call stage_inputs,$(BANK)/3_3_place,$(BANK)/3_2_scan_stitch.odb,$(LAYOUT_COMMON) flow/place.tcl flow/port_buffers.tcl))
 $(BANK)/3_3_place.odb: $(BANK)/3_3_place.inputs
 	$(call layout,cwa_bank,place,$(BANK_SDC),$(BANK),3_3_place)
 

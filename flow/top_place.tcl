@@ -1,5 +1,6 @@
 set stage_in 3_2_scan_stitch
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/port_buffers.tcl
 
 # global placement leaves a few cells over the partitions below the north pins, so the rows are legalized first and the
 # repairs see where those cells can stand
@@ -8,6 +9,7 @@ detailed_placement
 # a buffer at every port
 # sign-off asks for a buffer between each switching port and the logic behind it
 buffer_ports -inputs -outputs
+set buffered [buffered_ports]
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -18,6 +20,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+restore_port_buffers $buffered BUFx2_ASAP7_75t_R
 check_placement
 estimate_parasitics -placement
 save_stage 3_3_place

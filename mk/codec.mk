@@ -27,7 +27,7 @@ $(eval $(call stage_inputs,$(CODEC)/3_2_scan_stitch,$(CODEC)/3_1_global_place.od
 $(CODEC)/3_2_scan_stitch.odb: $(CODEC)/3_2_scan_stitch.inputs
 	$(call layout,cwa_codec,scan_stitch,$(CODEC_SDC),$(CODEC),3_2_scan_stitch)
 
-$(eval $(call stage_inputs,$(CODEC)/3_3_place,$(CODEC)/3_2_scan_stitch.odb,$(CODEC_LAYOUT) flow/place.tcl))
+$(eval $(call stage_inputs,$(CODEC)/3_3_place,$(CODEC)/3_2_scan_stitch.odb,$(CODEC_LAYOUT) flow/place.tcl flow/port_buffers.tcl))
 $(CODEC)/3_3_place.odb: $(CODEC)/3_3_place.inputs
 	$(call layout,cwa_codec,place,$(CODEC_SDC),$(CODEC),3_3_place)
 

@@ -68,7 +68,7 @@ $(eval $(call stage_inputs,$(TOP)/3_2_scan_stitch,$(TOP)/3_1_global_place.odb,$(
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.inputs
 	$(call top_layout,top_scan_stitch,3_2_scan_stitch)
 
-$(eval $(call stage_inputs,$(TOP)/3_3_place,$(TOP)/3_2_scan_stitch.odb,$(TOP_LAYOUT) flow/top_place.tcl))
+$(eval $(call stage_inputs,$(TOP)/3_3_place,$(TOP)/3_2_scan_stitch.odb,$(TOP_LAYOUT) flow/top_place.tcl flow/port_buffers.tcl))
 $(TOP)/3_3_place.odb: $(TOP)/3_3_place.inputs
 	$(call top_layout,top_place,3_3_place)
 
