@@ -203,6 +203,16 @@ Areas are standard-cell areas without fill.
      - 0
      - n/a
      - n/a
+   * - ``019_final_layouts.rst``
+     - 761df08
+     - final revision, every level
+     - routed, own checks, sign-off frozen, slack and electrical (partial)
+     - +18.3 (top)
+     - 0
+     - +8.9 (FF, top)
+     - 0
+     - n/a
+     - n/a
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
