@@ -99,7 +99,7 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; both partitions routed to their abstracts, with their own checks and scan shift simulations; the four-state simulation; the top's placement with its check and early sign-off |
+| `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; both partitions routed to their abstracts, with their own checks and scan shift simulations; the four-state simulation; the final revision's twelve bench runs on its patched sources; the top's placement with its check and early sign-off |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (partitions first, figures into `runs/signoff.csv`), then the own checks, the flat timing, the four-state simulation and the scan shift of every level; fails at the end if any of them failed |
 | `make bank-gds`, `make codec-gds`, `make top-gds` | one level from RTL to its filled, routed layout and GDS (the top builds the partitions and their views first) |
 | `make own-checks` | the own layout checks and flat timing on the final layouts |
