@@ -138,8 +138,10 @@ which is named.
        final revision's extra nets. On the final placement of this
        revision the same model leaves one track of overflow on one M4
        gcell edge near the south banks' pin edge, and none without the
-       reserve (runs/014_closure.rst). open: the final revision's own
-       netlist, which does not exist yet
+       reserve (runs/014_closure.rst). closed: the final revision's placed
+       top, with its own netlist and no modelled reserve, routes globally
+       with no overflow, with 1,397 of the spine's 1,665 M4 tracks and 797
+       of its 1,248 M6 tracks crossed (runs/019_final_layouts.rst)
    * - R10
      - The bank outline had no room for a credit queue of 3 or 4 entries of
        about 610 bits. Cell densities were mixed, and with the old
@@ -363,3 +365,15 @@ of the reset), the bench's check in every run that both are 0 whenever
 ``fwd_valid`` is 0 or ``fwd_hit`` is 0, and the four-state simulation of the
 final revision with ``fwd_data`` and ``fwd_mask`` among the outputs that must
 be known after reset.
+
+Status
+~~~~~~
+
+The final revision's bench (``make final-bench``) runs every case named
+above but two, and all twelve of its runs pass. fwd_empty_strobe (F1) and
+fwd_newer_copy (F2) come from the forwarding model's findings FM1 and FM4,
+which were made after the bench was written, and neither is in the bench
+yet, so F1 and F2 stay open on them. F3 and F5 are covered by their passing
+cases and the four-state simulation of the final RTL. For F4, the final bank
+starts at 51.24%, below the 54.6% that the finding feared, and the final
+top's global route has no overflow (runs/019_final_layouts.rst).
