@@ -213,6 +213,36 @@ Areas are standard-cell areas without fill.
      - 0
      - n/a
      - n/a
+   * - ``020_clean_signoff.rst``
+     - 00e2f5c
+     - ``cwa_bank``
+     - clean make signoff, whole run, PASS
+     - +33.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 2,718 (sign-off)
+   * - ``020_clean_signoff.rst``
+     - 00e2f5c
+     - ``cwa_codec``
+     - clean make signoff, whole run, PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``020_clean_signoff.rst``
+     - 00e2f5c
+     - ``cwa_top``
+     - clean make signoff, whole run, FAIL on gatesim only
+     - +12.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,903 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records

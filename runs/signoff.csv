@@ -1,22 +1,22 @@
 name,figure,value
 cwa_bank,bench_block_cycles_2to1,4
-cwa_bank,bench_block_cycles_2to1_long,4.002
+cwa_bank,bench_block_cycles_2to1_long,4.062
 cwa_bank,bench_block_cycles_raw,8
 cwa_bank,bench_codec_lanes,16
-cwa_bank,cell_area_um2,2689.06
+cwa_bank,cell_area_um2,2718.22
 cwa_bank,core_area_um2,6900.39
 cwa_bank,die_area_um2,7091.74
 cwa_bank,excepted_endpoints,0
 cwa_bank,exceptions,4
-cwa_bank,hold_slack_ns,0.009614
+cwa_bank,hold_slack_ns,0.011931
 cwa_bank,period_ns,0.888
-cwa_bank,power_mw,86.5412
-cwa_bank,setup_slack_ns,0.029756
-cwa_bank,synth_cells,13275
+cwa_bank,power_mw,86.6597
+cwa_bank,setup_slack_ns,0.033243
+cwa_bank,synth_cells,13394
 cwa_bank,timed_endpoints,21252
-cwa_bank,wire_length_um,125558
+cwa_bank,wire_length_um,140918
 cwa_codec,bench_block_cycles_2to1,4
-cwa_codec,bench_block_cycles_2to1_long,4.002
+cwa_codec,bench_block_cycles_2to1_long,4.062
 cwa_codec,bench_block_cycles_raw,8
 cwa_codec,bench_codec_lanes,16
 cwa_codec,cell_area_um2,8953.4
@@ -26,26 +26,26 @@ cwa_codec,excepted_endpoints,0
 cwa_codec,exceptions,4
 cwa_codec,hold_slack_ns,0.005555
 cwa_codec,period_ns,0.888
-cwa_codec,power_mw,14.0475
+cwa_codec,power_mw,13.7019
 cwa_codec,setup_slack_ns,0.024263
 cwa_codec,synth_cells,45768
 cwa_codec,timed_endpoints,60046
 cwa_codec,wire_length_um,439499
 cwa_top,bench_block_cycles_2to1,4
-cwa_top,bench_block_cycles_2to1_long,4.002
+cwa_top,bench_block_cycles_2to1_long,4.062
 cwa_top,bench_block_cycles_raw,8
 cwa_top,bench_codec_lanes,16
 cwa_top,block_cycles_2to1_at_16_lanes,4
-cwa_top,cell_area_um2,8954.13
+cwa_top,cell_area_um2,8902.65
 cwa_top,core_area_um2,80660.1
 cwa_top,die_area_um2,83285.9
-cwa_top,excepted_endpoints,9625
+cwa_top,excepted_endpoints,9623
 cwa_top,exceptions,12
-cwa_top,hold_slack_ns,0.006686
+cwa_top,hold_slack_ns,0.010024
 cwa_top,max_delays_ns,0.888
 cwa_top,period_ns,0.888
-cwa_top,power_mw,397.386
-cwa_top,setup_slack_ns,0.016098
-cwa_top,synth_cells,31967
+cwa_top,power_mw,397.911
+cwa_top,setup_slack_ns,0.012314
+cwa_top,synth_cells,31686
 cwa_top,timed_endpoints,58303
-cwa_top,wire_length_um,1.02381e+06
+cwa_top,wire_length_um,1.06208e+06
