@@ -11,63 +11,70 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
-This revision closes the first full pass of the base revision. Every level
-is routed to GDS, and the last whole run of the sign-off command at each
-level ends SIGNOFF PASS, on the layouts that commit ff1248b builds
-(runs/014_closure.rst, figures in runs/signoff.csv). The project's own
-checks pass on the same layouts. The RTL is frozen from here on, but for one
-change to the configuration crossing (see Open). What stays
-open is listed below.
+The base revision is closed by one clean `make signoff` on a fresh clone of
+commit 00e2f5c (run 020, `runs/020_clean_signoff.rst`, figures in
+`runs/signoff.csv`). The bank and the codec end SIGNOFF PASS. The top passes
+27 of its checks and fails one, its gate-level simulation (20 of 24 items),
+which stands in `signoff/pending` as the next work, so the base revision is
+not signed off. Every own check passes. The final revision, which returns a
+probe hit's line on the forwarding bus, is specified, modelled, patched onto
+the base sources (`eco/final/`) and laid out at every level (run 019), but
+has no whole sign-off run yet, and release 1.0 is not made.
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of run 014
-(`runs/014_closure.rst`, which names the commit of each run, with the
-figures in `runs/signoff.csv`). Own-check and flow figures name their run.
-The CI dry run of commit 1e442c2 passed (16 passed, 0 failed); later commits
-change only the run records, the pictures and the documents.
+Base revision figures come from run 020, the final revision's from run 019
+(flow figures and the sign-off command's partial runs). Commits after
+00e2f5c leave the base revision's RTL, bench and layouts as they were (the
+port-buffer change of commit 761df08 leaves every base database byte for
+byte the same). The CI dry run of commit c7c3e16 passed (17 passed, 0
+failed).
 
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | Limit | Base revision (run 020) | Final revision (run 019) |
 |---|---|---|---|
-| core clock 888 ps, SS, 5% OCV, 3% setup uncertainty | setup slack >= 0 | bank +29.8 ps, codec +24.3 ps, top +16.1 ps | sign-off, run 014 |
-| hold at SS and FF, both modes | hold slack >= 0 | bank +9.6 ps, codec +5.6 ps, top +6.7 ps | sign-off, run 014 |
-| flat timing over the hierarchy, SS and FF | slack >= 0 | setup +12.4 ps at SS, hold +21.3 ps at SS and +6.2 ps at FF, in both modes | own check, run 014 |
-| block cycles at 2:1, 16 lanes | 4.0 | 4.000 | bench, run 014 |
-| block cycles, raw | 8.0 | 8.000 | bench, run 014 |
-| block cycles at 2:1 beyond 1 MB | 4 x 65/64 over dirty rows | 4.062 | sign-off bench check, commit 91f19c1 |
-| write to byte-valid SRAM | at most 7 cycles | 5, RTL assertions in every run | specification, Write bound |
-| planned cells | about 110,000 | 109,926 flat at synthesis | run 001 |
-| starting utilization, bank and codec | 50% | 49.90% and 49.80% | own check, run 014 |
-| channels between partitions | at most 12 um | 11.862 um and 12.000 um | own check, run 014 |
-| SLVT share | at most 35% of cells | 4.35% flat (bank 4.10%, codec 5.99%, top 3.22%) | own check, run 014 |
-| free third of partition M6 | a third of the tracks free | bank 320 of 937 tracks, codec 689 of 2,017 | own check, run 014 |
-| routing layers | partitions M1 to M6, top M1 to M7 | met at every level | own check, run 014 |
-| static IR drop | top 2%, partitions 1% | bank 0.59%, codec 0.46%, top 1.32% and 1.58% with the partitions' power | sign-off, run 014 |
-| global route of the top | no overflow | 0; with the final revision's spine demand modelled, 1 track on one M4 gcell edge | run 014 |
-| coverage, lines / branches | 90% / 90% | bank 100% / 100%, codec 98.7% / 98.5%, top 99.6% / 98.9% | sign-off, run 014 |
-| mutants caught, all / control | 85% / 70% | bank 26 of 30 / 17 of 20; codec 27 of 30 / 18 of 20; top 26 of 30 / 19 of 20 | sign-off, run 014 |
-| DRC | none beyond a stock block's | 0 judged markers at every level | sign-off, run 014 |
-| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS, top PASS | run 014 |
+| core clock 888 ps, SS, 5% OCV, 3% setup uncertainty | setup slack >= 0 | bank +33.2 ps, codec +24.3 ps, top +12.3 ps | bank +34.7 ps, top +18.3 ps (sign-off, partial); codec as base |
+| hold at SS and FF, both modes | hold slack >= 0 | bank +11.9 ps, codec +5.6 ps, top +10.0 ps | bank +11.3 ps, top +8.9 ps (sign-off, partial) |
+| flat timing over the hierarchy | slack >= 0 | setup +12.4 ps at SS, hold +6.2 ps at FF | setup +12.3 ps at SS, hold +6.2 ps at FF |
+| forwarding response out | 355 ps | tied low | setup +48.8 ps at SS (flow's timing) |
+| block cycles at 2:1, 16 lanes | 4.0 | 4.000 | 4.000 (final bench) |
+| block cycles, raw | 8.0 | 8.000 | 8.000 (final bench) |
+| block cycles at 2:1 beyond 1 MB, dirty rows | 4 x 65/64 | 4.062 | 4.062 (final bench) |
+| write to byte-valid SRAM | at most 7 cycles | 5, RTL assertions in every run | 5 (final bench) |
+| die area, every level | 7,092 / 16,643 / 83,286 um2 | met (goals) | same outlines (frozen check, bank and top) |
+| starting utilization, bank / codec | base 50% / 50%, final 54% / 51% | 50.07% / 49.80% | 51.24% / 49.80%, both missed (run 019) |
+| channels between partitions | at most 12 um | 11.862 um and 12.000 um | the same |
+| SLVT share | at most 35% of cells | 4.21% flat | 3.97% flat |
+| free third of partition M6 | a third of the tracks free | bank 320 of 937, codec 689 of 2,017 | bank 320 of 937 |
+| static IR drop | top 2%, partitions 1% | bank 0.59%, codec 0.45%, top 1.32% / 1.59% | not run |
+| global route of the top | no overflow | 0 | 0 with the final netlist (R9 closed) |
+| coverage, lines / branches | 90% / 90% | bank 100 / 100, codec 98.7 / 98.5, top 99.6 / 98.9 | not run |
+| mutants caught, all / control | 85% / 70% | bank 26/30, 16/20; codec 28/30, 18/20; top 27/30, 19/20 | not run |
+| DRC | none beyond a stock block's | 0 judged markers at every level | not run |
+| top clock skew, specification | at most 60 ps at SS | 75.9 ps (own clock report), missed | 103.6 ps, missed |
+| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS, top FAIL (gatesim) | none yet |
 
 ## Status
 
-Closed in this revision:
+Closed:
 
-- every level routed to GDS with its abstract and timing views, and a whole sign-off run of each level that ends SIGNOFF PASS (run 014)
-- the misses of run 012, each with the change that its report called for (runs/014_closure.rst): the bank's drop (M2 rails), the top's setup (port budgets read after parasitics, the W buffer's and the fill path's enables off the codec's valids, setup repair to 20 ps), the top's drop (an M7 grid on each partition's centre line, a denser M8 and M9 mesh), the V1.S.3 markers (M2 rails) and the reset synchronizers' bypass
-- the second review's five cases (doc/design_review.rst, Second review), each with its check in a bench run
-- the 7-cycle write bound, asserted in the RTL of the bank and the top in every bench run
-- the project's own checks (doc/own_checks.rst, doc/simulation_checks.rst): utilization, SLVT share, channels, the free M6 band, routing layers, clock latency and skew, flat timing, the scan shift through every chain and the four-state simulation, each seen to fail once; `make signoff` runs them after the three sign-off runs
-- coverage at every level above 98%, and mutants at their bars at every level
-- R5 (shift hold at FF), R10 (starting utilization) and R11 (bank drop) have their runs; R9's run is on record with one track of overflow in the modelled final demand
+- the base revision's clean `make signoff` (run 020), with every level routed to GDS, bank and codec PASS, and every own check passing
+- the fill of full blocks: the in-stop eviction no longer takes the block being written (runs/016_fill_diagnosis.rst), with a port-level check that no block written as four full lines is ever filled
+- the metadata write-back that could reach memory ahead of a block's sectors (runs/018_metadata_order.rst)
+- a core without configuration asks for one, so the shortest `rst_n` pulse in test mode no longer leaves it disabled; power-up in both orders, the shortest pulse of each reset and resets in test mode are in the bench (doc/simulation_checks.rst)
+- the long 2:1 stream on dirty rows measures 4.062 against 4 x 65/64
+- surviving mutants: new checks or equivalence arguments for the survivors of run 014 (runs/015_mutant_tests.rst), and checks for the two that the in-stop change exposed
+- the top's clock tree studied and a floorplan trunk tried, then taken out because its regions drift apart between SS and FF (runs/017_top_clock_tree.rst)
+- the final revision's specification, review findings F1 to F5, reference model, forwarding protocol model, RTL and bench patches, and first layouts at every level; R9 closed by the final netlist's global route (run 019)
+- `make handoff` and the integration notes (doc/integration.rst)
 
 Open:
 
-- commit f406186 changes the top's RTL: the core keeps a flag of its own until it holds a configuration, so that an `rst_n` pulse that the fabric side misses in `test_mode` still gets a configuration sent (specification.rst, AXI4 master and registers). The top's netlists, layout and whole sign-off run (run 014) are of the RTL before it and must be made again
-- of the mutants that survive the whole runs' draws (runs/014_closure.rst, Surviving mutants), run 015 catches two with new bench checks and argues the others to be equivalent at the top's ports, and the `test_mode` part of the core_reset run catches the reset bypass's test term; a bit of the PROBES counter above 2^16 stays, since it needs 786,552 cycles of probes and would take the bench check over its 40 s; a few white-box checks of the bench run only in the simulator, since the sign-off bench may not reach inside the design
-- the final revision (forwarding bus) has its specification, review findings F1 to F5, reference model, forwarding protocol model, RTL and bench patches (`eco/final/`), but no whole sign-off run yet
-- the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; the grid is built for that model, and a partition's real current, spread over its pins, is not analysed
-- the top's clock tree is 505 to 564 ps deep at SS; the input ports' paths into the 512-bit slots have the least setup slack (+16.1 ps in the whole run)
+- the top's gate-level simulation fails two runs at the first CTRL read after a power-up or fabric reset in their new parts (`signoff/pending`, run 020); the cause is not found yet
+- the top's clock skew (75.9 ps base, 103.6 ps final) misses the specification's 60 ps target; its depth is bound by the codec's own 356 ps tree
+- surviving mutants of run 020 that no check or argument covers yet: bank #19 and control #96 (queue tail and requeue in cwa_bank_stream.sv), and a PROBES counter bit above 2^16 at the top, which needs 786,552 cycles of probes
+- the final revision: no whole sign-off run at any level; its bank and codec miss their starting utilization targets (51.24% and 49.80% against 54% and 51%) because the drop adds less logic there than planned; cases fwd_empty_strobe and fwd_newer_copy of F1 and F2 are not in its bench yet; `make signoff` builds only the base revision
+- release 1.0 is not made
+- the top's drop counts each partition's current where sign-off draws it, at the partition's centre line; a partition's real current, spread over its pins, is not analysed
 
 ## Layout of the repository
 
@@ -107,6 +114,8 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make top-congestion` | global routes of the placed top, with and without the final revision's spine demand |
 | `make model` | the three Murphi protocol models, the final revision's forwarding model first (outside CI) |
 | `make final-sources` | the final revision's sources in `build/final/`: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/final/` applied |
+| `make final-bench` | the final revision's twelve bench runs on its patched sources |
+| `make final-layouts`, `make final-own-checks` | every level of the final revision laid out in `build/final/` with the base flow and outlines, and its own checks against the final targets |
 
 Each level's synthesis and layout run at a pinned thread count (bank 4,
 codec 8, top 8), since their results repeat exactly only at the same count.
