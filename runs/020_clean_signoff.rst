@@ -11,8 +11,8 @@ simulation of every level.
 
 The bank and the codec end SIGNOFF PASS. The top ends SIGNOFF FAIL on one
 check, its gate-level simulation (20 of 24 items), and passes the other 27.
-Every own check and simulation check passes. The miss is listed in
-``signoff/pending`` as the next work. The lock check reads N/A in this run,
+Every own check and simulation check passes. The miss was listed in
+``signoff/pending``, then traced to the bench and mended (last section). The lock check reads N/A in this run,
 since the clone stood outside the folder that holds the locked limits;
 ``signoff lock`` in the working tree reads LOCK PASS on the same files.
 
@@ -107,15 +107,39 @@ The top's gate-level simulation
 
 Both runs fail in the parts that the bench gained for power-up in both
 orders, the shortest reset pulses and resets in test mode, at the first CTRL
-read after the reset. The netlist returns 0x00000000, and after a 5 ns
+read after the reset. The netlist returned 0x00000000, and after a 5 ns
 ``hresetn`` pulse in mode func 0x00000400, which is the reset value of
 TIMEOUT, where the RTL returns 0x00000001 (ENABLE). The other ten runs pass
 on both netlists from every start, and the same run's rtl and equiv checks
-pass on the routed netlist. The cause is not known yet; the read may meet a
-difference of one edge between the RTL and the netlist at the register
-block's first access after reset, which the bench takes at the earliest edge
-that the interface allows. It is listed in ``signoff/pending`` with its
-figure.
+pass on the routed netlist.
+
+The sign-off command's Verilator bench, rebuilt with the same command and a
+trace, repeats the four errors at the same cycles. In the 5 ns pulse case,
+``fabric_rst_n`` rises at 18,129.050 ns in the netlist and in the RTL
+alike, and the bench drives the CTRL address at the falling edge of
+18,130.300 ns for the address phase at 18,131.550 ns, one cycle after the
+reset ends, as the interface allows. In the netlist the address decode nets
+keep their values for the previous address (0x08, TIMEOUT) while all their
+inputs already read 0, so ``ahb_rdata`` loads 0x400. Each gate of the read
+data's cone, evaluated from its traced inputs, gives the right value, so the
+netlist is right and the simulation has not settled. Verilator evaluates the
+netlist's decode when the falling edge of ``hclk`` or the bus master's
+request queue wakes it, and the CTRL read of these parts, made through the
+bench's register server since commit ac80bbe, writes the address some
+wake-ups later in the same time step, after that evaluation. Every other
+register read waits for the edge inside the bus master and passes.
+
+The bus master now drives an aligned access 10 ps after the falling edge
+(``tb/cwa_ahb_master.sv``), which leaves the address phase at the same
+rising edge. With it all twelve runs pass in the simulator and in the
+sign-off bench check at every level, and ``signoff run
+signoff/cwa_top.toml --only gatesim`` on the same netlists passes (below).
+The whole runs of this record were made before that change::
+
+    PASS  gatesim      24 of 25 items passed, 319 s
+        fail pending/*: nothing fails under the pending row cwa_top:gatesim: remove the row
+
+The row was then removed from ``signoff/pending``.
 
 Not run or not judged
 ---------------------

@@ -14,9 +14,12 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 The base revision is closed by one clean `make signoff` on a fresh clone of
 commit 00e2f5c (run 020, `runs/020_clean_signoff.rst`, figures in
 `runs/signoff.csv`). The bank and the codec end SIGNOFF PASS. The top passes
-27 of its checks and fails one, its gate-level simulation (20 of 24 items),
-which stands in `signoff/pending` as the next work, so the base revision is
-not signed off. Every own check passes. The final revision, which returns a
+27 of its checks and fails one, its gate-level simulation (20 of 24 items).
+That miss was traced to the testbench's bus master, which drove an address
+in the same time step as an edge in a way that the netlist's simulation did
+not settle on. With the bench mended, a partial run of the top's gate-level
+simulation passes 24 of 24, but no whole run of the top has been made since,
+so the base revision is not signed off yet. Every own check passes. The final revision, which returns a
 probe hit's line on the forwarding bus, is specified, modelled, patched onto
 the base sources (`eco/final/`) and laid out at every level (run 019), but
 has no whole sign-off run yet, and release 1.0 is not made.
@@ -51,7 +54,7 @@ failed).
 | mutants caught, all / control | 85% / 70% | bank 26/30, 16/20; codec 28/30, 18/20; top 27/30, 19/20 | not run |
 | DRC | none beyond a stock block's | 0 judged markers at every level | not run |
 | top clock skew, specification | at most 60 ps at SS | 75.9 ps (own clock report), missed | 103.6 ps, missed |
-| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS, top FAIL (gatesim) | none yet |
+| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS, top FAIL (gatesim, 20 of 24; 24 of 24 in a partial run after the bench fix) | none yet |
 
 ## Status
 
@@ -69,7 +72,7 @@ Closed:
 
 Open:
 
-- the top's gate-level simulation fails two runs at the first CTRL read after a power-up or fabric reset in their new parts (`signoff/pending`, run 020); the cause is not found yet
+- a whole sign-off run of the top, and for the bench change of all three levels, after the bus master's fix that made the top's gate-level simulation pass (run 020, last section)
 - the top's clock skew (75.9 ps base, 103.6 ps final) misses the specification's 60 ps target; its depth is bound by the codec's own 356 ps tree
 - surviving mutants of run 020 that no check or argument covers yet: bank #19 and control #96 (queue tail and requeue in cwa_bank_stream.sv), and a PROBES counter bit above 2^16 at the top, which needs 786,552 cycles of probes
 - the final revision: no whole sign-off run at any level; its bank and codec miss their starting utilization targets (51.24% and 49.80% against 54% and 51%) because the drop adds less logic there than planned; cases fwd_empty_strobe and fwd_newer_copy of F1 and F2 are not in its bench yet; `make signoff` builds only the base revision
