@@ -12,7 +12,9 @@ simulation of every level.
 The bank and the codec end SIGNOFF PASS. The top ends SIGNOFF FAIL on one
 check, its gate-level simulation (20 of 24 items), and passes the other 27.
 Every own check and simulation check passes. The miss was listed in
-``signoff/pending``, then traced to the bench and mended (last section). The lock check reads N/A in this run,
+``signoff/pending``, then traced to the bench and mended, and the top's
+whole run on the mended bench, in the same clone pulled to commit 4266b31
+with the same layouts, ends SIGNOFF PASS (last section). The lock check reads N/A in this run,
 since the clone stood outside the folder that holds the locked limits;
 ``signoff lock`` in the working tree reads LOCK PASS on the same files.
 
@@ -148,3 +150,26 @@ Not run or not judged
 - Antenna rules, which the kit does not have.
 - The final revision, which ``make signoff`` does not build yet (run 019
   holds its first layouts and partial runs).
+
+The top's whole run after the bench fix
+---------------------------------------
+
+The clone was pulled to commit 4266b31, which changes the bench's bus master,
+removes the pending row and adds the port-buffer step of commit 761df08 to
+the placement stages. ``make signoff-top`` reran the three placement stages,
+whose databases came out unchanged, so every later stage and the GDS of
+every level stayed as built. The top's whole run started at 19:24:11 UTC and
+ended at 20:12:58 UTC::
+
+    PASS  gatesim      24 of 24 items passed, 1559 s
+    PASS  mutants      2 of 2 items passed, 2758 s
+    PASS  drc          3 of 3 items passed, 2902 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS cwa_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the table above (setup +12.3 ps, hold +10.0 ps
+at FF, drop 1.32% and 1.59%, coverage 99.56% and 98.89%, mutants 27 of 30
+and 19 of 20). The levels check took the bank's and the codec's whole runs
+of this record, which ran with the bench before 4266b31. Their bench checks
+pass with it in partial runs (``--only bench``, 15 of 15 each).
+

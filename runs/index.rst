@@ -236,7 +236,8 @@ Areas are standard-cell areas without fill.
    * - ``020_clean_signoff.rst``
      - 00e2f5c
      - ``cwa_top``
-     - clean make signoff, whole run, FAIL on gatesim only
+     - clean make signoff, whole run, FAIL on gatesim only; PASS after the
+       bench fix at 4266b31
      - +12.3
      - 0
      - +10.0 (FF)

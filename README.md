@@ -11,27 +11,28 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
-The base revision is closed by one clean `make signoff` on a fresh clone of
-commit 00e2f5c (run 020, `runs/020_clean_signoff.rst`, figures in
-`runs/signoff.csv`). The bank and the codec end SIGNOFF PASS. The top passes
-27 of its checks and fails one, its gate-level simulation (20 of 24 items).
-That miss was traced to the testbench's bus master, which drove an address
-in the same time step as an edge in a way that the netlist's simulation did
-not settle on. With the bench mended, a partial run of the top's gate-level
-simulation passes 24 of 24, but no whole run of the top has been made since,
-so the base revision is not signed off yet. Every own check passes. The final revision, which returns a
-probe hit's line on the forwarding bus, is specified, modelled, patched onto
-the base sources (`eco/final/`) and laid out at every level (run 019), but
-has no whole sign-off run yet, and release 1.0 is not made.
+The base revision is signed off. One clean `make signoff` on a fresh clone
+of commit 00e2f5c (run 020, `runs/020_clean_signoff.rst`, figures in
+`runs/signoff.csv`) ended SIGNOFF PASS on the bank and the codec, every own
+check passed, and the top failed only its gate-level simulation (20 of 24
+items). That miss came from the testbench's bus master, which drove an
+address in the same time step as an edge in a way that the netlist's
+simulation did not settle on. With the bench mended (commit 4266b31), the
+top's whole run on the same layouts ends SIGNOFF PASS (28 passed). The final
+revision, which returns a probe hit's line on the forwarding bus, is
+specified, modelled, patched onto the base sources (`eco/final/`) and laid
+out at every level (run 019), but has no whole sign-off run yet, and release
+1.0 is not made.
 
 ## Targets and results
 
 Base revision figures come from run 020, the final revision's from run 019
 (flow figures and the sign-off command's partial runs). Commits after
-00e2f5c leave the base revision's RTL, bench and layouts as they were (the
+00e2f5c leave the base revision's RTL and layouts as they were (the
 port-buffer change of commit 761df08 leaves every base database byte for
-byte the same). The CI dry run of commit c7c3e16 passed (17 passed, 0
-failed).
+byte the same) and change the bench only in commit 4266b31. The CI dry run
+of commit 4266b31 passed (17 passed, 0 failed); later commits change only
+records and documents.
 
 | Target (specification) | Limit | Base revision (run 020) | Final revision (run 019) |
 |---|---|---|---|
@@ -54,13 +55,13 @@ failed).
 | mutants caught, all / control | 85% / 70% | bank 26/30, 16/20; codec 28/30, 18/20; top 27/30, 19/20 | not run |
 | DRC | none beyond a stock block's | 0 judged markers at every level | not run |
 | top clock skew, specification | at most 60 ps at SS | 75.9 ps (own clock report), missed | 103.6 ps, missed |
-| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS, top FAIL (gatesim, 20 of 24; 24 of 24 in a partial run after the bench fix) | none yet |
+| whole sign-off run | SIGNOFF PASS | bank PASS, codec PASS (00e2f5c); top PASS (4266b31, after FAIL on gatesim at 00e2f5c) | none yet |
 
 ## Status
 
 Closed:
 
-- the base revision's clean `make signoff` (run 020), with every level routed to GDS, bank and codec PASS, and every own check passing
+- the base revision's clean `make signoff` (run 020): every level routed to GDS, every level's whole run SIGNOFF PASS (the top's after the bench fix), every own check passing
 - the fill of full blocks: the in-stop eviction no longer takes the block being written (runs/016_fill_diagnosis.rst), with a port-level check that no block written as four full lines is ever filled
 - the metadata write-back that could reach memory ahead of a block's sectors (runs/018_metadata_order.rst)
 - a core without configuration asks for one, so the shortest `rst_n` pulse in test mode no longer leaves it disabled; power-up in both orders, the shortest pulse of each reset and resets in test mode are in the bench (doc/simulation_checks.rst)
@@ -72,7 +73,7 @@ Closed:
 
 Open:
 
-- a whole sign-off run of the top, and for the bench change of all three levels, after the bus master's fix that made the top's gate-level simulation pass (run 020, last section)
+- the bank's and the codec's whole runs predate the bus master's 10 ps change of commit 4266b31, which their partial bench runs pass
 - the top's clock skew (75.9 ps base, 103.6 ps final) misses the specification's 60 ps target; its depth is bound by the codec's own 356 ps tree
 - surviving mutants of run 020 that no check or argument covers yet: bank #19 and control #96 (queue tail and requeue in cwa_bank_stream.sv), and a PROBES counter bit above 2^16 at the top, which needs 786,552 cycles of probes
 - the final revision: no whole sign-off run at any level; its bank and codec miss their starting utilization targets (51.24% and 49.80% against 54% and 51%) because the drop adds less logic there than planned; cases fwd_empty_strobe and fwd_newer_copy of F1 and F2 are not in its bench yet; `make signoff` builds only the base revision
