@@ -1,4 +1,5 @@
 include = "signoff/cwa_bank.limits.toml"
+name = "cwa_bank-final"
 design = "designs/final/cwa_bank.json"
 
 [files]

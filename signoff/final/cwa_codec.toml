@@ -1,4 +1,5 @@
 include = "signoff/cwa_codec.limits.toml"
+name = "cwa_codec-final"
 design = "designs/final/cwa_codec.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = "signoff/cwa_top.limits.toml"
+name = "cwa_top-final"
 design = "designs/final/cwa_top.json"
 
 [files]
@@ -43,12 +44,14 @@ name = "cwa_bank"
 lef = "build/final/cwa_bank/cwa_bank.lef"
 gds = "build/final/cwa_bank/6_final.gds"
 lib = { slow = "build/final/cwa_bank/cwa_bank_ss.lib", typical = "build/final/cwa_bank/cwa_bank_tt.lib", fast = "build/final/cwa_bank/cwa_bank_ff.lib" }
+report = "build/signoff/cwa_bank-final/report.json"
 
 [[macro]]
 name = "cwa_codec"
 lef = "build/final/cwa_codec/cwa_codec.lef"
 gds = "build/final/cwa_codec/6_final.gds"
 lib = { slow = "build/final/cwa_codec/cwa_codec_ss.lib", typical = "build/final/cwa_codec/cwa_codec_tt.lib", fast = "build/final/cwa_codec/cwa_codec_ff.lib" }
+report = "build/signoff/cwa_codec-final/report.json"
 
 # the tester's scan ports, budgeted against the shift clock's edge
 [[timing.port]]
