@@ -370,10 +370,13 @@ Status
 ~~~~~~
 
 The final revision's bench (``make final-bench``) runs every case named
-above but two, and all twelve of its runs pass. fwd_empty_strobe (F1) and
-fwd_newer_copy (F2) come from the forwarding model's findings FM1 and FM4,
-which were made after the bench was written, and neither is in the bench
-yet, so F1 and F2 stay open on them. F3 and F5 are covered by their passing
-cases and the four-state simulation of the final RTL. For F4, the final bank
+above, and all twelve of its runs pass. fwd_empty_strobe (F1) and
+fwd_newer_copy (F2), from the forwarding model's findings FM1 and FM4, are in
+run probe. Each was seen to fail on a fault made in a scratch copy of the
+final RTL: fwd_empty_strobe when the written flag is set only by a write
+with a nonzero strobe, or when the forwarding read comes one edge later, and
+fwd_newer_copy when the retire also takes the entry that the later write
+opens. F1, F2, F3 and F5 are covered by their passing cases and the
+four-state simulation of the final RTL. For F4, the final bank
 starts at 51.24%, below the 54.6% that the finding feared, and the final
 top's global route has no overflow (runs/019_final_layouts.rst).
