@@ -5,7 +5,8 @@ Simulation checks
 Two short simulations check what the functional testbench does not: that
 every scan chain of the final netlists shifts, and that no control output of
 the top is unknown after reset. The cases of the functional testbench that
-concern resets and the long stream are listed last. Both run in the simulator through the
+concern resets, the long stream and the eviction queue are listed last.
+Both run in the simulator through the
 ``simulate`` macro of ``tools/tools.mk``, and their targets are in
 ``mk/sim_checks.mk``. Each target writes its report to
 ``build/<level>/checks/`` and fails when the report does not end in a pass.
@@ -156,12 +157,13 @@ Because the AND with ``core_rst_n`` hides the flop in reset, only a sample
 at every edge finds it.
 
 
-Reset and long-stream cases of the top testbench
-================================================
+Reset, long-stream and queue cases of the top testbench
+=======================================================
 
 The bench runs of ``tb/cwa_top_tb.sv`` (``designs/cwa_top.json``) hold the
-cases below. The reset cases are parts of two runs, and each part starts
-from both resets, like every run, and ends with the final image check. The checks at the ports
+cases below. The reset cases and the requeue case are parts of three runs,
+and each part starts from both resets, like every run, and ends with the
+final image check. The checks at the ports
 run in the simulator and in the sign-off bench. The checks marked
 white-box read the design through ``tb/cwa_top_taps.sv`` and run in the
 simulator only.
@@ -207,6 +209,16 @@ simulator only.
        left by blocks that time out instead of drain all
      - at least one metadata write-back for every 16 blocks of the stream,
        and ``block_cycles_2to1_long`` at most 64/L x 65/64
+   * - ``fill``, ``requeue``
+     - 72 rounds in bank 0 with TIMEOUT at 64. In each, a partial block
+       times out and is filled, and eight partial blocks written 28 to 45
+       cycles after it time out on consecutive cycles. The filled block has
+       a metadata row of its own and reads are answered at once, so its
+       fill line 3 always comes 41 cycles after its eviction decision
+     - every block of the part is written once after exactly one fill, and
+       BLOCKS and FILLS match; white-box, a requeue and an eviction
+       decision in one cycle at each of the 16 queue tails (32 in all, at
+       bench seeds 1 to 13)
 
 Each case was seen to fail on a copy of the RTL with one change. A reset
 synchronizer whose test term ignores ``test_mode`` held the design in reset
@@ -220,7 +232,13 @@ found. Before the core had its own flag, the ``test_mode`` pulse of
 ``short_pulse`` between two ``hclk`` edges left the core without a
 configuration, and no write was taken in 200 cycles. With drain all put
 back before the long stream, the workload run saw 9 write-backs for 4,232
-blocks and failed.
+blocks and failed. The requeue part failed on 32 copies of
+``cwa_bank_stream.sv``, two for each queue slot. In one, bit 1 of
+``tail_q`` was inverted in the slot's compare with ``tail_q + 1``. In the
+other, the slot took the second entry on a requeue without an eviction
+decision. Bank mutants #19 (slot 1) and #96 (slot 14) are two of them.
+Every copy wrote a block a second time before its first sector write was
+acknowledged, or left a victim in the bank until the watchdog.
 
 
 Final revision's testbench
