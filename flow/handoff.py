@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--signoff-run", required=True, type=Path)
+    parser.add_argument("--config", required=True, type=Path, help="the level's sign-off configuration")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
     level = arguments.level
@@ -135,7 +136,7 @@ def main():
     views.append((f"{level}.v", "6_final.v", "gate-level netlist", "", "", "6_final", "flow/final.tcl",
                   "the partitions as instances of cwa_bank and cwa_codec" if top else ""))
     for mode in MODES:
-        notes = [f"constraints/{level}.sdc read with SIGNOFF_MODE={mode}, as signoff/{level}.toml names it",
+        notes = [f"constraints/{level}.sdc read with SIGNOFF_MODE={mode}, as {arguments.config} names it",
                  "port budgets against the register nearest the mean clock arrival at SS", "times in ps, loads in fF"]
         if top:
             notes.append("the partitions by their SS timing views")

@@ -6,6 +6,8 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LEVELS ?= cwa_bank cwa_codec cwa_top
 SIGNOFF_RUNS ?= $(BUILD)/signoff
+SIGNOFF_CONFIGS ?= signoff
+SIGNOFF_SUFFIX ?=
 
 # the top's own abstract and timing views, made as the partitions' are, with the partitions by their views
 $(TOP)/abstract.sdc: $(TOP_SDC)
@@ -41,8 +43,8 @@ define handoff_level
 $(HANDOFF)/$(REVISION)/$(1)/manifest.tsv: $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/$(1).lef \
 	$(foreach corner,ss tt ff,$(2)/$(1)_$(corner).lib) $(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc \
 	flow/handoff.py FORCE
-	$(PYTHON) flow/handoff.py --level $(1) --revision $(REVISION) --results $(2) --signoff-run $(SIGNOFF_RUNS)/$(1) \
-		--out $$(@D)
+	$(PYTHON) flow/handoff.py --level $(1) --revision $(REVISION) --results $(2) --signoff-run $(SIGNOFF_RUNS)/$(1)$(SIGNOFF_SUFFIX) \
+		--config $(SIGNOFF_CONFIGS)/$(1).toml --out $$(@D)
 endef
 
 $(eval $(call handoff_level,cwa_bank,$(BANK)))
@@ -54,6 +56,7 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(REVISION)/$(level)
 handoff-base: handoff-views
 
 handoff-final: final-sources
-	$(FINAL_LAYOUT) HANDOFF=$(HANDOFF) SIGNOFF_RUNS=$(SIGNOFF_RUNS) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-views
+	$(FINAL_LAYOUT) HANDOFF=$(HANDOFF) SIGNOFF_RUNS=$(SIGNOFF_RUNS) SIGNOFF_CONFIGS=signoff/final SIGNOFF_SUFFIX=-final \
+		HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-views
 
 handoff: handoff-base handoff-final
