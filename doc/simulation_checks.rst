@@ -373,6 +373,19 @@ Directed cases
      - probe
      - the write of another block reaches the match stage 2 cycles before
        to 2 after the retire; mask 0 every time
+   * - ``fwd_empty_strobe``
+     - probe
+     - a write with a strobe of zeros to line 1, then a probe of line 1
+       and a write of it one cycle behind; mask 0 with the bank idle, and
+       with a stream started 2 to 9 cycles before the probe exactly mask 0
+       or the later write alone, the later write wherever it reached the
+       row before the read (forwarding model, FM1)
+   * - ``fwd_newer_copy``
+     - probe
+     - the block's only copy in flight, a write of it at the match stage in
+       the cycle of the retire, timeout 1; a hit with mask 0, answered while
+       the new copy's sector write is open, and the block exempt from the
+       memory check at that answer alone (forwarding model, FM4)
    * - ``fwd_reset_after_hit``
      - core_reset
      - the first reset edge one edge after the answer, at it and one edge
@@ -388,9 +401,8 @@ they are kept out of it.
 Results
 -------
 
-``make final-bench`` on the sources of ``eco/final/`` as carried over to
-the base revision with the fill, full-block, metadata-order, reset,
-long-stream and bank mutant checks:
+``make final-bench`` at commit 2fa3089, on the final sources with the
+requeue part of the fill run:
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +418,15 @@ long-stream and bank mutant checks:
        uncontended write 5 cycles
    * - ``+test=probe +seed=4``
      - pass
-     - 141 probes, 60 lines checked against the model, 36 directed cases
+     - 151 probes, 42 probe rows checked against the model, 46 directed
+       cases; ``fwd_empty_strobe`` found the later write ahead of the read
+       at 4 of its 8 stream offsets
    * - the ten other runs
      - pass
      - longest uncontended write 5 cycles in each
 
-``signoff run signoff/final/cwa_top.toml --only design,bench`` passes all
-twelve runs in Verilator in 7.3 s of simulation, 39.6 s with the build.
+``signoff run signoff/final/cwa_top.toml --only bench`` passes all twelve
+runs in Verilator, 46 s with the build (16 of 16 items).
 
 Each check was seen to fail on a copy of the final sources with one fault.
 
@@ -457,6 +471,11 @@ Each check was seen to fail on a copy of the final sources with one fault.
    * - bench timing offsets moved
      - read-slot offset search, eviction edges of ``fwd_hold_slow_meta``,
        answer edge of ``fwd_reset_after_hit``
+   * - written flag set only by a write with a nonzero strobe
+     - ``fwd_empty_strobe`` at stream offsets 2 to 5
+   * - retire also takes the entry that the later write opens
+     - ``fwd_newer_copy`` (mask all ones, or with the flag left clear the
+       new copy not in memory at the answer)
    * - entry 8 never decoded as the entry allocated last (bank mutant
        #23, written by hand)
      - no fill of a block written as four full lines, in the in-flight
