@@ -386,10 +386,28 @@ Directed cases
        the cycle of the retire, timeout 1; a hit with mask 0, answered while
        the new copy's sector write is open, and the block exempt from the
        memory check at that answer alone (forwarding model, FM4)
+   * - ``fwd_hold_every_entry``
+     - probe
+     - bank 0's probed block written behind 0 to 13 blocks of the bank, so
+       that it takes entry 0 to 13; up to 11 of them wait in flight with
+       their write responses held, and the rest are written just ahead of
+       it. Timeout 40 expiring 2 to 7 edges after the lookup; memory
+       decodes the block at ``fwd_valid`` and on each of the next 64
+       edges, and its eviction decision comes 65 to 72 edges after
+       ``fwd_valid`` (69 in each). With the taps, a lookup must find the
+       block open in each of entries 0 to 13
    * - ``fwd_reset_after_hit``
      - core_reset
      - the first reset edge one edge after the answer, at it and one edge
        before it; the bus is 0 from that edge
+
+Entries are allocated lowest first. A write is issued only while
+``in_stop`` is low, and the two writes already past the issue decision
+still reach the bank after it rises. A bank therefore allocates at most 14
+entries, and entries 14 and 15 are never taken, because the two reserve
+entries kept for repeater stages (protocol_models.rst, Pipeline model)
+cover stages that the spine does not have. ``fwd_hold_every_entry`` stops
+at entry 13 for that reason.
 
 The workload run probes blocks that its streams have just written, one
 probe at a time, over the whole raw stream and the first 44 blocks of each
@@ -401,8 +419,8 @@ they are kept out of it.
 Results
 -------
 
-``make final-bench`` at commit 2fa3089, on the final sources with the
-requeue part of the fill run:
+``make final-bench`` at commit 62f3e46, on the final sources with the
+requeue part of the fill run and ``fwd_hold_every_entry``:
 
 .. list-table::
    :header-rows: 1
@@ -418,15 +436,23 @@ requeue part of the fill run:
        uncontended write 5 cycles
    * - ``+test=probe +seed=4``
      - pass
-     - 151 probes, 42 probe rows checked against the model, 46 directed
+     - 165 probes, 40 probe rows checked against the model, 60 directed
        cases; ``fwd_empty_strobe`` found the later write ahead of the read
-       at 4 of its 8 stream offsets
+       at 4 of its 8 stream offsets, ``fwd_hold_every_entry`` reached 14
+       of 16 entries. 43,504 cycles against 38,498 before the case
    * - the ten other runs
      - pass
      - longest uncontended write 5 cycles in each
 
 ``signoff run signoff/final/cwa_top.toml --only bench`` passes all twelve
-runs in Verilator, 46 s with the build (16 of 16 items).
+runs in Verilator, 42 s with the build (16 of 16 items). The probe run alone
+takes about 1 s in each simulator. ``signoff run
+signoff/final/cwa_bank.toml --only mutants`` at commit 63bf37d catches 28 of
+the 30 bank mutants over all modules and 19 of the 20 in control logic (2
+more proved equivalent in each), and mutant #8 is caught by the probe run.
+The two survivors over all modules, bit 15 of the next free entry's search
+and the age bit of entries 0 and 14, both touch entries that are never
+allocated.
 
 Each check was seen to fail on a copy of the final sources with one fault.
 
@@ -480,6 +506,15 @@ Each check was seen to fail on a copy of the final sources with one fault.
        #23, written by hand)
      - no fill of a block written as four full lines, in the in-flight
        run (the block taken last into entry 8 is filled)
+   * - hold flag of entry 11 never set (bank mutant #8, written by hand)
+     - eviction hold in ``fwd_hold_every_entry`` with 11 blocks ahead (the
+       sector write 12 edges after ``fwd_valid``), and with the taps its
+       eviction decision 4 edges before ``fwd_valid``. The same fault on
+       each of entries 0 to 13 failed the case at that entry, and on entry
+       14 or 15 passed the whole run
+   * - entry reserve of 5
+     - entry reach of ``fwd_hold_every_entry``, which found the block in
+       entries 1 to 3 instead of 11 to 13
 
 The four-state simulation (``make four-state-sim`` with ``FOUR_STATE_RTL``
 set to the final sources) passes on the final RTL and reported
