@@ -73,6 +73,14 @@ Checks
        modes at SS and FF.
      - Sinter-CWA requirements, Targets
      - ``flow/flat_timing.tcl``, ``build/flat/flat_timing_<mode>_<corner>.txt``
+   * - Unchanged codec
+     - The final revision's codec must equal the base revision's byte for
+       byte in its synthesised netlist, final DEF, final netlist and
+       parasitics. It stands in for the sign-off command's frozen check,
+       which rejects a start equal to the final layout.
+     - Sinter-CWA specification, Final RTL drop
+     - ``checks/unchanged.py``, ``build/final/cwa_codec/checks/unchanged.txt``
+       (``make final-codec-unchanged``)
 
 
 Rules in detail

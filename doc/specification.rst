@@ -1562,6 +1562,8 @@ about 8% logic, mostly in the banks and the return path, which the final
 utilization targets allow for. The drop is built from the frozen base
 database with its RTL change applied as a patch (``eco/final/``), and
 ``make final-sources`` assembles the patched sources in ``build/final/``.
+The patch leaves the codec's RTL as it is, so the final revision's codec is
+the base revision's, and its rebuilt layout is the same byte for byte.
 
 Everything in this section applies to the final revision only. Elsewhere
 this document describes the base revision, whose Probe and Eviction sections

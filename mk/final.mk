@@ -92,3 +92,14 @@ final-layouts: final-sources
 
 final-own-checks: final-layouts
 	$(FINAL_LAYOUT) own-checks
+
+# the final revision leaves the codec as it is, so its rebuilt layout must equal the base revision's
+FINAL_UNCHANGED = $(REVISION_FINAL)/cwa_codec/checks/unchanged.txt
+
+.PHONY: final-codec-unchanged
+
+final-codec-unchanged: $(FINAL_UNCHANGED)
+
+$(FINAL_UNCHANGED): $(REVISION_FINAL)/cwa_codec/6_final.def $(CODEC)/6_final.def checks/unchanged.py
+	$(call own_check,$@,checks/unchanged.py --base $(CODEC) --final $(REVISION_FINAL)/cwa_codec \
+		1_synth.v 6_final.def 6_final.v 6_final.spef)

@@ -35,8 +35,8 @@ signoff-final-codec: final-codec-gds
 signoff-final-top: final-top-gds
 	$(call signoff_level,final/cwa_top,cwa_top-final)
 
-# own checks of one level: utilization, Vt share, layers, bands or channels, clock and scan shift, and at the top
-# flat timing and the four-state simulation
+# own checks of one level: utilization, Vt share, layers, bands or channels, clock and scan shift, at the top flat
+# timing and the four-state simulation, and for the final codec its identity with the base codec
 OWN_CHECKS_cwa_bank = bank-own-checks
 OWN_CHECKS_cwa_codec = codec-own-checks
 OWN_CHECKS_cwa_top = top-own-checks flat-checks four-state-sim
@@ -58,7 +58,8 @@ signoff: layouts final-layouts
 	  if [ $$revision = base ]; then \
 	    $(MAKE) --no-print-directory -k $$checks && $(MAKE) --no-print-directory scan-shift-sim LEVEL=$$level; \
 	  else \
-	    $(FINAL_LAYOUT) -k $$checks && $(FINAL_LAYOUT) scan-shift-sim LEVEL=$$level; \
+	    $(FINAL_LAYOUT) -k $$checks && $(FINAL_LAYOUT) scan-shift-sim LEVEL=$$level && \
+	      { [ $$level != cwa_codec ] || $(MAKE) --no-print-directory final-codec-unchanged; }; \
 	  fi && result="own checks PASS" || { result="own checks FAIL"; failed=1; }; \
 	  printf '%-6s %-10s %-14s %s\n' $$revision $$level "$$verdict" "$$result" >> $(BUILD)/signoff/verdicts.txt; \
 	done; \

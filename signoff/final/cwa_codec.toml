@@ -7,11 +7,8 @@ synth = "build/final/cwa_codec/1_synth.v"
 def = "build/final/cwa_codec/6_final.def"
 gds = "build/final/cwa_codec/6_final.gds"
 
-# the final revision keeps the base revision's outline, ports and pins
-[frozen]
-start = "build/cwa_codec/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the final revision is laid out anew in the base revision's outline, with its pins, pin order and ports unchanged"
+# The final revision leaves the codec unchanged, and its rebuilt layout equals the base revision's byte for byte, which
+# make final-codec-unchanged checks. A [frozen] table would compare the layout with itself, which the command rejects.
 
 [[mode]]
 name = "func"
