@@ -15,6 +15,22 @@ cwa_bank,setup_slack_ns,0.033243
 cwa_bank,synth_cells,13394
 cwa_bank,timed_endpoints,21252
 cwa_bank,wire_length_um,140918
+cwa_bank-final,bench_block_cycles_2to1,4
+cwa_bank-final,bench_block_cycles_2to1_long,4.062
+cwa_bank-final,bench_block_cycles_raw,8
+cwa_bank-final,bench_codec_lanes,16
+cwa_bank-final,cell_area_um2,2762.3
+cwa_bank-final,core_area_um2,6900.39
+cwa_bank-final,die_area_um2,7091.74
+cwa_bank-final,excepted_endpoints,0
+cwa_bank-final,exceptions,4
+cwa_bank-final,hold_slack_ns,0.011252
+cwa_bank-final,period_ns,0.888
+cwa_bank-final,power_mw,86.7131
+cwa_bank-final,setup_slack_ns,0.034738
+cwa_bank-final,synth_cells,13704
+cwa_bank-final,timed_endpoints,22480
+cwa_bank-final,wire_length_um,134375
 cwa_codec,bench_block_cycles_2to1,4
 cwa_codec,bench_block_cycles_2to1_long,4.062
 cwa_codec,bench_block_cycles_raw,8
@@ -31,6 +47,22 @@ cwa_codec,setup_slack_ns,0.024263
 cwa_codec,synth_cells,45768
 cwa_codec,timed_endpoints,60046
 cwa_codec,wire_length_um,439499
+cwa_codec-final,bench_block_cycles_2to1,4
+cwa_codec-final,bench_block_cycles_2to1_long,4.062
+cwa_codec-final,bench_block_cycles_raw,8
+cwa_codec-final,bench_codec_lanes,16
+cwa_codec-final,cell_area_um2,8953.4
+cwa_codec-final,core_area_um2,16365.1
+cwa_codec-final,die_area_um2,16642.5
+cwa_codec-final,excepted_endpoints,0
+cwa_codec-final,exceptions,4
+cwa_codec-final,hold_slack_ns,0.005555
+cwa_codec-final,period_ns,0.888
+cwa_codec-final,power_mw,13.6859
+cwa_codec-final,setup_slack_ns,0.024263
+cwa_codec-final,synth_cells,45768
+cwa_codec-final,timed_endpoints,60046
+cwa_codec-final,wire_length_um,439499
 cwa_top,bench_block_cycles_2to1,4
 cwa_top,bench_block_cycles_2to1_long,4.062
 cwa_top,bench_block_cycles_raw,8
@@ -49,3 +81,21 @@ cwa_top,setup_slack_ns,0.012314
 cwa_top,synth_cells,31686
 cwa_top,timed_endpoints,58303
 cwa_top,wire_length_um,1.06208e+06
+cwa_top-final,bench_block_cycles_2to1,4
+cwa_top-final,bench_block_cycles_2to1_long,4.062
+cwa_top-final,bench_block_cycles_raw,8
+cwa_top-final,bench_codec_lanes,16
+cwa_top-final,block_cycles_2to1_at_16_lanes,4
+cwa_top-final,cell_area_um2,10404.3
+cwa_top-final,core_area_um2,80660.1
+cwa_top-final,die_area_um2,83285.9
+cwa_top-final,excepted_endpoints,11369
+cwa_top-final,exceptions,12
+cwa_top-final,hold_slack_ns,0.00891
+cwa_top-final,max_delays_ns,0.888
+cwa_top-final,period_ns,0.888
+cwa_top-final,power_mw,401.533
+cwa_top-final,setup_slack_ns,0.018307
+cwa_top-final,synth_cells,37634
+cwa_top-final,timed_endpoints,65815
+cwa_top-final,wire_length_um,1.26815e+06
