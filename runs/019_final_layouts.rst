@@ -112,6 +112,10 @@ Flat timing over the final hierarchy (``flat-checks``): setup +12.3 ps at SS,
 hold +23.0 ps at SS and +6.2 ps at FF, in both modes. SLVT is 3.97% of
 198,383 cells flat.
 
+These flat figures were made before the port-buffer change rebuilt the final
+top, and were not made again then. On the rebuilt top, which later runs sign
+off, flat setup slack is +6.9 ps at SS and SLVT is 3.86% flat (run 021).
+
 The top's clock tree is deeper than the base's: its registers' latency at SS
 runs from 643.8 to 747.4 ps (mean 695.6 ps, skew 103.6 ps), against a target
 of at most 60 ps of skew (specification, Clock tree). The drop's 1,728 new

@@ -4,7 +4,7 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Runs 012 and 014 hold
+on extracted ones). These slack figures are the flow's. Runs 012, 014, 020 and 021 hold
 the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
@@ -244,6 +244,66 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 8,903 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_bank``
+     - release run (whole, ``--release``), PASS
+     - +33.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 2,718 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_codec``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_top``
+     - release run (whole, ``--release``), PASS
+     - +12.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,903 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_bank-final``
+     - release run (whole, ``--release``), PASS
+     - +34.7
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,762 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_codec-final``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``021_release.rst``
+     - 73dad7d
+     - ``cwa_top-final``
+     - release run (whole, ``--release``), PASS
+     - +18.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 10,404 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
