@@ -62,10 +62,10 @@ branch whose files equal the tracked inputs that the run lists.
 
 The platform has one set of extraction rules, so the SS, TT and FF
 parasitics of a level are one extraction, and the three files are equal.
-The base revision's ``cwa_bank`` and ``cwa_codec`` take theirs from the
-whole sign-off runs of run 014, which read the same layouts. The top's whole
-run of run 014 read an earlier layout, so the top's files come from the
-final stage, as do those of the final revision, which has no sign-off run.
+Each level of each revision takes them from its whole sign-off run when that
+run read the same layout (``build/signoff/<level>`` for the base revision,
+``build/signoff/<level>-final`` for the final one), and from the final stage
+otherwise. The manifest names which.
 
 The mode constraints are the committed SDC as sign-off reads it in that
 mode, written out whole after the extracted wires are read. They hold the
@@ -134,56 +134,64 @@ port registers.
 
 .. list-table:: Latency of ``clk`` from the level's clock pin, min / mean / max (ps)
    :header-rows: 1
-   :widths: 14 22 22 22 20
+   :widths: 12 18 18 17 18 17
 
    * - Level
      - Registers
-     - At SS
-     - At FF
-     - Run
+     - Base, SS
+     - Base, FF
+     - Final, SS
+     - Final, FF
    * - ``cwa_top``
      - input ports (1,800)
-     - 530.1 / 561.3 / 582.3
-     - 306.1 / 317.1 / 332.1
-     - run 017
+     - 485.8 / 531.2 / 551.5
+     - 273.8 / 292.3 / 299.6
+     - 647.3 / 718.0 / 746.6
+     - 363.3 / 389.0 / 401.6
    * -
-     - output ports (349)
-     - 530.1 / 539.9 / 585.8
-     - 316.4 / 326.3 / 329.1
-     - run 017
+     - output ports (349 base, 925 final)
+     - 490.3 / 495.7 / 551.2
+     - 276.4 / 284.2 / 305.6
+     - 647.3 / 710.1 / 747.2
+     - 363.3 / 385.6 / 401.4
    * -
-     - all (10,943)
-     - 527.0 / 556.3 / 594.4
-     - 296.2 / 318.9 / 341.4
-     - run 017
+     - all (10,945 base, 12,675 final)
+     - 483.9 / 522.6 / 559.8
+     - 271.6 / 292.9 / 313.4
+     - 643.8 / 695.6 / 747.4
+     - 362.5 / 381.2 / 401.9
    * - ``cwa_bank``
      - input ports (1,221)
-     - 205.7 / 217.4 / 235.7
-     - 105.1 / 115.8 / 123.0
-     - run 014
+     - 200.8 / 209.1 / 221.0
+     - 105.6 / 111.4 / 117.0
+     - 207.7 / 221.2 / 236.8
+     - 109.3 / 117.1 / 126.5
    * -
      - output ports (618)
-     - 207.4 / 216.3 / 234.2
-     - 109.8 / 114.8 / 121.8
-     - run 014
+     - 202.0 / 209.0 / 216.7
+     - 105.7 / 111.1 / 115.2
+     - 212.2 / 221.5 / 238.8
+     - 108.4 / 117.2 / 127.7
    * - ``cwa_codec``
      - input ports (880)
      - 343.6 / 359.4 / 367.6
      - 180.3 / 190.9 / 197.8
-     - run 014
+     - as base
+     - as base
    * -
      - output ports (992)
      - 340.5 / 356.3 / 366.8
      - 177.9 / 191.4 / 200.7
-     - run 014
+     - as base
+     - as base
 
 The figures are those of the clock report (``checks/clock_SS.txt`` and
 ``clock_FF.txt`` of each level), the late rising arrival at each register
-with extracted wires. The top's are of the layout with the clock trunk that
-run 017 records, and the partitions' of the layouts of run 014. The clock
-report groups ``clk`` only, so no latency of ``hclk`` to the AHB-Lite port
-registers is on record. The timing views carry the clock tree's delays in
-their arcs.
+with extracted wires, on the layouts that run 021 signs off. The final top's
+tree is about 170 ps deeper at SS than the base's, because its return path
+adds 1,728 registers without clock gates. The clock report groups ``clk``
+only, so no latency of ``hclk`` to the AHB-Lite port registers is on record.
+The timing views carry the clock tree's delays in their arcs.
 
 In mission mode the chip must hold ``scan_en`` and ``test_mode`` at 0, as
 mode ``func`` assumes. In mode ``shift`` both clocks run at 10 ns.
@@ -281,27 +289,29 @@ their drops add.
    * - Level
      - From, to
      - Share
-     - Worst drop, VDD / VSS
-     - Run
+     - Worst drop, VDD / VSS, base
+     - Worst drop, VDD / VSS, final
    * - ``cwa_top``
      - M9 pins to the partitions' pins and the top's cells
      - 2%
-     - 1.32% / 1.58%
-     - run 014, whole sign-off run
+     - 1.32% / 1.59%
+     - 1.32% / 1.59%
    * - ``cwa_bank``
      - M6 pins to cells
      - 1%
      - 0.59% / 0.58%
-     - run 014, whole sign-off run
+     - 0.59% / 0.58%
    * - ``cwa_codec``
      - M6 pins to cells
      - 1%
-     - 0.46% / 0.38%
-     - run 014, whole sign-off run
+     - 0.45% / 0.37%
+     - as base
 
-The top's run counts each bank at 86.5 mW and the codec at 14.0 mW, the
-power of their own runs, and puts the whole block at 397.4 mW on the
-workload at TT (run 014). The SRAMs count at the specification's figures (3 mW a
+The figures are those of the whole sign-off runs of run 021. The top's run
+counts each bank and the codec at the power of their own runs (base 86.7 mW
+and 13.7 mW, final 86.7 mW and 13.7 mW), and puts the whole block at
+397.9 mW in the base revision and 401.5 mW in the final one, on the
+workload at TT. The SRAMs count at the specification's figures (3 mW a
 ``fakeregfile_64x64``, 5 mW for ``fakeram_256x64`` and 4 mW for
 ``fakeram7_256x32``).
 
@@ -348,25 +358,23 @@ either are estimates.
    * - Figure
      - Rests on
      - Run
-   * - setup and hold slack of the top, +16.1 ps and +6.7 ps
+   * - setup and hold slack of the top, base +12.3 ps and +10.0 ps, final
+       +18.3 ps and +8.9 ps
      - partition timing views, metadata SRAMs' typical view
-     - run 014
-   * - setup and hold slack of the top with the clock trunk, +19.2 ps and
-       +10.9 ps
-     - partition timing views, metadata SRAMs' typical view
-     - run 017
+     - run 021
    * - slack of paths through the bank's register files
      - typical view
-     - run 014
-   * - flat setup and hold of the top, +6.8 ps at SS and +4.5 ps at FF
+     - run 021
+   * - flat setup and hold of the top, base +12.4 ps at SS and +6.2 ps at
+       FF, final +12.3 ps and +6.2 ps
      - typical views of every SRAM
-     - run 017
-   * - the top's IR drop, 1.32% and 1.58%
+     - runs 020 and 019
+   * - the top's IR drop, base 1.32% and 1.59%, final 1.32% and 1.59%
      - each partition's current drawn at its centre line, SRAM power
-     - run 014
-   * - the bank's IR drop and power, 0.59% and 86.5 mW
+     - run 021
+   * - the bank's IR drop and power, 0.59% and 86.7 mW in both revisions
      - SRAM power
-     - run 014
+     - run 021
    * - arcs of the top's timing views in ``build/handoff``
      - partition timing views, metadata SRAMs' typical view
      -
@@ -404,42 +412,43 @@ applied by ``make final-sources``, laid out by the base flow into
      - the block is drained
      - the copy read is kept until the 64th ``clk`` edge after the answer,
        so ``STATUS.BUSY`` can stay 1 up to 64 cycles longer
-   * - logic
-     -
-     - about 8% more, in the banks and the probe return
-   * - starting utilization, bank and codec
+   * - cells after synthesis, flat
+     - 131,073
+     - 138,261 (5.5% more), most in the top's return path (run 019)
+   * - starting utilization targets, bank and codec
      - 50%, 50%
      - 54%, 51%
    * - sign-off configuration
      - ``signoff/<level>.toml``
-     - ``signoff/final/cwa_top.toml`` for the top
+     - ``signoff/final/<level>.toml``, runs named ``<level>-final``, with a
+       frozen table against the base layout for the bank and the top; the
+       codec is the base codec byte for byte
+   * - starting utilization, measured (bank, codec)
+     - 50.07%, 49.80%
+     - 51.24%, 49.80%, below the targets, because the drop adds less
+       logic to the bank than planned (design review, F4) and none to the
+       codec
+   * - top's clock skew at SS
+     - 75.9 ps
+     - 103.6 ps
    * - parasitics in ``build/handoff``
-     - sign-off runs of run 014 for the partitions, the final stage for
-       the top
-     - the final stage at every level
+     - the level's whole sign-off run
+     - the level's whole sign-off run
 
-The final revision has no recorded layout or sign-off run.
+Both revisions are signed off at every level in run 021.
 
 
 Open items
 ==========
 
-- The top's RTL changed after run 017 (the core's flag that it holds a
-  configuration, and the metadata write-back order), so no sign-off run and
-  no run record cover the top's layout at this commit. The top's figures
-  above are those of runs 014 and 017.
-- ``eco/final/tb.patch`` no longer applies to ``tb/`` (two hunks in
-  ``tb/cwa_tb_pkg.sv`` and one in ``tb/cwa_top_tb.sv``), so
-  ``make final-sources``, and with it ``make handoff-final`` and
-  ``make handoff``, fail until the patch is brought up to date.
-- The final revision has no sign-off configuration for ``cwa_bank`` and
-  ``cwa_codec``, and the spine's modelled demand of the final revision left
-  one track of overflow on one M4 gcell edge (run 014).
+- The top's clock skew at SS (75.9 ps base, 103.6 ps final) misses the
+  specification's 60 ps target (specification.rst, Clock tree). The
+  sign-off command's port skew check passes at every level.
+- The final revision's starting utilization misses its targets of 54% for
+  the bank and 51% for the codec (51.24% and 49.80%), for the reasons in
+  Revisions. The outlines stay as in the base revision.
 - The top's drop is analysed with each partition's current drawn at its
   centre line. A partition's real current, spread over its supply pins, is
   not analysed.
-- Mutants that survive the whole runs of run 014 and that run 008 does not
-  argue to be equivalent still need better tests.
-- The top's clock tree is 527 to 594 ps deep at SS (run 017), and the cache
-  inputs into the 512-bit slots have the least setup slack (+16.1 ps, run
-  014).
+- One surviving mutant at the top, a bit of the PROBES counter above 2^16,
+  needs 786,552 cycles of probes and has no test.
