@@ -55,12 +55,16 @@ signoff: layouts final-layouts
 	  case $$level in \
 	    cwa_bank) checks="$(OWN_CHECKS_cwa_bank)";; cwa_codec) checks="$(OWN_CHECKS_cwa_codec)";; *) checks="$(OWN_CHECKS_cwa_top)";; \
 	  esac; \
+	  own=0; \
 	  if [ $$revision = base ]; then \
-	    $(MAKE) --no-print-directory -k $$checks && $(MAKE) --no-print-directory scan-shift-sim LEVEL=$$level; \
+	    $(MAKE) --no-print-directory -k $$checks || own=1; \
+	    $(MAKE) --no-print-directory scan-shift-sim LEVEL=$$level || own=1; \
 	  else \
-	    $(FINAL_LAYOUT) -k $$checks && $(FINAL_LAYOUT) scan-shift-sim LEVEL=$$level && \
-	      { [ $$level != cwa_codec ] || $(MAKE) --no-print-directory final-codec-unchanged; }; \
-	  fi && result="own checks PASS" || { result="own checks FAIL"; failed=1; }; \
+	    $(FINAL_LAYOUT) -k $$checks || own=1; \
+	    $(FINAL_LAYOUT) scan-shift-sim LEVEL=$$level || own=1; \
+	    if [ $$level = cwa_codec ]; then $(MAKE) --no-print-directory final-codec-unchanged || own=1; fi; \
+	  fi; \
+	  if [ $$own -eq 0 ]; then result="own checks PASS"; else result="own checks FAIL"; failed=1; fi; \
 	  printf '%-6s %-10s %-14s %s\n' $$revision $$level "$$verdict" "$$result" >> $(BUILD)/signoff/verdicts.txt; \
 	done; \
 	echo "signoff: verdicts by revision and level"; cat $(BUILD)/signoff/verdicts.txt; \
