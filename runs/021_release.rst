@@ -280,6 +280,14 @@ Not run or not judged
 - ``make signoff`` in its form for both revisions (commit 973deaf) was not
   run from start to end. Its parts were: ``make layouts final-layouts``,
   the six whole runs by the command itself, and every own check and
-  simulation check that its loop calls, each by its make target.
+  simulation check that its loop calls, each by its make target. The loop
+  itself ran once in the clone with a stand-in for the sign-off command
+  that only prints a verdict line, so that every own check ran on the real
+  layouts. It printed one line a revision and level, with ``own checks
+  FAIL`` for the final bank and codec (their starting utilization), and
+  failed. With the stand-in printing SIGNOFF FAIL for the base codec, that
+  line read SIGNOFF FAIL. That dry test led to one change (commit d47974f):
+  a failing own check no longer skips the level's scan shift simulation and
+  the final codec's identity check.
 - Antenna rules, which the kit does not have.
 - The top's clock skew target of 60 ps, missed in both revisions.
