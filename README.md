@@ -64,7 +64,7 @@ Closed:
 - `make signoff` builds and judges both revisions and ends with one verdict line a revision and level; `make handoff` takes each level's parasitics from its own sign-off run in both revisions
 - the final codec equals the base codec byte for byte (`make final-codec-unchanged`), which stands in for a frozen table that would compare the layout with itself
 - surviving mutants: base bank #19 and #96 caught by the fill run's requeue part, final bank #8 by `fwd_hold_every_entry`; the others are argued in runs/015_mutant_tests.rst and runs/021_release.rst
-- CI: the dry run of commit 73dad7d on a clean clone with an empty HOME passed 17 of 17 checks; later commits change only records and documents
+- CI: the dry runs of commits 73dad7d and bbf2364 on clean clones with an empty HOME passed 17 of 17 checks; later commits change only records and documents
 - from earlier runs: the base revision's clean `make signoff` (run 020), the fill of full blocks (run 016), the metadata write-back order (run 018), the configuration resend after a short reset, power-up in both orders and resets in test mode, the long 2:1 stream on dirty rows, and the top's clock tree study (run 017)
 
 Open:
