@@ -64,9 +64,13 @@ Checks
      - ``checks/routing_layers.py``, ``routing_layers.txt``
    * - Clock latency and skew
      - Latency and skew are reported at SS and FF, and a group without a
-       figure fails. No bound is applied.
+       figure fails.
      - Sinter-CWA specification, Clock tree
      - ``flow/clock_report.tcl``, ``clock_SS.txt``, ``clock_FF.txt``
+   * - Top register skew
+     - The skew over the top's registers at SS must be at most 60 ps.
+     - Sinter-CWA specification, Clock tree
+     - ``checks/clock_skew.py``, ``cwa_top/checks/clock_skew.txt``
    * - Flat timing
      - Worst setup and hold slack of the top with every partition's
        netlist and parasitics must not be negative, in the func and shift
@@ -149,9 +153,20 @@ the top registers that feed or are fed by partition pins. Scan, test and
 reset ports are left out because they reach every flop. The path-based skew
 of every clock is appended to the report.
 
-The Clock tree section of the specification states no skew or latency bound.
 The port budgets assume 30 ps of skew across a partition boundary (Sinter-CWA
 specification, Boundary budgets), which the figures can be compared against.
+
+Top register skew
+-----------------
+
+The specification bounds the skew over the top's registers at SS to 60 ps
+(Clock tree). ``checks/clock_skew.py`` reads the ``registers`` group of the
+top's ``clock_SS.txt`` and fails above that bound. A report of another
+corner, a missing group, a group without sinks or a line that cannot be
+parsed also fails. The partitions' registers against the top's mean, the
+table's last row, are not checked by a script. Their figures follow from
+the ``partition clock pins`` group and each partition's own register
+latency.
 
 Flat timing
 -----------
@@ -193,6 +208,10 @@ How each check was seen to fail
    * - Clock latency and skew
      - A run with a SPEF file that does not exist stops before any report
        is written.
+   * - Top register skew
+     - The routed top of either revision fails it (75.9 ps base, 105.7 ps
+       final, at commit 9377990's layouts), as does a report cut after its
+       third line. The bank's report passes with 26.0 ps.
    * - Flat timing
      - The placed top and codec without routes or clock tree (their SPEFs
        contained only the clock net) gave -11,483.7 ps of setup slack and

@@ -50,6 +50,12 @@ $(CODEC)/checks/m6_band.txt: $(CODEC)/$(FINAL).def checks/m6_band.py $(LAYOUT_RE
 $(TOP)/checks/channels.txt: $(TOP)/$(FINAL).def checks/channels.py $(LAYOUT_READER) $(BANK_LEF) $(CODEC_LEF)
 	$(call own_check,$@,checks/channels.py --def $< --lef $(BANK_LEF) $(CODEC_LEF))
 
+# skew over the top's registers at SS, held to the specification's clock tree target
+CLOCK_SKEW_LIMIT_PS = 60
+
+$(TOP)/checks/clock_skew.txt: $(TOP)/checks/clock_SS.txt checks/clock_skew.py
+	$(call own_check,$@,checks/clock_skew.py --report $< --group registers --corner SS --limit $(CLOCK_SKEW_LIMIT_PS))
+
 # SLVT share over the flat design, the top with four banks and the codec
 $(FLAT)/slvt.txt: $(TOP)/$(FINAL).def $(BANK)/$(FINAL).def $(CODEC)/$(FINAL).def checks/slvt_share.py $(LAYOUT_READER)
 	$(call own_check,$@,checks/slvt_share.py $(TOP)/$(FINAL).def $(BANK)/$(FINAL).def $(CODEC)/$(FINAL).def \
@@ -74,7 +80,7 @@ bank-own-checks: $(addprefix $(BANK)/checks/,utilization.txt slvt.txt routing_la
 codec-own-checks: $(addprefix $(CODEC)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
 top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt \
-	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
+	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt) clock_skew.txt)
 flat-checks: $(FLAT)/slvt.txt $(FLAT_REPORTS)
 
 own-checks: bank-own-checks codec-own-checks top-own-checks flat-checks
