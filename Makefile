@@ -36,12 +36,13 @@ model:
 	bash model/protocol/run.sh
 
 # a stage runs again when the content of its inputs changes, not their dates: each stage keeps the sums of its inputs,
-# and the file of sums is rewritten only when they differ.
+# and the file of sums is rewritten only when they differ. The new sums go to a file of the make's own, since the
+# sign-off steps run several makes over one level's stages at once.
 define stage_inputs
 $(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) $(3) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # bank
@@ -118,6 +119,6 @@ include mk/top.mk
 include mk/route.mk
 include mk/checks.mk
 include mk/sim_checks.mk
-include mk/signoff.mk
 include mk/final.mk
+include mk/signoff.mk
 include mk/handoff.mk

@@ -1,13 +1,35 @@
-.PHONY: signoff layouts signoff-bank signoff-codec signoff-top signoff-final-bank signoff-final-codec signoff-final-top
+.PHONY: signoff layouts signoff-layouts signoff-partitions signoff-tops signoff-pending \
+	$(foreach revision,base final,$(foreach level,cwa_bank cwa_codec cwa_top,signoff-run-$(revision)-$(level))) \
+	signoff-bank signoff-codec signoff-top signoff-final-bank signoff-final-codec signoff-final-top
 
-# every level of both revisions from a clean checkout to GDS, then the sign-off command and the project's own checks
-# on each. The runs go one at a time, partitions first, because a top's run reads its partitions'. A failed run
-# doesn't stop the later ones, and the target ends with one verdict line a revision and level, then fails if any
-# run or check failed.
+# every level of both revisions from a clean checkout to GDS, then the sign-off command and the project's own
+# checks on each. Runs that don't depend on each other go side by side: the partitions of both revisions first,
+# then the two tops, whose levels check reads their own partitions' runs. A failed run or check doesn't stop the
+# others. The target ends with one verdict line a revision and level, compares the own checks that failed with
+# the rows of signoff/pending, and fails if any run or check failed.
 SIGNOFF_CORES ?= 4
 SIGNOFF_LEVELS = cwa_bank cwa_codec cwa_top
+SIGNOFF_STEPS = $(BUILD)/signoff/steps
+PENDING = signoff/pending
 
 layouts: bank-gds codec-gds top-gds
+
+# runs side by side and cores a run: runs times cores stays within the machine's cores, and runs times a run's
+# peak memory within its memory. The peaks are those of the whole runs of run 022 at these core counts, rounded up.
+NPROC := $(shell nproc)
+MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
+SIGNOFF_MEMORY_GB_partition = 6
+SIGNOFF_MEMORY_GB_top = 12
+
+# $(call side_by_side,RUNS WANTED,PEAK GB): as many runs as memory allows, at least one
+side_by_side = $(shell runs=$(1); fit=$$(( $(MEMORY_GB) / $(2) )); [ $$fit -lt $$runs ] && runs=$$fit; \
+	[ $$runs -lt 1 ] && runs=1; echo $$runs)
+cores_each = $(shell cores=$$(( $(NPROC) / $(1) )); [ $$cores -lt 1 ] && cores=1; echo $$cores)
+
+PARTITION_RUNS := $(call side_by_side,4,$(SIGNOFF_MEMORY_GB_partition))
+PARTITION_CORES := $(call cores_each,$(PARTITION_RUNS))
+TOP_RUNS := $(call side_by_side,2,$(SIGNOFF_MEMORY_GB_top))
+TOP_CORES := $(call cores_each,$(TOP_RUNS))
 
 # $(call signoff_level,CONFIG,NAME): a whole run, kept under build/signoff/NAME, with its output in
 # build/signoff/NAME.txt
@@ -17,6 +39,7 @@ signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff/$(
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff/$(2).txt; exit $$status
 endef
 
+# a level's run with its layout made first, and the run alone, which the steps use once every layout is made
 signoff-bank: bank-gds
 	$(call signoff_level,cwa_bank,cwa_bank)
 
@@ -35,37 +58,126 @@ signoff-final-codec: final-codec-gds
 signoff-final-top: final-top-gds
 	$(call signoff_level,final/cwa_top,cwa_top-final)
 
-# own checks of one level: utilization, Vt share, layers, bands or channels, clock and scan shift, at the top flat
-# timing and the four-state simulation, and for the final codec its identity with the base codec
-OWN_CHECKS_cwa_bank = bank-own-checks
-OWN_CHECKS_cwa_codec = codec-own-checks
-OWN_CHECKS_cwa_top = top-own-checks flat-checks four-state-sim
-SIGNOFF_STEPS = base:cwa_bank:signoff-bank base:cwa_codec:signoff-codec base:cwa_top:signoff-top \
-	final:cwa_bank:signoff-final-bank final:cwa_codec:signoff-final-codec final:cwa_top:signoff-final-top
+signoff-run-base-cwa_bank:
+	$(call signoff_level,cwa_bank,cwa_bank)
 
-signoff: layouts final-layouts
-	@failed=0; rm -f $(BUILD)/signoff/verdicts.txt; mkdir -p $(BUILD)/signoff; \
-	for step in $(SIGNOFF_STEPS); do \
-	  revision=$${step%%:*}; level=$${step#*:}; level=$${level%%:*}; run=$${step##*:}; \
-	  name=$$level; [ $$revision = base ] || name=$$level-final; \
-	  $(MAKE) --no-print-directory $$run; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$name.txt 2>/dev/null | tail -1 | cut -d' ' -f1-2); \
-	  [ -n "$$verdict" ] || verdict="SIGNOFF ERROR (no verdict)"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
-	  case $$level in \
-	    cwa_bank) checks="$(OWN_CHECKS_cwa_bank)";; cwa_codec) checks="$(OWN_CHECKS_cwa_codec)";; *) checks="$(OWN_CHECKS_cwa_top)";; \
-	  esac; \
-	  own=0; \
-	  if [ $$revision = base ]; then \
-	    $(MAKE) --no-print-directory -k $$checks || own=1; \
-	    $(MAKE) --no-print-directory scan-shift-sim LEVEL=$$level || own=1; \
-	  else \
-	    $(FINAL_LAYOUT) -k $$checks || own=1; \
-	    $(FINAL_LAYOUT) scan-shift-sim LEVEL=$$level || own=1; \
-	    if [ $$level = cwa_codec ]; then $(MAKE) --no-print-directory final-codec-unchanged || own=1; fi; \
-	  fi; \
-	  if [ $$own -eq 0 ]; then result="own checks PASS"; else result="own checks FAIL"; failed=1; fi; \
-	  printf '%-6s %-10s %-14s %s\n' $$revision $$level "$$verdict" "$$result" >> $(BUILD)/signoff/verdicts.txt; \
+signoff-run-base-cwa_codec:
+	$(call signoff_level,cwa_codec,cwa_codec)
+
+signoff-run-base-cwa_top:
+	$(call signoff_level,cwa_top,cwa_top)
+
+signoff-run-final-cwa_bank:
+	$(call signoff_level,final/cwa_bank,cwa_bank-final)
+
+signoff-run-final-cwa_codec:
+	$(call signoff_level,final/cwa_codec,cwa_codec-final)
+
+signoff-run-final-cwa_top:
+	$(call signoff_level,final/cwa_top,cwa_top-final)
+
+# own checks of a level, by name: utilization, Vt share, layers, bands or channels, clock reports and the top's
+# skew, the scan shift, at the top the flat checks, the four-state simulation and the long probe count, and for the
+# final codec its identity with the base codec
+OWN_CHECKS_cwa_bank = utilization slvt routing_layers m6_band clock_SS clock_FF scan_shift
+OWN_CHECKS_cwa_codec = utilization slvt routing_layers m6_band clock_SS clock_FF scan_shift
+OWN_CHECKS_cwa_top = utilization slvt routing_layers channels clock_SS clock_FF clock_skew scan_shift \
+	flat_slvt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),flat_timing_$(mode)_$(corner))) \
+	four_state probe_count
+OWN_CHECKS_base_cwa_bank = $(OWN_CHECKS_cwa_bank)
+OWN_CHECKS_base_cwa_codec = $(OWN_CHECKS_cwa_codec)
+OWN_CHECKS_base_cwa_top = $(OWN_CHECKS_cwa_top)
+OWN_CHECKS_final_cwa_bank = $(OWN_CHECKS_cwa_bank)
+OWN_CHECKS_final_cwa_codec = $(OWN_CHECKS_cwa_codec) unchanged
+OWN_CHECKS_final_cwa_top = $(OWN_CHECKS_cwa_top)
+
+# $(call own_check_target,ROOT,LEVEL,NAME): the make target of one own check in its revision's build
+own_check_target = $(strip \
+	$(if $(filter scan_shift,$(3)),scan-shift-sim LEVEL=$(2),\
+	$(if $(filter four_state,$(3)),four-state-sim,\
+	$(if $(filter probe_count,$(3)),probe-count-sim,\
+	$(if $(filter flat_slvt,$(3)),$(1)/flat/slvt.txt,\
+	$(if $(filter flat_timing_%,$(3)),$(1)/flat/$(3).txt,\
+	$(1)/$(2)/checks/$(3).txt))))))
+
+# $(call own_check_rule,REVISION,LEVEL,NAME): own-check-REVISION-LEVEL-NAME makes one own check
+define own_check_rule
+.PHONY: own-check-$(1)-$(2)-$(3)
+own-check-$(1)-$(2)-$(3):
+	$(if $(filter unchanged,$(3)),$(MAKE) --no-print-directory final-codec-unchanged,\
+	$(if $(filter base,$(1)),$(MAKE) --no-print-directory $(call own_check_target,$(BUILD),$(2),$(3)),\
+	$(FINAL_LAYOUT) $(call own_check_target,$(REVISION_FINAL),$(2),$(3))))
+endef
+
+$(foreach revision,base final,$(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(OWN_CHECKS_$(revision)_$(level)),\
+	$(eval $(call own_check_rule,$(revision),$(level),$(check))))))
+
+# one step of a revision and level: $(call signoff_step,REVISION,LEVEL). The whole run, then every own
+# check, each in its own make so that one failure leaves the others to run; the verdict line and the names of the
+# failed checks go under build/signoff/steps
+define signoff_step
+$(SIGNOFF_STEPS)/$(1)-$(2): FORCE
+	@mkdir -p $(SIGNOFF_STEPS)
+	@rm -f $$@.verdict $$@.failed
+	@name=$(2); [ $(1) = base ] || name=$(2)-final; \
+	start=$$$$(date -u +%H:%M); \
+	$(MAKE) --no-print-directory signoff-run-$(1)-$(2) > $(SIGNOFF_STEPS)/$(1)-$(2).run.log 2>&1; \
+	verdict=$$$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$$$name.txt 2>/dev/null | tail -1 | cut -d' ' -f1-2); \
+	[ -n "$$$$verdict" ] || verdict="SIGNOFF ERROR (no verdict)"; \
+	ran=$$$$(date -u +%H:%M); \
+	failed=""; \
+	for check in $(OWN_CHECKS_$(1)_$(2)); do \
+	  $(MAKE) --no-print-directory own-check-$(1)-$(2)-$$$$check > $(SIGNOFF_STEPS)/$(1)-$(2).$$$$check.log 2>&1 \
+	    || failed="$$$$failed $$$$check"; \
 	done; \
-	echo "signoff: verdicts by revision and level"; cat $(BUILD)/signoff/verdicts.txt; \
+	echo $$$$failed > $$@.failed; \
+	if [ -z "$$$$failed" ]; then result="own checks PASS"; \
+	else result="own checks FAIL ($$$$(echo $$$$failed | tr ' ' ','))"; fi; \
+	printf '%-6s %-10s %-14s %s, run %s-%s, checks to %s\n' $(1) $(2) "$$$$verdict" "$$$$result" \
+	  $$$$start $$$$ran $$$$(date -u +%H:%M) > $$@.verdict; \
+	cat $$@.verdict
+endef
+
+$(eval $(call signoff_step,base,cwa_bank))
+$(eval $(call signoff_step,base,cwa_codec))
+$(eval $(call signoff_step,base,cwa_top))
+$(eval $(call signoff_step,final,cwa_bank))
+$(eval $(call signoff_step,final,cwa_codec))
+$(eval $(call signoff_step,final,cwa_top))
+
+PARTITION_STEPS = $(addprefix $(SIGNOFF_STEPS)/,base-cwa_bank base-cwa_codec final-cwa_bank final-cwa_codec)
+TOP_STEPS = $(addprefix $(SIGNOFF_STEPS)/,base-cwa_top final-cwa_top)
+
+# layouts one revision after the other, each level at its pinned thread count
+signoff-layouts:
+	$(MAKE) --no-print-directory layouts
+	$(MAKE) --no-print-directory final-layouts
+
+signoff-partitions:
+	@echo "signoff: $(words $(PARTITION_STEPS)) partition runs, $(PARTITION_RUNS) side by side at $(PARTITION_CORES) cores"
+	@$(MAKE) --no-print-directory -j $(PARTITION_RUNS) SIGNOFF_CORES=$(PARTITION_CORES) $(PARTITION_STEPS)
+
+signoff-tops:
+	@echo "signoff: $(words $(TOP_STEPS)) top runs, $(TOP_RUNS) side by side at $(TOP_CORES) cores"
+	@$(MAKE) --no-print-directory -j $(TOP_RUNS) SIGNOFF_CORES=$(TOP_CORES) $(TOP_STEPS)
+
+# the own checks that failed must be exactly the rows of signoff/pending without a colon, whose keys are the run's
+# name and the check's (cwa_bank-final.utilization)
+signoff-pending:
+	@$(PYTHON) checks/pending_agrees.py --pending $(PENDING) --steps $(SIGNOFF_STEPS)
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) $(BUILD)/signoff/verdicts.txt
+	@echo "signoff: layouts from $$(date -u +%H:%M)"
+	@$(MAKE) --no-print-directory signoff-layouts
+	@$(MAKE) --no-print-directory signoff-partitions
+	@$(MAKE) --no-print-directory signoff-tops
+	@failed=0; \
+	for step in $(PARTITION_STEPS) $(TOP_STEPS); do \
+	  if [ -f $$step.verdict ]; then cat $$step.verdict; else echo "$$(basename $$step) SIGNOFF ERROR (no step verdict)"; fi; \
+	  grep -q 'SIGNOFF PASS *own checks PASS' $$step.verdict 2>/dev/null || failed=1; \
+	done > $(BUILD)/signoff/verdicts.txt; \
+	echo "signoff: verdicts by revision and level, to $$(date -u +%H:%M)"; cat $(BUILD)/signoff/verdicts.txt; \
+	$(MAKE) --no-print-directory signoff-pending || failed=1; \
+	grep -q 'ERROR\|SIGNOFF FAIL\|SIGNOFF OPEN' $(BUILD)/signoff/verdicts.txt && failed=1; \
 	exit $$failed
