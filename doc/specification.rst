@@ -1138,17 +1138,28 @@ excluded, divided by the core area less the SRAMs.
 
 .. list-table:: Starting utilization
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 22 22 34
 
    * - Level
      - Base revision
-     - Final revision
+     - Final revision, target
+     - Final revision, measured netlist
    * - ``cwa_bank``
      - 50%
      - 54%
+     - 51.24%
    * - ``cwa_codec``
      - 50%
      - 51%
+     - 49.80%
+
+The final targets come from the estimate that the drop adds about 8% of
+logic. The measured final netlist is the planned size corrected from that
+estimate. It adds 2.3% of cell area to the bank, because the forwarding bus
+is driven from the bank's ``ev_`` output flops, and nothing to the codec,
+whose RTL the drop leaves as it is. The targets stay as they are, and the
+outlines too. No logic is added to reach them, so the final revision's
+utilization check fails and stands in ``signoff/pending``.
 
 .. list-table:: Placement in the top, die coordinates
    :header-rows: 1
@@ -1557,9 +1568,11 @@ The final revision stops draining a block when a probe hits it. It returns
 the buffered line and its byte-valid mask on ``fwd_data`` and ``fwd_mask``
 instead, read through the bank's SRAM read port and brought to the west edge
 through the probe return. This 576-bit bus is already in the pin lists of the
-top and the bank, tied low, so pins and outlines do not change. The drop adds
-about 8% logic, mostly in the banks and the return path, which the final
-utilization targets allow for. The drop is built from the frozen base
+top and the bank, tied low, so pins and outlines do not change. The drop was
+estimated at about 8% more logic, mostly in the banks and the return path,
+which the final utilization targets of 54% (bank) and 51% (codec) allow for.
+The measured netlist needs less: 2.3% more cell area in the bank and none in
+the codec, which start at 51.24% and 49.80% (Floorplan). The drop is built from the frozen base
 database with its RTL change applied as a patch (``eco/final/``), and
 ``make final-sources`` assembles the patched sources in ``build/final/``.
 The patch leaves the codec's RTL as it is, so the final revision's codec is
