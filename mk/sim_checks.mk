@@ -67,3 +67,38 @@ four-state-sim:
 		> $(FOUR_STATE_CHECKS)/four_state.txt; \
 	tail -n +2 $(FOUR_STATE_CHECKS)/four_state.txt | head -30; \
 	[ $$simulation -eq 0 ]
+
+# probe counter through both carries into its upper half, a run of the top's bench that takes some 1.6 million
+# cycles, so it stays out of CI and out of the design's run list
+PROBE_COUNT_PLUSARGS ?= +test=probe_count +seed=1
+FINAL_PROBE_COUNT_RTL = $(REVISION_FINAL)/rtl/cwa_pkg.sv \
+	$(sort $(wildcard $(addprefix $(REVISION_FINAL)/rtl/,common/*.sv top/*.sv bank/*.sv codec/*.sv))) \
+	$(sort $(wildcard $(REVISION_FINAL)/rtl/macros/*.sv))
+
+.PHONY: probe-count-sim final-probe-count-sim
+
+# the log's last line must be BENCH PASS, and the test's own summary must be there, so that a run that falls back
+# to another test fails
+# $(call probe_count,RTL FILES,BENCH ROOT,FOLDER)
+define probe_count
+@mkdir -p $(3)
+@{ printf '%s\n' $(SIM_OPTIONS) $(1); sed 's|^|$(2)|' $(2)tb/cwa_top_tb.f; } > $(3)/probe_count.f
+@start=$$(date +%s); \
+timeout $(SIM_TIMEOUT) $(call simulate,$(3)/probe_count.f,cwa_top_tb,$(SIM_SEED)) $(PROBE_COUNT_PLUSARGS) \
+	< /dev/null > $(3)/probe_count.log 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+grep -h '^probe_count\|^test probe_count' $(3)/probe_count.log; \
+grep -h -m 5 '^ERROR\|^FATAL' $(3)/probe_count.log; \
+if [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/probe_count.log)" = "BENCH PASS" ] && \
+	! grep -q '^BENCH FAIL' $(3)/probe_count.log && grep -q '^test probe_count ' $(3)/probe_count.log; then \
+	echo "$@: PASS ($$seconds s, $(3)/probe_count.log)"; \
+else \
+	echo "$@: FAIL (exit $$status, $$seconds s, $(3)/probe_count.log)"; exit 1; \
+fi
+endef
+
+probe-count-sim:
+	$(call probe_count,$(TOP_RTL) $(MACRO_MODELS),,$(TOP)/checks)
+
+final-probe-count-sim: final-sources
+	$(call probe_count,$(FINAL_PROBE_COUNT_RTL),$(REVISION_FINAL)/,$(REVISION_FINAL)/cwa_top/checks)
