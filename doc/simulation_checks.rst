@@ -241,6 +241,61 @@ Every copy wrote a block a second time before its first sector write was
 acknowledged, or left a victim in the bank until the watchdog.
 
 
+PROBES counter run
+==================
+
+The upper half of each event counter takes a precomputed increment when the
+lower half wraps (``cwa_event_counter``), so its bits above 2^16 change only
+after 65,536 events. Run ``+test=probe_count`` of ``tb/cwa_top_tb.sv`` takes
+PROBES through both carries into the upper half, at 65,536 and 131,072
+answers. It sends 131,372 probes, one outstanding at a time, to 4,096
+blocks that are never written, spread over all four banks, so every probe
+misses and none touches memory. A probe takes 12 cycles, and the run
+1,577,104 cycles. Its watchdog is set to 16 cycles a probe.
+
+PROBES is read exactly at idle points after 4,096, 65,535, 65,536, 65,537,
+131,071, 131,072 and 131,372 answers. Each read is made 20 ``hclk`` cycles
+after the last answer and must equal the answers that the bench counted,
+which must equal the probes sent. While probes run, PROBES is read once for
+every 1,024 probes (126 reads). Because a value read is at most 16 ``hclk``
+cycles old (interface.rst, When values take effect), such a read must lie
+between the answers counted 20 ``hclk`` cycles before it and those counted
+when it completes. The run ends with the status check of the other runs, in
+which WRITES, BLOCKS and FILLS must read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Target
+     - Sources
+     - Log
+   * - ``probe-count-sim``
+     - ``TOP_RTL``, the SRAM models and ``tb/``
+     - ``build/cwa_top/checks/probe_count.log``
+   * - ``final-probe-count-sim``
+     - ``build/final`` after ``make final-sources``
+     - ``build/final/cwa_top/checks/probe_count.log``
+
+Both targets run the bench in the simulator with ``+test=probe_count
++seed=1``, and each took about 4 s in run 023
+(runs/023_probe_counter.rst). A target fails unless the simulator
+exits 0, the log's last line is ``BENCH PASS`` and it holds the run's own
+summary line, so a run that falls back to another test or is stopped by
+``SIM_TIMEOUT`` fails. In the sign-off command's Verilator build of the
+bench the same run took 67 s, while all twelve runs of the design's list
+may take 40 s together, and the mutant check repeats those runs for every
+mutant. The run is therefore not in ``designs/cwa_top.json``, and neither
+the sign-off bench nor CI runs it.
+
+The run was seen to fail on a copy of the RTL in which bit 10 of
+``high_next`` in ``u_probes`` was inverted where the upper half loads it,
+which is top mutant #25. PROBES read 0x0401_0000 after 65,536 answers, and
+every later read up to 131,071 answers was wrong. At the second carry that
+fault gives the right value again (0x0002_0000), so only the reads between
+the two carries find it.
+
+
 Final revision's testbench
 ==========================
 
