@@ -82,6 +82,7 @@ step scan-shift-bank make scan-shift-sim LEVEL=cwa_bank THREADS="$threads"
 step scan-shift-codec make scan-shift-sim LEVEL=cwa_codec THREADS="$threads"
 step four-state make four-state-sim THREADS="$threads"
 step final-bench make final-bench THREADS="$threads"
+step probe-count make probe-count-sim final-probe-count-sim THREADS="$threads"
 step top-early signoff_step build/ci/top-early signoff/cwa_top.toml --early build/cwa_top/3_3_place.def --out build/signoff/early-cwa_top -j "$threads"
 
 echo "ci: $passed passed, $failed failed"

@@ -100,13 +100,15 @@ own_check_target = $(strip \
 	$(if $(filter flat_timing_%,$(3)),$(1)/flat/$(3).txt,\
 	$(1)/$(2)/checks/$(3).txt))))))
 
-# $(call own_check_rule,REVISION,LEVEL,NAME): own-check-REVISION-LEVEL-NAME makes one own check
+# $(call own_check_rule,REVISION,LEVEL,NAME): own-check-REVISION-LEVEL-NAME makes one own check. The final codec's
+# identity and the final probe count are targets of the base build, which reads both revisions.
 define own_check_rule
 .PHONY: own-check-$(1)-$(2)-$(3)
 own-check-$(1)-$(2)-$(3):
 	$(if $(filter unchanged,$(3)),$(MAKE) --no-print-directory final-codec-unchanged,\
+	$(if $(filter final-probe_count,$(1)-$(3)),$(MAKE) --no-print-directory final-probe-count-sim,\
 	$(if $(filter base,$(1)),$(MAKE) --no-print-directory $(call own_check_target,$(BUILD),$(2),$(3)),\
-	$(FINAL_LAYOUT) $(call own_check_target,$(REVISION_FINAL),$(2),$(3))))
+	$(FINAL_LAYOUT) $(call own_check_target,$(REVISION_FINAL),$(2),$(3)))))
 endef
 
 $(foreach revision,base final,$(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(OWN_CHECKS_$(revision)_$(level)),\
