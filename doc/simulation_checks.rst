@@ -285,8 +285,9 @@ summary line, so a run that falls back to another test or is stopped by
 ``SIM_TIMEOUT`` fails. In the sign-off command's Verilator build of the
 bench the same run took 67 s, while all twelve runs of the design's list
 may take 40 s together, and the mutant check repeats those runs for every
-mutant. The run is therefore not in ``designs/cwa_top.json``, and neither
-the sign-off bench nor CI runs it.
+mutant. The run is therefore not in ``designs/cwa_top.json``, and the
+sign-off bench and its mutant check do not run it. CI runs both targets in
+the simulator, and ``make signoff`` runs them among the tops' own checks.
 
 The run was seen to fail on a copy of the RTL in which bit 10 of
 ``high_next`` in ``u_probes`` was inverted where the upper half loads it,
