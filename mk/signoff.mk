@@ -15,7 +15,9 @@ PENDING = signoff/pending
 layouts: bank-gds codec-gds top-gds
 
 # runs side by side and cores a run: runs times cores stays within the machine's cores, and runs times a run's
-# peak memory within its memory. The peaks are those of the whole runs of run 022 at these core counts, rounded up.
+# peak memory within its memory. A bank's whole run at 3 cores peaked at 3.5 GB and took 84 CPU minutes (run 026),
+# and a codec's run takes about twice a bank's (run 021), so with all four partitions side by side each codec gets
+# about twice a bank's cores and the four end near together.
 NPROC := $(shell nproc)
 MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
 SIGNOFF_MEMORY_GB_partition = 6
@@ -24,12 +26,19 @@ SIGNOFF_MEMORY_GB_top = 12
 # $(call side_by_side,RUNS WANTED,PEAK GB): as many runs as memory allows, at least one
 side_by_side = $(shell runs=$(1); fit=$$(( $(MEMORY_GB) / $(2) )); [ $$fit -lt $$runs ] && runs=$$fit; \
 	[ $$runs -lt 1 ] && runs=1; echo $$runs)
-cores_each = $(shell cores=$$(( $(NPROC) / $(1) )); [ $$cores -lt 1 ] && cores=1; echo $$cores)
+# $(call share,CORES,PARTS): CORES over PARTS, at least one
+share = $(shell cores=$$(( $(1) / $(2) )); [ $$cores -lt 1 ] && cores=1; echo $$cores)
 
 PARTITION_RUNS := $(call side_by_side,4,$(SIGNOFF_MEMORY_GB_partition))
-PARTITION_CORES := $(call cores_each,$(PARTITION_RUNS))
+ifeq ($(PARTITION_RUNS),4)
+SIGNOFF_CORES_cwa_bank := $(call share,$(NPROC),6)
+SIGNOFF_CORES_cwa_codec := $(call share,$(shell echo $$(( $(NPROC) - 2 * $(SIGNOFF_CORES_cwa_bank) ))),2)
+else
+SIGNOFF_CORES_cwa_bank := $(call share,$(NPROC),$(PARTITION_RUNS))
+SIGNOFF_CORES_cwa_codec := $(SIGNOFF_CORES_cwa_bank)
+endif
 TOP_RUNS := $(call side_by_side,2,$(SIGNOFF_MEMORY_GB_top))
-TOP_CORES := $(call cores_each,$(TOP_RUNS))
+SIGNOFF_CORES_cwa_top := $(call share,$(NPROC),$(TOP_RUNS))
 
 # $(call signoff_level,CONFIG,NAME): a whole run, kept under build/signoff/NAME, with its output in
 # build/signoff/NAME.txt
@@ -123,7 +132,8 @@ $(SIGNOFF_STEPS)/$(1)-$(2): FORCE
 	@rm -f $$@.verdict $$@.failed
 	@name=$(2); [ $(1) = base ] || name=$(2)-final; \
 	start=$$$$(date -u +%H:%M); \
-	$(MAKE) --no-print-directory signoff-run-$(1)-$(2) > $(SIGNOFF_STEPS)/$(1)-$(2).run.log 2>&1; \
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_CORES_$(2)) signoff-run-$(1)-$(2) \
+	  > $(SIGNOFF_STEPS)/$(1)-$(2).run.log 2>&1; \
 	verdict=$$$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$$$name.txt 2>/dev/null | tail -1 | cut -d' ' -f1-2); \
 	[ -n "$$$$verdict" ] || verdict="SIGNOFF ERROR (no verdict)"; \
 	ran=$$$$(date -u +%H:%M); \
@@ -156,12 +166,14 @@ signoff-layouts:
 	$(MAKE) --no-print-directory final-layouts
 
 signoff-partitions:
-	@echo "signoff: $(words $(PARTITION_STEPS)) partition runs, $(PARTITION_RUNS) side by side at $(PARTITION_CORES) cores"
-	@$(MAKE) --no-print-directory -j $(PARTITION_RUNS) SIGNOFF_CORES=$(PARTITION_CORES) $(PARTITION_STEPS)
+	@echo "signoff: $(words $(PARTITION_STEPS)) partition runs, $(PARTITION_RUNS) side by side, banks at" \
+		"$(SIGNOFF_CORES_cwa_bank) cores and codecs at $(SIGNOFF_CORES_cwa_codec), from $$(date -u +%H:%M)"
+	@$(MAKE) --no-print-directory -j $(PARTITION_RUNS) $(PARTITION_STEPS)
 
 signoff-tops:
-	@echo "signoff: $(words $(TOP_STEPS)) top runs, $(TOP_RUNS) side by side at $(TOP_CORES) cores"
-	@$(MAKE) --no-print-directory -j $(TOP_RUNS) SIGNOFF_CORES=$(TOP_CORES) $(TOP_STEPS)
+	@echo "signoff: $(words $(TOP_STEPS)) top runs, $(TOP_RUNS) side by side at $(SIGNOFF_CORES_cwa_top) cores," \
+		"from $$(date -u +%H:%M)"
+	@$(MAKE) --no-print-directory -j $(TOP_RUNS) $(TOP_STEPS)
 
 # the own checks that failed must be exactly the rows of signoff/pending without a colon, whose keys are the run's
 # name and the check's (cwa_bank-final.utilization)
