@@ -255,7 +255,10 @@ assembles the sources and runs the twelve runs of
 and fails when a run does not end in ``BENCH PASS``.
 ``signoff/final/cwa_top.toml`` gives the sign-off command the same design
 description, so ``signoff run signoff/final/cwa_top.toml --only
-design,bench`` runs the final bench in Verilator.
+design,bench`` runs the final bench in Verilator. The sign-off command also
+runs the bench on the synthesised and final netlists and with its mutants, and
+its file list is the bench section of the design description, which does not
+hold ``tb/cwa_top_taps.sv``.
 
 Checks of every answer
 ----------------------
@@ -273,12 +276,14 @@ Checks of every answer
        ``forward_match``). A write that changes no byte of the copy written
        to memory leaves open which copy it joined, and either is accepted.
    * - memory at a hit
-     - No sector write of the block is unacknowledged, and memory decodes
-       the block to its last retired copy. Not checked once a newer copy
-       that the answer did not read has reached memory.
+     - No sector write of the block is unacknowledged, memory decodes the
+       block to its last retired copy, and no copy holding a write accepted
+       after the probe has gone to memory. The one exemption is the answer of
+       the forwarding model's finding FM4 (see below), and only when a sector
+       write that can hold a later write has started.
    * - eviction hold
-     - After a hit with a mask other than 0, no sector write of the block
-       is issued up to the 64th edge after ``fwd_valid``.
+     - After every hit but FM4's answer, whatever its mask, no sector write
+       of the block is issued up to the 64th edge after ``fwd_valid``.
    * - bus between answers
      - ``fwd_data`` and ``fwd_mask`` are 0 while ``fwd_valid`` or
        ``fwd_hit`` is 0, and from the first ``clk`` edge of a core reset.
@@ -287,10 +292,54 @@ Checks of every answer
        ``fwd_valid``, ahead of every other operation. It is part of the
        issue-order check that also counts the write bound.
 
-The probe close, the write bound and the read-slot timing of the directed
-cases need the simulator's taps, so they do not run in Verilator. Random
-traffic pairs 15% of its probes with a write to the probed line in the same
-cycle, and the fabric reset run probes its traffic through ``hresetn``.
+FM4's answer is the one that reads no buffered copy: the probe waited for a
+copy of the block on its way to memory, that copy held every write accepted up
+to the probe, and its retire found no open copy, so the answer is a hit with
+``fwd_mask`` and ``fwd_data`` 0 and puts nothing under the hold. A write
+after the lookup then opens a copy that nothing holds and that can be part way
+into memory at the answer (interface.rst, Eviction hold). At the ports the
+answer is a hit with mask 0 whose writes up to the probe are exactly those of
+one sector write that went to memory, and the bench knows the writes of every
+sector write, as the least and most counts of writes that fit it. Every other
+hit keeps the memory check, fails when a copy that must hold a later write has
+gone to memory before it, and puts the block under the hold. A hit with mask
+0 that read an entry whose writes all came after the probe looks the same at
+the ports, so it is exempt too. The forwarded-line check runs on every answer,
+FM4's included.
+
+Random traffic pairs 15% of its probes with a write to the probed line in the
+same cycle. Besides, after each operation's write, with the chance of its
+probe percentage, it sends a probe of the line just written 1 to 3 edges
+after that write's handshake, while the write is still on its way to the bank, and after half of
+them a write of the block 1 to 3 edges after the probe's handshake. A write
+that waits ahead of the probe is in its answer, so an answer that leaves it out
+forwards a stale copy and fails the forwarded-line check. Hot blocks are often
+on their way to memory when they are written again, so many of these probes
+wait for a copy while the newer write sits in a copy held on it. These probes
+and writes draw from a generator of their own, so the rest of the traffic is
+as before. Each run prints how many such probes it sent, how many were
+answered after a sector write of their block was acknowledged, and how many
+carried the write ahead. The fabric reset run probes its traffic through
+``hresetn``.
+
+The directed cases below time what they send by the ports' handshakes: a
+probe that trails a write is presented a set number of edges after that
+write's handshake, and a write behind a probe a set number of edges after the
+probe's, and each case checks at the ports that the handshakes came that far
+apart. Their conditions are confirmed from what the ports show, in every run:
+an answer later than the probe run's first hit with nothing ahead of it for a
+stream on the read slot, the later write in the answer for a write that
+reached the row before the read, the block's sector write before ``fwd_valid``
+for a copy on its way at the lookup, the first write left out of the answer
+for the retire. Where a case sweeps a timing, it must see both outcomes, so
+that a pipeline of other depths still puts the case inside its sweep.
+``tb/cwa_top_taps.sv`` is bound only by the simulator's file list
+(``tb/cwa_top_tb.f``). Where it is bound, the probe close, the write bound,
+the issue order and the exact edges of the directed cases (the lookup, the
+read slot, the retire, the eviction decision and the entry) are checked as
+well, and where it is not, the bench says once for each of these that it is
+off. The sign-off command's runs cannot bind it: its bench must not reach into
+``dut``, and its netlist runs have none of the internal names.
 
 Base checks under the final rules
 ---------------------------------
@@ -346,60 +395,83 @@ Directed cases
      - Check
    * - ``fwd_write_behind_1``, ``fwd_write_behind_2``
      - probe
-     - entry 0 held a line of 0xCC of another block; mask 0 at the 14th
-       edge
+     - entry 0 held a line of 0xCC of another block; the later write 1 or 2
+       edges after the probe's handshake; mask 0 at the 14th edge
    * - ``fwd_write_ahead_1``, ``fwd_partial_line``
      - probe
-     - exact mask and data at the 14th edge
+     - the probe 1 edge after the write's handshake; exact mask and data at
+       the 14th edge
    * - ``fwd_stream_slot``, ``fwd_stream_slot_written``
      - probe
-     - a stream of the bank started 2 to 9 cycles before the probe; at the
-       offset whose last stream read takes the first read slot, the read
-       follows the write behind the probe by one edge
+     - the probe's handshake 2 to 9 edges after that of the write that
+       starts a stream of the bank, the later write 1 edge after the
+       probe's; some offset must answer later than an idle hit (a stream on
+       the read slot), the later write may be in the written line's answer
+       only at such an offset and must be at one, and the unwritten line
+       answers mask 0 at every offset. With the taps, at the offset whose
+       last stream read takes the first read slot, the read follows the
+       write behind the probe by one edge
    * - ``fwd_hold_slow_meta``
      - probe
-     - timeout 40 expiring 1 cycle before to 4 after the lookup, B of ID 1
-       and R of ID 3 held back 300 cycles; memory decodes the block at
-       ``fwd_valid`` and on each of the next 64 edges
+     - timeout 40, the probe's handshake 42 to 37 edges after that of the
+       block's last line, so that the timeout expires 1 edge before to 4
+       after the lookup; B of ID 1 and R of ID 3 held back 300 cycles;
+       memory decodes the block at ``fwd_valid`` and on each of the next 64
+       edges. The sweep must show the probe waiting for the block's copy
+       (its sector write before ``fwd_valid``) at its first offsets and the
+       block held at the rest. With the taps, the eviction decision comes at
+       the offset's edge
    * - ``fwd_hold_drain``
      - probe
-     - DRAIN written at the answer, which the core takes 12 edges later;
-       the block's sector write comes 97 edges after ``fwd_valid``
+     - DRAIN written at the answer; the two partial blocks beside the probed
+       one are filled within the hold, so drain all has reached the core,
+       and the probed block's sector write comes after it
    * - ``fwd_wait_threshold``
      - probe
      - answered within 2,000 cycles of the first copy's retire with the
        second entry's line
-   * - ``fwd_retire_reuse``
-     - probe
-     - the write of another block reaches the match stage 2 cycles before
-       to 2 after the retire; mask 0 every time
-   * - ``fwd_empty_strobe``
-     - probe
-     - a write with a strobe of zeros to line 1, then a probe of line 1
-       and a write of it one cycle behind; mask 0 with the bank idle, and
-       with a stream started 2 to 9 cycles before the probe exactly mask 0
-       or the later write alone, the later write wherever it reached the
-       row before the read (forwarding model, FM1)
    * - ``fwd_newer_copy``
      - probe
-     - the block's only copy in flight, a write of it at the match stage in
-       the cycle of the retire, timeout 1; a hit with mask 0, answered while
-       the new copy's sector write is open, and the block exempt from the
-       memory check at that answer alone (forwarding model, FM4)
+     - the block's only copy in flight, its write response held, timeout 1;
+       a full write of line 0 and then lines 1 to 3, swept from 0 to 7 edges
+       after the response's handshake. Writes that reach the bank before the
+       retire open a copy held on it and are in the answer; from the first
+       write left out of the answer on, every answer is a hit with mask 0.
+       Both must occur. At the first such write (the one that meets the
+       retire), the new copy's sector write is open at the answer and the
+       bench takes the answer as FM4's (forwarding model, FM4). With the
+       taps, that write reaches the match stage in the retire cycle
+   * - ``fwd_held_copy``
+     - probe
+     - the counterpart of FM4: a write of line 1 before the probe opens a
+       copy held on the one in flight, and more lines follow the probe,
+       timeout 1 and B of ID 1 held back 300 cycles. The probe of line 0
+       answers mask 0 and the probe of line 1, whose held copy is full,
+       answers its line; neither is FM4's, and the held copy's sector write
+       comes after the hold
+   * - ``fwd_retire_reuse``
+     - probe
+     - the write of another block 2 edges before to 2 after the write that
+       met the retire in ``fwd_newer_copy``; mask 0 every time. With the
+       taps, the write reaches the match stage at the offset from the retire
    * - ``fwd_hold_every_entry``
      - probe
      - bank 0's probed block written behind 0 to 13 blocks of the bank, so
        that it takes entry 0 to 13; up to 11 of them wait in flight with
        their write responses held, and the rest are written just ahead of
-       it. Timeout 40 expiring 2 to 7 edges after the lookup; memory
-       decodes the block at ``fwd_valid`` and on each of the next 64
-       edges, and its eviction decision comes 65 to 72 edges after
-       ``fwd_valid`` (69 in each). With the taps, a lookup must find the
-       block open in each of entries 0 to 13
+       it. At its first line, all the blocks ahead are unacknowledged. The
+       probe's handshake 38 edges after that of its last line, timeout 40
+       expiring 2 to 7 edges after the lookup; memory decodes the block at
+       ``fwd_valid`` and on each of the next 64 edges, and its sector write
+       comes more than 64 and at most 104 edges after ``fwd_valid`` (87 in
+       each). With the taps, a lookup must find the block open in each of
+       entries 0 to 13, and its eviction decision comes 65 to 72 edges after
+       ``fwd_valid`` (69 in each)
    * - ``fwd_reset_after_hit``
      - core_reset
      - the first reset edge one edge after the answer, at it and one edge
-       before it; the bus is 0 from that edge
+       before it, timed by the latency of a hit measured in the same run;
+       the bus is 0 from that edge
 
 Entries are allocated lowest first. A write is issued only while
 ``in_stop`` is low, and the two writes already past the issue decision
@@ -419,8 +491,8 @@ they are kept out of it.
 Results
 -------
 
-``make final-bench`` at commit 62f3e46, on the final sources with the
-requeue part of the fill run and ``fwd_hold_every_entry``:
+``make final-bench`` at commit ddba2dd, on the final sources with the bench
+of run 022 (runs/022_final_bench.rst):
 
 .. list-table::
    :header-rows: 1
@@ -436,23 +508,34 @@ requeue part of the fill run and ``fwd_hold_every_entry``:
        uncontended write 5 cycles
    * - ``+test=probe +seed=4``
      - pass
-     - 165 probes, 40 probe rows checked against the model, 60 directed
-       cases; ``fwd_empty_strobe`` found the later write ahead of the read
-       at 4 of its 8 stream offsets, ``fwd_hold_every_entry`` reached 14
-       of 16 entries. 43,504 cycles against 38,498 before the case
-   * - the ten other runs
+     - 273 probes, 80 probe rows checked against the model, 69 directed
+       cases; ``fwd_stream_slot`` and ``fwd_empty_strobe`` found a stream
+       delaying the read at 4 of their 8 offsets and the later write in the
+       answer at those 4, ``fwd_hold_slow_meta`` waited at offsets -1 and 0
+       and held at 1 to 4, ``fwd_newer_copy`` had the write in the answer at
+       0 and 1 edges after the response and mask 0 from 2 on, with the taps
+       ``fwd_hold_every_entry`` reached 14 of 16 entries; 6 answers taken as
+       FM4's, all in ``fwd_newer_copy``. 54,092 cycles against 43,504 before
+       run 022
+   * - the random runs
+     - pass
+     - probes right behind a write of their line, answered after a sector
+       write of their block was acknowledged, with that write in the answer:
+       merge 117, 15, 116; backpressure 64, 28, 60; mixed 157, 80, 130;
+       core_reset 24, 6, 23; fabric_reset 15, 4, 14; probe 99, 19, 94. No
+       answer of the random traffic was FM4's
+   * - the other runs
      - pass
      - longest uncontended write 5 cycles in each
 
-``signoff run signoff/final/cwa_top.toml --only bench`` passes all twelve
-runs in Verilator, 42 s with the build (16 of 16 items). The probe run alone
-takes about 1 s in each simulator. ``signoff run
-signoff/final/cwa_bank.toml --only mutants`` at commit 63bf37d catches 28 of
-the 30 bank mutants over all modules and 19 of the 20 in control logic (2
-more proved equivalent in each), and mutant #8 is caught by the probe run.
-The two survivors over all modules, bit 15 of the next free entry's search
-and the age bit of entries 0 and 14, both touch entries that are never
-allocated.
+``signoff run signoff/final/cwa_top.toml --only lock,design,bench`` passes
+all twelve runs in Verilator, 52 s with the build (16 of 16 items) and 15.6 s
+of simulation. The longest run is ``evict`` at 3.7 s and the probe run takes
+2.2 s, within the design's 9 s a run. Without the taps, each directed case
+says which of its white-box checks are off and runs its port checks.
+``signoff run signoff/final/cwa_top.toml --only mutants`` at commit ddba2dd
+catches 27 of 30 mutants over all modules and 19 of 20 in control logic, as
+in the release, with the same survivors (#4, #14, #26 and #97).
 
 Each check was seen to fail on a copy of the final sources with one fault.
 
@@ -494,14 +577,42 @@ Each check was seen to fail on a copy of the final sources with one fault.
    * - ``fwd_hit`` held at 0
      - miss of a buffered block, the directed cases' hit, bus between
        answers
-   * - bench timing offsets moved
+   * - bench timing offsets moved (the bench before run 022, whose cases
+       were timed by fixed offsets)
      - read-slot offset search, eviction edges of ``fwd_hold_slow_meta``,
        answer edge of ``fwd_reset_after_hit``
    * - written flag set only by a write with a nonzero strobe
-     - ``fwd_empty_strobe`` at stream offsets 2 to 5
+     - ``fwd_empty_strobe`` at stream offsets 2 to 5; in run 022 also
+       without the taps, as no offset with the later write in the answer
    * - retire also takes the entry that the later write opens
      - ``fwd_newer_copy`` (mask all ones, or with the flag left clear the
-       new copy not in memory at the answer)
+       new copy not in memory at the answer). At the ports this fault looks
+       like a retire one edge later, which the case's sweep now follows, so
+       only its check of the retire edge with the taps tells them apart. Not
+       made again in run 022
+   * - no forward hold on the copy taken at a retire (run 022)
+     - memory at a hit, as a copy with later writes gone to memory before
+       the answer, in the mixed (8 answers), backpressure (2) and probe runs
+       (``fwd_newer_copy`` at 0 and 1 edges, ``fwd_held_copy`` with the full
+       copy); with the release's exemption these 11 answers and the two
+       rounds passed. The eviction hold failed seven runs under either rule,
+       and five with the release's bench
+   * - forward hold set only when the probed line has a write (run 022)
+     - eviction hold after hits with mask 0 (merge, probe); the release's
+       bench, which held only hits with a mask other than 0, passed all
+       twelve runs
+   * - probe issued past an older write to its bank that waits in the input
+       stage (run 022)
+     - forwarded line in the merge run at a probe right behind a write, and
+       in the workload run; with the taps, the issue order in seven runs.
+       Without the taps the release's bench failed the workload and probe
+       runs only
+   * - one more register on the retire path, an internal pipeline one edge
+       longer (run 022)
+     - none: ``fwd_newer_copy`` found the first write left out of the answer
+       at 3 edges after the response instead of 2, and ``fwd_retire_reuse``
+       swept around it. The release's bench failed ``fwd_newer_copy`` (mask
+       all ones) and ``fwd_retire_reuse``'s retire edge
    * - entry 8 never decoded as the entry allocated last (bank mutant
        #23, written by hand)
      - no fill of a block written as four full lines, in the in-flight
