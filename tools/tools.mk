@@ -31,3 +31,6 @@ CTS_OPTIONS ?= -max_skew 30
 # simulator options of the simulation checks: a thread limit, and a netlist run without its cells' timing
 SIM_OPTIONS ?= --threads 2
 SIM_NETLIST_OPTIONS ?= -nospecify
+
+# hold repair's count of the buffers it inserted, as printed in a layout log, with the count as the group
+HOLD_REPAIR_COUNT ?= Inserted ([0-9]+) hold buffers
