@@ -121,3 +121,4 @@ include mk/sim_checks.mk
 include mk/signoff.mk
 include mk/final.mk
 include mk/handoff.mk
+include mk/power.mk

@@ -1,0 +1,40 @@
+.PHONY: power-breakdown
+
+# power of every level by group of cells, from the sign-off command's own power runs under build/signoff, which are
+# made beforehand with --only power, partitions first
+POWER = $(BUILD)/power
+POWER_RUNS = $(BUILD)/signoff
+POWER_READERS = checks/netlist.py $(LAYOUT_READER)
+HOLD_LOGS = 4_1_cts_tree.log 4_1_cts_hold.log 5_2_route_hold.log 5_2_route_hold_ss.log
+FINAL_BANK = $(REVISION_FINAL)/cwa_bank
+FINAL_CODEC = $(REVISION_FINAL)/cwa_codec
+FINAL_TOP = $(REVISION_FINAL)/cwa_top
+
+# $(call power_groups,RUN,CONFIG,LEVEL FOLDER,MORE OPTIONS)
+# The level's netlist and logs are read but are no prerequisites, because their rules would rebuild the layout.
+define power_groups
+$(POWER)/$(1).txt: $(POWER_RUNS)/$(1)/power/instances.tsv $(POWER_RUNS)/$(1)/report.json $(2) checks/power_groups.py \
+	$(POWER_READERS)
+	$$(call own_check,$$@,checks/power_groups.py --run $(POWER_RUNS)/$(1) --config $(2) --netlist $(3)/$(FINAL).v \
+		--hold-logs $(addprefix $(3)/,$(HOLD_LOGS)) --hold-count '$(HOLD_REPAIR_COUNT)' $(4))
+endef
+
+$(eval $(call power_groups,cwa_bank,signoff/cwa_bank.toml,$(BANK)))
+$(eval $(call power_groups,cwa_codec,signoff/cwa_codec.toml,$(CODEC)))
+$(eval $(call power_groups,cwa_top,signoff/cwa_top.toml,$(TOP),--clock clk hclk --lef $(BANK_LEF) $(CODEC_LEF) \
+	--liberty $(BANK)/cwa_bank_tt.lib $(CODEC)/cwa_codec_tt.lib \
+	--partition-run cwa_bank=$(POWER_RUNS)/cwa_bank cwa_codec=$(POWER_RUNS)/cwa_codec))
+$(eval $(call power_groups,cwa_bank-final,signoff/final/cwa_bank.toml,$(FINAL_BANK)))
+$(eval $(call power_groups,cwa_codec-final,signoff/final/cwa_codec.toml,$(FINAL_CODEC)))
+$(eval $(call power_groups,cwa_top-final,signoff/final/cwa_top.toml,$(FINAL_TOP),--clock clk hclk \
+	--lef $(FINAL_BANK)/cwa_bank.lef $(FINAL_CODEC)/cwa_codec.lef \
+	--liberty $(FINAL_BANK)/cwa_bank_tt.lib $(FINAL_CODEC)/cwa_codec_tt.lib \
+	--partition-run cwa_bank=$(POWER_RUNS)/cwa_bank-final cwa_codec=$(POWER_RUNS)/cwa_codec-final))
+$(POWER)/cwa_top.txt: $(POWER_RUNS)/cwa_bank/report.json $(POWER_RUNS)/cwa_codec/report.json
+$(POWER)/cwa_top-final.txt: $(POWER_RUNS)/cwa_bank-final/report.json $(POWER_RUNS)/cwa_codec-final/report.json
+
+POWER_REPORTS = $(addprefix $(POWER)/,$(addsuffix .txt,cwa_bank cwa_codec cwa_top cwa_bank-final cwa_codec-final \
+	cwa_top-final))
+
+power-breakdown: $(POWER_REPORTS)
+	@grep -h "^run \|^ok \|^FAIL \|^sum " $^
