@@ -33,8 +33,14 @@ $(eval $(call power_groups,cwa_top-final,signoff/final/cwa_top.toml,$(FINAL_TOP)
 $(POWER)/cwa_top.txt: $(POWER_RUNS)/cwa_bank/report.json $(POWER_RUNS)/cwa_codec/report.json
 $(POWER)/cwa_top-final.txt: $(POWER_RUNS)/cwa_bank-final/report.json $(POWER_RUNS)/cwa_codec-final/report.json
 
+# SRAM accesses, clock gate enables and ungated registers of the bank in the workload
+$(POWER)/cwa_bank_activity.txt: $(POWER_RUNS)/cwa_bank/activity/activity.tcl $(POWER_RUNS)/cwa_bank/report.json \
+	checks/clock_activity.py $(POWER_READERS)
+	$(call own_check,$@,checks/clock_activity.py --run $(POWER_RUNS)/cwa_bank --netlist $(BANK)/$(FINAL).v \
+		--design designs/cwa_bank.json)
+
 POWER_REPORTS = $(addprefix $(POWER)/,$(addsuffix .txt,cwa_bank cwa_codec cwa_top cwa_bank-final cwa_codec-final \
-	cwa_top-final))
+	cwa_top-final cwa_bank_activity))
 
 power-breakdown: $(POWER_REPORTS)
-	@grep -h "^run \|^ok \|^FAIL \|^sum " $^
+	@grep -h "^run \|^ok \|^FAIL \|^sum \|^registers:" $^
