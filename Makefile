@@ -122,3 +122,4 @@ include mk/sim_checks.mk
 include mk/final.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/power.mk
