@@ -314,4 +314,13 @@ explains the fills of blocks that the bench wrote as four full lines, and
 records the bench's check that every fill read is of a partial block. Run
 018 (``018_metadata_order.rst``) explains a metadata write-back that reached
 memory ahead of a block's sectors, and records the check, the RTL change and
-the bench runs on both revisions, which have no layout yet.
+the bench runs on both revisions, which have no layout yet. Runs 022 to 025
+have no layout figures either. Run 022 (``022_final_bench.rst``) narrows the
+final bench's exemption to the forwarding model's finding FM4, adds probes
+behind writes to its random traffic and times its directed cases by the
+ports. Run 023 (``023_probe_counter.rst``) records the run that takes PROBES
+past both carries of its upper half and catches top mutant #25. Run 024
+(``024_stop_compare_point.rst``) explains the bank's one compare point that
+the sign-off command's rtl check leaves to random cycles. Run 025
+(``025_power_breakdown.rst``) splits each level's workload power by group of
+cells, as the baseline of later power and area work.
