@@ -640,12 +640,17 @@ Each check was seen to fail on a copy of the final sources with one fault.
    * - written flag set only by a write with a nonzero strobe
      - ``fwd_empty_strobe`` at stream offsets 2 to 5; in run 022 also
        without the taps, as no offset with the later write in the answer
-   * - retire also takes the entry that the later write opens
-     - ``fwd_newer_copy`` (mask all ones, or with the flag left clear the
-       new copy not in memory at the answer). At the ports this fault looks
-       like a retire one edge later, which the case's sweep now follows, so
-       only its check of the retire edge with the taps tells them apart. Not
-       made again in run 022
+   * - retire also takes the entry that the later write opens, with the
+       write in the captured flag (after run 022)
+     - with the taps, the retire edge of ``fwd_newer_copy`` (the first write
+       left out of the answer reached the match stage one edge after the
+       retire) and of ``fwd_retire_reuse`` at all five offsets. Without the
+       taps all twelve runs passed, because at the ports the fault looks like
+       a retire one edge later and the sweep found the first write left out
+       at 3 edges instead of 2. With the flag left clear,
+       ``fwd_newer_copy`` failed with and without the taps (the new copy not
+       part way into memory at the answer). Before run 022
+       ``fwd_newer_copy`` failed on both, with mask all ones on the first
    * - no forward hold on the copy taken at a retire (run 022)
      - memory at a hit, as a copy with later writes gone to memory before
        the answer, in the mixed (8 answers), backpressure (2) and probe runs

@@ -219,6 +219,106 @@ the release's: the watchdog line ``"probe": watchdog_cycles = 60000;`` and
 the totals kept over ``restart``. This run adds none there; the probe run
 starts its watchdog again before its random part instead.
 
+Retire that takes the newer copy
+--------------------------------
+
+The retire fault that ``fwd_newer_copy`` was first seen to fail on was made
+again after the closing runs, on the final sources of commit d7894ac, whose
+final RTL and bench are those of commit ddba2dd. In a scratch copy of
+``build/final``, the retire that ends a probe's wait also takes the entry that
+a write of the same block allocates in that cycle, and the captured written
+flag counts that write, so the answer carries the newer copy::
+
+    --- rtl/bank/cwa_bank.sv
+    +++ rtl/bank/cwa_bank.sv
+       logic probe_waiting;
+    +  logic [ENTRIES-1:0] newer;
+    +
+    +  assign newer = allocate & {ENTRIES{|(u_entries.same_block & retiring)}};
+    ...
+    -    .releasing(releasing),
+    +    .releasing(releasing | newer),
+    ...
+    -    .line_written(line_written),
+    +    .line_written(line_written | (|newer & (in_line_q == capture_line))),
+
+The change sits between the entry table and the probe logic. Made inside
+``cwa_bank_entries`` instead (the allocated entry added to ``releasing``), the
+same fault trips the entry table's assertion that only open entries are
+released (``(releasing & ~open_q) == '0``), at the round of ``fwd_newer_copy`` and once more in the run, with
+and without the taps. The simulator then exits 1 although the bench prints
+``BENCH PASS``.
+
+The probe run (``+test=probe +seed=4``, seed 1, two threads of the
+simulator) was made on a clean copy and on the fault, with the file list of
+``make final-bench`` and with ``tb/cwa_top_taps.sv`` left out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Sources
+     - Taps
+     - Result
+   * - clean
+     - bound
+     - pass, 54,092 cycles, 6 answers taken as FM4's, as in the closing run
+   * - clean
+     - not bound
+     - pass, the same figures
+   * - fault
+     - bound
+     - fail, 6 errors: the retire edge of ``fwd_newer_copy`` and of
+       ``fwd_retire_reuse`` at each of its five offsets
+   * - fault
+     - not bound
+     - pass, 54,191 cycles, 5 answers taken as FM4's
+
+.. list-table:: ``fwd_newer_copy``, edges from the held response to the write
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sources
+     - write in the answer
+     - first with mask 0
+   * - clean
+     - 0 and 1
+     - 2
+   * - fault
+     - 0 to 2
+     - 3
+
+With the taps, the case finds that the first write left out of the answer
+reached the match stage one edge after the retire, and ``fwd_retire_reuse``,
+whose sweep is centred on that write, finds each of its writes one edge later
+against the retire than its offset::
+
+    ERROR: cycle 30585: fwd_newer_copy: the first write left out of the answer reached the match stage at edge 30472 and the retire the bank at 30471
+    ERROR: cycle 36351: fwd_retire_reuse, offset -2: the write reached the match stage at edge 36335 and the retire the bank at 36336
+    ERROR: cycle 38843: fwd_retire_reuse, offset 2: the write reached the match stage at edge 38831 and the retire the bank at 38828
+
+Without the taps every port check passes. The round at 2 edges is answered
+with the write (mask all ones, no sector write of the new copy open at the
+answer, as the forward hold keeps it back), the round at 3 edges is taken as
+FM4's with the new copy's sector write open, and ``fwd_retire_reuse`` sweeps
+1 to 5 edges after the response instead of 0 to 4. At the ports this is a
+retire one edge later, as the table of faults in the simulation checks
+said, and only the taps' checks of the retire edge catch the fault. The
+sign-off command's bench runs cannot bind the taps, so they are expected to
+miss it as well, which was not run.
+
+A display added to a third copy showed the fault taking effect exactly once in
+the probe run, in bank 2 at that round of ``fwd_newer_copy``. The other eleven
+runs passed with the fault, with and without the taps, and the fault took
+effect in none of them. With these seeds, random traffic never put a write of
+a block on the retire that a probe waited for.
+
+With the flag left clear (the ``line_written`` line unchanged), the round at 2
+edges answers mask 0 with the taken copy under the hold, and the case fails
+at the ports, with and without the taps::
+
+    ERROR: cycle 29807: fwd_newer_copy, write 2 edges after the response: the new copy was not part way into memory at the answer: 1 of its 5 writes confirmed, 0 sector writes open, memory decodes it to its last copy
+
 Not run
 -------
 
@@ -226,7 +326,7 @@ The whole sign-off of ``cwa_top-final`` and its gate-level runs on netlists
 were not run: the netlists are not built in this worktree. The faults were
 run in the simulator; only the input-stage fault was also run in Verilator,
 through the sign-off command's build command by hand. The retire fault that
-``fwd_newer_copy`` was first seen to fail on was not made again; at the ports
-it looks like a retire one edge later, so now only the taps' check of the
-retire edge in the simulator would tell it apart. Each run used its one seed. No answer of the random traffic was
-FM4's, so that exemption is exercised by ``fwd_newer_copy`` alone.
+``fwd_newer_copy`` was first seen to fail on was not made again in the
+closing runs, only later in the simulator (see above), and not in Verilator.
+Each run used its one seed. No answer of the random traffic was FM4's, so
+that exemption is exercised by ``fwd_newer_copy`` alone.
