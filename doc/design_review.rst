@@ -378,10 +378,11 @@ with a nonzero strobe, or when the forwarding read comes one edge later, and
 fwd_newer_copy when the retire also takes the entry that the later write
 opens. Since run 022 the cases are timed by the ports, and fwd_newer_copy
 sweeps its write over the retire. At the ports the last fault looks like a
-retire one edge later, so only the simulator's check of the retire edge
-through the taps can tell them apart, and that fault has not been made again
-since. fwd_empty_strobe was seen to fail on its fault again in run 022, with
-and without the taps. F1, F2, F3 and F5 are covered by their passing cases and the
+retire one edge later. Made again after run 022, with the write in the
+answer, it failed only the checks of the retire edge through the taps, in
+fwd_newer_copy and fwd_retire_reuse, and passed every run without them
+(runs/022_final_bench.rst). fwd_empty_strobe was seen to fail on its fault
+again in run 022, with and without the taps. F1, F2, F3 and F5 are covered by their passing cases and the
 four-state simulation of the final RTL. For F4, the final bank
 starts at 51.24%, below the 54.6% that the finding feared, and the final
 top's global route has no overflow (runs/019_final_layouts.rst).
