@@ -6,7 +6,7 @@ The release record listed four weaknesses of the final revision's bench
 (commit ddba2dd) and records the faults it was tried on. Only the bench
 changed: the RTL, model, constraints and layout scripts are those of release
 1.0, and the base ``tb/`` is untouched. The runs in the simulator are those of
-``make final-bench`` (``poppy sim --threads 2``, seed 1), made also without
+``make final-bench`` (the simulator on two threads, seed 1), made also without
 ``tb/cwa_top_taps.sv`` in the file list where noted, which is what the
 sign-off command's runs see. Each fault was made by hand in a scratch copy of
 ``build/final/rtl`` outside the repository and never committed. "The
