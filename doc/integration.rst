@@ -430,20 +430,24 @@ applied by ``make final-sources``, laid out by the base flow into
        codec
    * - top's clock skew at SS
      - 75.9 ps
-     - 103.6 ps
+     - 105.7 ps
    * - parasitics in ``build/handoff``
      - the level's whole sign-off run
      - the level's whole sign-off run
 
-Both revisions are signed off at every level in run 021.
+The sign-off command signs off every level of both revisions (runs 021
+and 027). The design is not signed off in full while the own checks listed
+in ``signoff/pending`` miss their targets: the final revision's starting
+utilization and the top's clock skew below.
 
 
 Open items
 ==========
 
-- The top's clock skew at SS (75.9 ps base, 103.6 ps final) misses the
-  specification's 60 ps target (specification.rst, Clock tree). The
-  sign-off command's port skew check passes at every level.
+- The top's clock skew at SS (75.9 ps base, 105.7 ps final) misses the
+  specification's 60 ps target (specification.rst, Clock tree), and the
+  own check ``checks/clock_skew.py`` fails on it. The sign-off command's
+  port skew check passes at every level.
 - The final revision's starting utilization misses its targets of 54% for
   the bank and 51% for the codec (51.24% and 49.80%), for the reasons in
   Revisions. The outlines stay as in the base revision.
