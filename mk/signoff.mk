@@ -16,9 +16,9 @@ layouts: bank-gds codec-gds top-gds
 
 # runs side by side and cores a run: runs times cores stays within the machine's cores, and runs times a run's
 # peak memory within its memory. The four partition runs side by side used at most 27.8 GB in all, and the two
-# tops 36.7 GB (run 026). A
-# bank's whole run at 3 cores took 84 CPU minutes, and a codec's run takes about twice a bank's (run 021), so with
-# all four partitions side by side each codec gets about twice a bank's cores and the four end near together.
+# tops 36.7 GB (run 026). A bank's whole run at 3 cores took 84 CPU minutes, and a codec's run takes about twice
+# a bank's (run 021), so with all four partitions side by side each codec gets about twice a bank's cores and the
+# four end near together.
 NPROC := $(shell nproc)
 MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
 SIGNOFF_MEMORY_GB_partition = 8
