@@ -491,3 +491,14 @@ Not run or not judged
 - The clock tree group holds every buffer, inverter and clock gate on a
   clock's path. A clock path through any other cell would end there, and
   none was looked for.
+
+Remade on whole runs
+--------------------
+
+``make power-breakdown`` was run again on the whole record runs of run 026
+(commit 9b27ce9's layouts, built anew in a fresh clone). Every group of every
+level came out the same as above. The tops' whole runs count their
+partitions by the partitions' own runs, so their power_mw is the total with
+the partitions, 397.911 mW and 401.533 mW, and the groups add up to it with
+a difference of 0.0000 mW. The partitions were missing from the top only in
+the runs made with ``--only power``.
