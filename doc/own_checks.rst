@@ -34,8 +34,10 @@ Checks
      - Script and report
    * - Utilization
      - Standard-cell area with taps, over the core less the SRAMs and
-       partitions, must not exceed the bound given below. Fill and decap
-       cells are left out, and taps are also reported on their own.
+       partitions, at the start of placement must be within 1 point of the
+       specification's starting utilization for the level and revision.
+       Fill and decap cells are left out. The final layout's figure is
+       reported only.
      - Sinter-CWA specification, Floorplan and Sizes and margins
      - ``checks/utilization.py``, ``utilization.txt``
    * - SLVT share
@@ -93,14 +95,12 @@ Rules in detail
 Utilization
 -----------
 
-The bound is the final revision's starting utilization plus the room that
-the outline derivation keeps for hold buffers at the SRAM pins. The outline
-does not change between the revisions, so a base layout above the bound
-leaves no room for the drop's logic. For a bank the room is 370 um² of
-its 4,793 um², which gives 54% + 7.7% = 61.7%. The codec's derivation keeps
-no such room, so its bound is its final starting utilization of 51%. The
-top has no target, and its figure is reported only. The core is the box of
-the placement rows.
+The start is the floorplan with its taps, before placement
+(``2_4_taps.def``), and the target is the specification's starting
+utilization: 50% for the bank and the codec in the base revision, 54% and
+51% in the final one. The top has no target, and its figure is reported
+only. The final layout's figure, with the tree, repair and hold buffers, is
+reported beside the start. The core is the box of the placement rows.
 
 SLVT share
 ----------
@@ -189,8 +189,8 @@ How each check was seen to fail
    * - Check
      - Failing input
    * - Utilization
-     - The routed bank (56.4%) with ``--bound 0.55``. The placed codec fails
-       on its own derived bound (51.14% against 51%).
+     - The final revision's bank (51.24% against 54%) and codec (49.80%
+       against 51%) fail (run 026).
    * - SLVT share
      - The routed bank (5.0%) with ``--limit 0.05``. The flat count fails
        when the codec's DEF is left out.
