@@ -4,7 +4,7 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Runs 012, 014, 020 and 021 hold
+on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026 and 027 hold
 the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
@@ -296,6 +296,126 @@ Areas are standard-cell areas without fill.
      - 8,953 (sign-off)
    * - ``021_release.rst``
      - 73dad7d
+     - ``cwa_top-final``
+     - release run (whole, ``--release``), PASS
+     - +18.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 10,404 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_bank``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +33.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 2,718 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_codec``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_top``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +12.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,903 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_bank-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +34.7
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,762 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_codec-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``026_clean_signoff.rst``
+     - 9b27ce9
+     - ``cwa_top-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +18.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 10,404 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
+     - ``cwa_bank``
+     - release run (whole, ``--release``), PASS
+     - +33.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 2,718 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
+     - ``cwa_codec``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
+     - ``cwa_top``
+     - release run (whole, ``--release``), PASS
+     - +12.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 8,903 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
+     - ``cwa_bank-final``
+     - release run (whole, ``--release``), PASS
+     - +34.7
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,762 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
+     - ``cwa_codec-final``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``027_release_1_0_1.rst``
+     - c2e54db
      - ``cwa_top-final``
      - release run (whole, ``--release``), PASS
      - +18.3
