@@ -323,7 +323,7 @@ Not run
 -------
 
 The whole sign-off of ``cwa_top-final`` and its gate-level runs on netlists
-were not run: the netlists are not built in this worktree. The faults were
+were not run: the netlists are not built in this working tree. The faults were
 run in the simulator; only the input-stage fault was also run in Verilator,
 through the sign-off command's build command by hand. The retire fault that
 ``fwd_newer_copy`` was first seen to fail on was not made again in the

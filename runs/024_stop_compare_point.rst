@@ -175,7 +175,7 @@ Outcome of the project's own run
 --------------------------------
 
 ``make bank-synth THREADS=4`` and ``make bank-equiv THREADS=3`` ran in this
-worktree's build folder, held to three cores, with synthesis and layout at
+working tree's build folder, held to three cores, with synthesis and layout at
 the bank's pinned four threads. The equivalence run compares the
 placed netlist ``3_3_place.v`` with the RTL and ends equivalent (exit 0) in
 6.9 s. It leaves registers free and compares 2,490 points: the 1,194 outputs
