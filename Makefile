@@ -13,7 +13,7 @@ THREADS_cwa_codec = 8
 THREADS_cwa_top = 8
 
 BANK ?= $(BUILD)/cwa_bank
-BANK_RTL ?= rtl/cwa_pkg.sv rtl/common/cwa_rf64x64.sv $(sort $(wildcard rtl/bank/*.sv))
+BANK_RTL ?= rtl/cwa_pkg.sv rtl/common/cwa_clock_gate.sv rtl/common/cwa_rf64x64.sv $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC ?= constraints/cwa_bank.sdc
 
 TOP ?= $(BUILD)/cwa_top

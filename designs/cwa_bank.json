@@ -2,6 +2,7 @@
   "top": "cwa_bank",
   "files": [
     "rtl/cwa_pkg.sv",
+    "rtl/common/cwa_clock_gate.sv",
     "rtl/common/cwa_rf64x64.sv",
     "rtl/bank/*.sv"
   ],
@@ -23,6 +24,7 @@
     "files": [
       "rtl/common/cwa_sync.sv",
       "rtl/common/cwa_reset_sync.sv",
+      "rtl/common/cwa_clock_gate.sv",
       "rtl/common/cwa_ram256x64.sv",
       "rtl/common/cwa_ram256x32.sv",
       "rtl/codec/*.sv",

@@ -46,7 +46,8 @@ final-bench: final-sources
 	@mkdir -p $(FINAL_BENCH)
 	@{ printf '%s\n' $(SIM_OPTIONS); \
 	  ls $(REVISION_FINAL)/rtl/cwa_pkg.sv $(REVISION_FINAL)/rtl/common/*.sv $(REVISION_FINAL)/rtl/bank/*.sv \
-	    $(REVISION_FINAL)/rtl/codec/*.sv $(REVISION_FINAL)/rtl/top/*.sv $(REVISION_FINAL)/rtl/macros/*.sv; \
+	    $(REVISION_FINAL)/rtl/codec/*.sv $(REVISION_FINAL)/rtl/top/*.sv $(REVISION_FINAL)/rtl/macros/*.sv \
+	    $(RTL_CELL_MODELS); \
 	  sed 's|^|$(REVISION_FINAL)/|' $(REVISION_FINAL)/tb/cwa_top_tb.f; } > $(FINAL_BENCH)/bench.f
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 		$(FINAL_DESIGN) > $(FINAL_BENCH)/runs.txt
@@ -72,7 +73,7 @@ final-bench: final-sources
 # final revision's layouts: the base flow, outlines, pins, macros and grid on the final sources, each level in its
 # own folder under build/final
 FINAL_LAYOUT = $(MAKE) --no-print-directory BUILD=$(REVISION_FINAL) REVISION_FINAL=$(REVISION_FINAL) REVISION=final \
-	BANK_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(REVISION_FINAL)/rtl/common/cwa_rf64x64.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/bank/*.sv))' \
+	BANK_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(REVISION_FINAL)/rtl/common/cwa_clock_gate.sv $$(REVISION_FINAL)/rtl/common/cwa_rf64x64.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/bank/*.sv))' \
 	CODEC_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/codec/*.sv))' \
 	TOP_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(addprefix $$(REVISION_FINAL)/rtl/,common/*.sv top/*.sv bank/*.sv codec/*.sv)))'
 

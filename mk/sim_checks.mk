@@ -5,6 +5,9 @@ SIM_TIMEOUT ?= 600
 SIM_CELLS ?= $(BUILD)/sim_cells
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
+# the kit's cells that the RTL instantiates (the macro clock gates), for simulations of the RTL; netlist
+# simulations take them with the other cells
+RTL_CELL_MODELS ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # cell models
 # the platform has models of the R cells only, so the L and SL cells get renamed copies, without the
@@ -52,7 +55,7 @@ scan-shift-sim: $(SIM_CELLS)/cells_R.v
 	[ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
 
 # four-state simulation of the top's RTL
-FOUR_STATE_RTL ?= $(TOP_RTL) $(MACRO_MODELS)
+FOUR_STATE_RTL ?= $(TOP_RTL) $(MACRO_MODELS) $(RTL_CELL_MODELS)
 FOUR_STATE_CHECKS = $(TOP)/checks
 
 four-state-sim:
@@ -98,7 +101,7 @@ fi
 endef
 
 probe-count-sim:
-	$(call probe_count,$(TOP_RTL) $(MACRO_MODELS),,$(TOP)/checks)
+	$(call probe_count,$(TOP_RTL) $(MACRO_MODELS) $(RTL_CELL_MODELS),,$(TOP)/checks)
 
 final-probe-count-sim: final-sources
-	$(call probe_count,$(FINAL_PROBE_COUNT_RTL),$(REVISION_FINAL)/,$(REVISION_FINAL)/cwa_top/checks)
+	$(call probe_count,$(FINAL_PROBE_COUNT_RTL) $(RTL_CELL_MODELS),$(REVISION_FINAL)/,$(REVISION_FINAL)/cwa_top/checks)

@@ -2,6 +2,7 @@
   "top": "cwa_bank",
   "files": [
     "build/final/rtl/cwa_pkg.sv",
+    "build/final/rtl/common/cwa_clock_gate.sv",
     "build/final/rtl/common/cwa_rf64x64.sv",
     "build/final/rtl/bank/*.sv"
   ],
@@ -23,6 +24,7 @@
     "files": [
       "build/final/rtl/common/cwa_sync.sv",
       "build/final/rtl/common/cwa_reset_sync.sv",
+      "build/final/rtl/common/cwa_clock_gate.sv",
       "build/final/rtl/common/cwa_ram256x64.sv",
       "build/final/rtl/common/cwa_ram256x32.sv",
       "build/final/rtl/codec/*.sv",

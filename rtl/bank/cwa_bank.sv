@@ -3,7 +3,7 @@ module cwa_bank
 (
   input  logic clk,
   input  logic rst_n,
-  // scan chains are inserted and stitched by the flow
+  // scan chains are inserted and stitched by the flow; scan_en also opens the register files' clock gates
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
   input  logic test_mode,
@@ -259,6 +259,7 @@ module cwa_bank
 
   cwa_bank_storage u_storage (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_row(read_row),
     .read_data(read_data),

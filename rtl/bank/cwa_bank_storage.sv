@@ -2,6 +2,7 @@ module cwa_bank_storage
   import cwa_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
 
   input  logic read_enable,
   input  logic [5:0] read_row,
@@ -26,6 +27,7 @@ module cwa_bank_storage
 
     cwa_rf64x64 u_line (
       .clk(clk),
+      .test_enable(scan_en),
       .read_enable(read_enable),
       .read_row(read_row),
       .read_data(read_data[64*k +: 64]),
@@ -38,6 +40,7 @@ module cwa_bank_storage
 
   cwa_rf64x64 u_valid (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(read_enable),
     .read_row(read_row),
     .read_data(read_valid),

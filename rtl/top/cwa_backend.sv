@@ -5,6 +5,7 @@ module cwa_backend (
   input  logic rst_n,
   input  logic hresetn,
   input  logic test_mode,
+  input  logic scan_en,
 
   input  logic wsec_valid,
   input  logic wsec_first,
@@ -156,6 +157,7 @@ module cwa_backend (
 
   cwa_meta_cache u_meta_cache (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .meta_base(cfg_meta_base),
     .drain(cfg_drain),

@@ -1,5 +1,6 @@
 module cwa_meta_cache (
   input  logic clk,
+  input  logic scan_en,
   input  logic rst_n,
   input  logic [39:3] meta_base,
   input  logic drain,
@@ -398,6 +399,7 @@ module cwa_meta_cache (
 
   cwa_ram256x64 u_data_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(data_enable_q),
     .write(data_write_q),
     .addr(ram_addr_q),
@@ -408,6 +410,7 @@ module cwa_meta_cache (
   // tags are 20 bits, the upper 12 bits of a row are written as zero and never read
   cwa_ram256x32 u_tag_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(tag_enable_q),
     .write(tag_write_q),
     .addr(ram_addr_q),

@@ -617,6 +617,7 @@ module cwa_top (
     .rst_n           (rst_n),
     .hresetn         (hresetn),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .wsec_valid      (wsec_valid),
     .wsec_first      (wsec_first),
     .wsec_last       (wsec_last),
