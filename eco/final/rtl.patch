@@ -1,5 +1,5 @@
 diff --git a/rtl/bank/cwa_bank.sv b/rtl/bank/cwa_bank.sv
-index 1be3c3a..4a90b05 100644
+index 4032a5e..4e3f534 100644
 --- a/rtl/bank/cwa_bank.sv
 +++ b/rtl/bank/cwa_bank.sv
 @@ -140,9 +140,12 @@ module cwa_bank
@@ -78,7 +78,7 @@ index 1be3c3a..4a90b05 100644
  
    cwa_bank_write_path u_write_path (
      .clk(clk),
-@@ -291,6 +312,13 @@ module cwa_bank
+@@ -292,6 +313,13 @@ module cwa_bank
      .written(written),
      .tag_entry(tag_entry),
      .tag(tag),
@@ -92,7 +92,7 @@ index 1be3c3a..4a90b05 100644
      .ev_req(ev_req),
      .ev_valid(ev_valid),
      .ev_entry(ev_entry),
-@@ -307,8 +335,27 @@ module cwa_bank
+@@ -308,8 +336,27 @@ module cwa_bank
      .clk(clk),
      .rst_n(rst_n),
      .request_probe(request_probe),
@@ -120,7 +120,7 @@ index 1be3c3a..4a90b05 100644
      .waiting(probe_waiting),
      .fwd_valid(fwd_valid),
      .fwd_hit(fwd_hit)
-@@ -327,9 +374,9 @@ module cwa_bank
+@@ -328,9 +375,9 @@ module cwa_bank
  
    assign sts_busy = sts_busy_q;
  
@@ -683,10 +683,10 @@ index 1af0de2..7a76d7a 100644
      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_slot[s] |=> (!clear_path || issue_slot[s]));
    end
 diff --git a/rtl/top/cwa_probe_return.sv b/rtl/top/cwa_probe_return.sv
-index 376857e..ef1f4c9 100644
+index 376857e..437a170 100644
 --- a/rtl/top/cwa_probe_return.sv
 +++ b/rtl/top/cwa_probe_return.sv
-@@ -1,26 +1,35 @@
+@@ -1,26 +1,38 @@
  module cwa_probe_return (
 -  input  logic        clk,
 -  input  logic        rst_n,
@@ -702,6 +702,7 @@ index 376857e..ef1f4c9 100644
 -  output logic        fwd_hit
 +  input  logic         clk,
 +  input  logic         rst_n,
++  input  logic         scan_en,
 +  input  logic [1:0]   pair_in_valid [2],
 +  input  logic         pair_in_probe [2],
 +  input  logic [29:0]  pair_in_block [2],
@@ -739,10 +740,12 @@ index 376857e..ef1f4c9 100644
 +  logic         answer_hit_q;
 +  logic         answer;
 +  logic         answer_hit;
++  logic         port_enable;
++  logic         port_clk;
  
    // probed block, from the steer register that carries the probe
    for (genvar p = 0; p < 2; p++) begin : g_probe_pair
-@@ -37,7 +46,7 @@ module cwa_probe_return (
+@@ -37,7 +49,7 @@ module cwa_probe_return (
  
    assign bank_hit = bank_fwd_valid & bank_fwd_hit;
  
@@ -751,7 +754,7 @@ index 376857e..ef1f4c9 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pair_valid <= '0;
-@@ -54,9 +63,29 @@ module cwa_probe_return (
+@@ -54,9 +66,29 @@ module cwa_probe_return (
      end
    end
  
@@ -781,7 +784,7 @@ index 376857e..ef1f4c9 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -69,8 +98,8 @@ module cwa_probe_return (
+@@ -69,8 +101,8 @@ module cwa_probe_return (
        end else if (clean_done) begin
          answer_wait_q <= 1'b0;
        end
@@ -792,12 +795,24 @@ index 376857e..ef1f4c9 100644
      end
    end
  
-@@ -80,6 +109,17 @@ module cwa_probe_return (
+@@ -80,6 +112,29 @@ module cwa_probe_return (
      end
    end
  
 +  // last 2:1 at the west end of the spine, into the port flops, which load zeros without a hit answer
-+  always_ff @(posedge clk) begin
++  // The port flops have a gate of their own, opened in reset, on an answer and in the cycle after it, and they
++  // hold zeros in every other cycle. Synthesis keeps an inferred enable that reads the reset as a multiplexer,
++  // so the gate is placed here.
++  assign port_enable = !rst_n | answer | fwd_valid;
++
++  cwa_clock_gate u_port_gate (
++    .clk         (clk),
++    .enable      (port_enable),
++    .test_enable (scan_en),
++    .gated_clk   (port_clk)
++  );
++
++  always_ff @(posedge port_clk) begin
 +    if (!rst_n) begin
 +      fwd_data <= '0;
 +      fwd_mask <= '0;
@@ -810,7 +825,7 @@ index 376857e..ef1f4c9 100644
    // the checks wait for a first reset, as simulation may start from random state
    /* verilator lint_off PROCASSINIT */
    logic reset_seen = 1'b0;
-@@ -98,6 +138,7 @@ module cwa_probe_return (
+@@ -98,6 +153,7 @@ module cwa_probe_return (
        assert (!(merge_valid & answer_wait_q));
        assert (!(clean_done & ~answer_wait_q));
        assert (!(probe_in_pair[0] & probe_in_pair[1]));
@@ -819,7 +834,7 @@ index 376857e..ef1f4c9 100644
    end
  
 diff --git a/rtl/top/cwa_top.sv b/rtl/top/cwa_top.sv
-index 7e27991..aa341b8 100644
+index 2d1500c..81c9a39 100644
 --- a/rtl/top/cwa_top.sv
 +++ b/rtl/top/cwa_top.sv
 @@ -113,12 +113,10 @@ module cwa_top (
@@ -891,7 +906,13 @@ index 7e27991..aa341b8 100644
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -585,11 +580,15 @@ module cwa_top (
+@@ -580,16 +575,21 @@ module cwa_top (
+   cwa_probe_return u_probe_return (
+     .clk            (clk),
+     .rst_n          (core_rst_n),
++    .scan_en        (scan_en),
+     .pair_in_valid  (pair_in_valid),
+     .pair_in_probe  (pair_in_probe),
      .pair_in_block  (pair_in_block),
      .bank_fwd_valid (bank_fwd_valid),
      .bank_fwd_hit   (bank_fwd_hit),
