@@ -14,13 +14,17 @@ if {$pass eq "tree"} {
   estimate_parasitics -placement
 
   # register files off the clock
-  # the tree builder would give the nine files a macro tree of their own, clocked apart from the flops, so their
-  # clock pins leave the net here and join the register tree's nearest leaf once it is built.
+  # the tree builder would give the SRAMs a macro tree of their own, clocked apart from the flops. Each SRAM clock
+  # pin sits behind its own clock gate, so the gate's clock pin is the sink that leaves the net here; the net from
+  # the gate to the macro pin stays intact. Once the tree stands, the gate is fed from the level that brings the
+  # macro pin, not the gate, closest to the registers' mean arrival. A macro pin on the clock without a gate
+  # leaves the net itself.
   # partitions off the clock too
   # at the top a partition's clock pin is fed, once the tree stands, from the point of the tree that brings its
   # registers closest to the top's own, given the partition's own insertion delay from its final report.
   set partition_latency [partition_latencies]
   set macro_clocks {}
+  set gated_pins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -31,12 +35,30 @@ if {$pass eq "tree"} {
       } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK" && $pin ni {rclk wclk clk}} {
         continue
       }
-      if {[$iterm getNet] eq "NULL"} continue
-      dict set macro_clocks $iterm [[$iterm getNet] getName]
-      $iterm disconnect
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set gate ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate ne ""} {
+        set sink [$gate findITerm CLK]
+        if {[$sink getNet] eq "NULL" || [dict exists $gated_pins $sink]} {
+          error "cts: clock gate [$gate getName] of [$inst getName]/$pin has no clock or serves another macro pin"
+        }
+        dict set macro_clocks $sink [[$sink getNet] getName]
+        dict set gated_pins $sink $iterm
+        $sink disconnect
+      } else {
+        dict set macro_clocks $iterm [$net getName]
+        $iterm disconnect
+      }
     }
   }
-  puts "cts: [dict size $macro_clocks] macro and partition clock pins taken off the clock"
+  puts "cts: [dict size $macro_clocks] macro and partition clock sinks taken off the clock,\
+    [dict size $gated_pins] of them clock gates of macro pins"
 
   set tree_options {}
   if {[info exists ::env(CTS_OPTIONS)]} {
@@ -75,21 +97,42 @@ if {$pass eq "tree"} {
       }
     }
   }
-  # each file gets a driver of its own, since its two clock pins load 50 fF, which slowed a shared leaf by 200 ps at SS.
-  # The driver stands at the file's clock pins and is fed from the level of the tree, along the way to the nearest
-  # leaf driver, that brings the file closest to the registers' mean arrival.
+  # each file gets a driver of its own at its clock pins, fed from the level of the tree, along the way to the
+  # nearest leaf driver, that brings the file's pins closest to the registers' mean arrival, less the level's
+  # file_clock_lead. Two pins load 50 fF, which slowed a shared leaf by 200 ps at SS. Behind a gate the file's
+  # driver clocks the file's two gates, which stand beside the pins. A gate of the x1 size drives a 25 fF pin with
+  # over 300 ps of slew at SS, so these gates become the x8 size of the same family, which needs no buffer after it.
   set ::clock_tree_built 1
   set target [mean_clock_arrival clk]
   set file_buffer [[ord::get_db] findMaster $clock_root_buffer]
   set file_nets {}
   set file_feeds {}
+  set gated_files {}
+  set gated_pin_list {}
+  set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+  if {![info exists file_clock_lead]} {
+    set file_clock_lead 0
+  }
   dict for {iterm root} $macro_clocks {
-    set inst [$iterm getInst]
+    set gated [dict exists $gated_pins $iterm]
+    set pin_iterm [expr {$gated ? [dict get $gated_pins $iterm] : $iterm}]
+    set inst [$pin_iterm getInst]
+    lassign [$pin_iterm getAvgXY] found x y
+
+    if {$gated} {
+      set gate [$iterm getInst]
+      $gate swapMaster $strong_gate
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+    if {$gated} {
+      dict lappend gated_pin_list $root $pin_iterm
+    }
     if {[dict exists $file_nets [$inst getName]]} {
       $iterm connect [dict get $file_nets [$inst getName]]
       continue
     }
-    lassign [$iterm getAvgXY] found x y
+
     set best ""
     set best_distance 0
     dict for {name driver} [dict get $leaf_nets $root] {
@@ -128,16 +171,42 @@ if {$pass eq "tree"} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set file_nets [$inst getName] $net
-    dict set file_feeds $buffer [list $iterm $feeds]
+    if {$gated} {
+      dict lappend gated_files $root [list $buffer $pin_iterm $feeds]
+    } else {
+      dict set file_feeds $buffer [list $pin_iterm $feeds]
+    }
+  }
+
+  # one trunk for the gated files of a clock
+  # the files' drivers hang on a buffer of their own, which stands at the driver of the chosen level, so the
+  # register tree carries one more pin there and none of the wire to the files. Hung on the tree's nets one by
+  # one, the drivers made those nets up to 70 ps slower and spread the registers over 74 ps.
+  dict for {root files} $gated_files {
+    set trunk [odb::dbInst_create $block $file_buffer clkbuf_files_[dict size $file_feeds]]
+    set net [odb::dbNet_create $block clknet_files_[dict size $file_feeds]]
+    $net setSigType CLOCK
+    [$trunk findITerm Y] connect $net
+    $trunk setPlacementStatus PLACED
+    foreach file $files {
+      lassign $file buffer pin_iterm feeds
+      [$buffer findITerm A] connect $net
+    }
+    dict set file_feeds $trunk [list [dict get $gated_pin_list $root] [lindex $files 0 2]]
   }
   detailed_placement
 
-  # feed of each driver, once the drivers are legal
+  # feed of each driver or trunk by the mean arrival at its macro pins
+  # a trunk moves to the driver of each level that it tries, and is made legal with the rest afterwards.
   dict for {buffer entry} $file_feeds {
-    lassign $entry iterm feeds
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign $entry iterms feeds
+    set trunk [string match clkbuf_files_* [$buffer getName]]
+    set pins {}
+    foreach iterm $iterms {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
     set inside 0
-    set master [[[$iterm getInst] getMaster] getName]
+    set master [[[[lindex $iterms 0] getInst] getMaster] getName]
     if {[dict exists $partition_latency $master]} {
       set inside [dict get $partition_latency $master]
     }
@@ -145,18 +214,34 @@ if {$pass eq "tree"} {
     set chosen_gap 0
     foreach feed $feeds {
       [$buffer findITerm A] connect $feed
+      if {$trunk} {
+        foreach driver [$feed getITerms] {
+          if {[$driver isOutputSignal]} {
+            lassign [$driver getAvgXY] found x y
+            $buffer setLocation $x $y
+          }
+        }
+      }
       estimate_parasitics -placement
-      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 + $inside}]
-      set gap [expr {abs($arrival - $target)}]
+      set sum 0
+      foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      }
+      set aim [expr {$trunk ? $target - $file_clock_lead : $target}]
+      set gap [expr {abs($sum / [llength $pins] + $inside - $aim)}]
+      puts [format "cts: %s from %s, pins at %.1f ps" [$buffer getName] [$feed getName] [expr {$sum / [llength $pins] + $inside}]]
       if {$chosen eq "" || $gap < $chosen_gap} {
         set chosen $feed
         set chosen_gap $gap
+        lassign [$buffer getLocation] chosen_x chosen_y
       }
     }
     [$buffer findITerm A] connect $chosen
-    puts [format "cts: %s clocked by %s from %s, %.1f ps off the mean of %.1f ps" [[$iterm getInst] getName] \
-      [$buffer getName] [$chosen getName] $chosen_gap $target]
+    $buffer setLocation $chosen_x $chosen_y
+    puts [format "cts: %d pins of %s clocked by %s from %s, %.1f ps off the mean of %.1f ps" [llength $pins] \
+      [[[lindex $iterms 0] getInst] getName] [$buffer getName] [$chosen getName] $chosen_gap $target]
   }
+  detailed_placement
 }
 
 # constraints again, now against the built tree

@@ -43,3 +43,9 @@ set scan_sync_pattern {*_sync.first*}
 set place_density 0.60
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# register files clocked ahead of the registers
+# a file's 50 ps of hold and 8 ps of uncertainty exceed a write data path's clock to output and one gate, so a
+# file pin at the registers' mean needs a hold buffer on most of its inputs; the writes into the files have over
+# 200 ps of setup to spare at SS.
+set file_clock_lead 35

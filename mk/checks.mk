@@ -50,6 +50,17 @@ $(CODEC)/checks/m6_band.txt: $(CODEC)/$(FINAL).def checks/m6_band.py $(LAYOUT_RE
 $(TOP)/checks/channels.txt: $(TOP)/$(FINAL).def checks/channels.py $(LAYOUT_READER) $(BANK_LEF) $(CODEC_LEF)
 	$(call own_check,$@,checks/channels.py --def $< --lef $(BANK_LEF) $(CODEC_LEF))
 
+# SRAM clock pins behind their own gates, counted on the level's netlist
+GATED_MACRO_PINS_cwa_bank = 18
+GATED_MACRO_PINS_cwa_top = 2
+GATED_MACRO_READERS = checks/gated_macros.py checks/netlist.py
+
+$(BANK)/checks/gated_macros.txt: $(BANK)/$(FINAL).v $(GATED_MACRO_READERS)
+	$(call own_check,$@,checks/gated_macros.py --netlist $< --expect $(GATED_MACRO_PINS_cwa_bank))
+
+$(TOP)/checks/gated_macros.txt: $(TOP)/$(FINAL).v $(GATED_MACRO_READERS)
+	$(call own_check,$@,checks/gated_macros.py --netlist $< --clock clk hclk --expect $(GATED_MACRO_PINS_cwa_top))
+
 # skew over the top's registers at SS, held to the specification's clock tree target
 CLOCK_SKEW_LIMIT_PS = 60
 
@@ -75,11 +86,11 @@ $(FLAT_REPORTS): $(FLAT)/flat_timing_%.txt: $(FLAT_NETLISTS) $(FLAT_PARASITICS) 
 		$(call layout,cwa_top,flat_timing,$(TOP_SDC),$(FLAT),flat_timing_$*)
 	mv $@.new $@
 
-bank-own-checks: $(addprefix $(BANK)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
+bank-own-checks: $(addprefix $(BANK)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt gated_macros.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
 codec-own-checks: $(addprefix $(CODEC)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
-top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt \
+top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt gated_macros.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt) clock_skew.txt)
 flat-checks: $(FLAT)/slvt.txt $(FLAT_REPORTS)
 

@@ -59,6 +59,27 @@ flipped_macro() {
   fi
 }
 
+# the gate count must reject a bank whose first register file's read clock hangs on the clock port
+ungated_macro() {
+  local good=build/cwa_bank/3_3_place.v
+  local bad=build/ci/ungated.v
+  local report=build/ci/ungated.txt
+  python3 checks/gated_macros.py --netlist "$good" --expect 18 > build/ci/gated.txt || { cat build/ci/gated.txt; return 1; }
+  awk '!done && /fakeregfile_64x64/ { found = 1 } found && /\.rclk\(/ { sub(/\.rclk\([^)]*\)/, ".rclk(clk)"); found = 0; done = 1 } { print }' \
+    "$good" > "$bad"
+  python3 checks/gated_macros.py --netlist "$bad" --expect 18 > "$report"
+  local status=$?
+  grep -v '^ok' "$report"
+  if [ "$status" -ne 1 ]; then
+    echo "the check ended with status $status, not 1"
+    return 1
+  fi
+  if ! grep -q '^FAIL .*/rclk on net clk, an ungated net of the clock' "$report"; then
+    echo "the check did not fault the ungated read clock"
+    return 1
+  fi
+}
+
 mkdir -p build/ci
 
 for level in cwa_top cwa_bank cwa_codec; do
@@ -72,6 +93,7 @@ done
 step bank-flow make bank-ci THREADS="$threads"
 step bank-equivalence make bank-equiv THREADS="$threads"
 step bank-floorplan-rejects-flip flipped_macro
+step bank-gates-reject-ungated-file ungated_macro
 step bank-early signoff_step build/ci/bank-early signoff/cwa_bank.toml --early build/cwa_bank/3_3_place.def --out build/signoff/early-cwa_bank -j "$threads"
 step codec-flow make codec-ci THREADS="$threads"
 step codec-equivalence make codec-equiv THREADS="$threads"
