@@ -33,14 +33,23 @@ $(eval $(call power_groups,cwa_top-final,signoff/final/cwa_top.toml,$(FINAL_TOP)
 $(POWER)/cwa_top.txt: $(POWER_RUNS)/cwa_bank/report.json $(POWER_RUNS)/cwa_codec/report.json
 $(POWER)/cwa_top-final.txt: $(POWER_RUNS)/cwa_bank-final/report.json $(POWER_RUNS)/cwa_codec-final/report.json
 
-# SRAM accesses, clock gate enables and ungated registers of the bank in the workload
-$(POWER)/cwa_bank_activity.txt: $(POWER_RUNS)/cwa_bank/activity/activity.tcl $(POWER_RUNS)/cwa_bank/report.json \
-	checks/clock_activity.py $(POWER_READERS)
-	$(call own_check,$@,checks/clock_activity.py --run $(POWER_RUNS)/cwa_bank --netlist $(BANK)/$(FINAL).v \
-		--design designs/cwa_bank.json)
+# SRAM accesses, clock gate enables and gated and ungated registers in the workload
+# $(call power_activity,RUN,LEVEL FOLDER,DESIGN,MORE OPTIONS)
+define power_activity
+$(POWER)/$(1)_activity.txt: $(POWER_RUNS)/$(1)/activity/activity.tcl $(POWER_RUNS)/$(1)/report.json \
+	$(POWER_RUNS)/$(1)/power/instances.tsv $(3) checks/clock_activity.py $(POWER_READERS)
+	$$(call own_check,$$@,checks/clock_activity.py --run $(POWER_RUNS)/$(1) --netlist $(2)/$(FINAL).v --design $(3) $(4))
+endef
 
-POWER_REPORTS = $(addprefix $(POWER)/,$(addsuffix .txt,cwa_bank cwa_codec cwa_top cwa_bank-final cwa_codec-final \
-	cwa_top-final cwa_bank_activity))
+$(eval $(call power_activity,cwa_bank,$(BANK),designs/cwa_bank.json))
+$(eval $(call power_activity,cwa_codec,$(CODEC),designs/cwa_codec.json))
+$(eval $(call power_activity,cwa_top,$(TOP),designs/cwa_top.json,--clock clk hclk))
+$(eval $(call power_activity,cwa_bank-final,$(FINAL_BANK),designs/final/cwa_bank.json))
+$(eval $(call power_activity,cwa_codec-final,$(FINAL_CODEC),designs/final/cwa_codec.json))
+$(eval $(call power_activity,cwa_top-final,$(FINAL_TOP),designs/final/cwa_top.json,--clock clk hclk))
+
+POWER_LEVELS = cwa_bank cwa_codec cwa_top cwa_bank-final cwa_codec-final cwa_top-final
+POWER_REPORTS = $(addprefix $(POWER)/,$(addsuffix .txt,$(POWER_LEVELS) $(addsuffix _activity,$(POWER_LEVELS))))
 
 power-breakdown: $(POWER_REPORTS)
-	@grep -h "^run \|^ok \|^FAIL \|^sum \|^registers:" $^
+	@grep -h "^run \|^ok \|^FAIL \|^sum \|^registers on \|^loads on \|^  level: " $^
