@@ -203,8 +203,11 @@ def main():
             enabled = ", ".join(f"{label} {100 * share:.2f}%" for label, share in shares.items())
             print(f"  {name} ({instance['master']}): {', '.join(clocked)}; {enabled}; clock pins {clock_mw:.3f} mW "
                   f"of the instance's {instance_power(power, name):.3f} mW")
-        print(f"  clock pins of all SRAMs {sram_total:.3f} mW, of which {idle_total:.3f} mW at edges with the "
-              f"pin's port not enabled")
+        if memories:
+            print(f"  clock pins of all SRAMs {sram_total:.3f} mW, of which {idle_total:.3f} mW at edges with the "
+                  f"pin's port not enabled")
+        else:
+            print("  no SRAMs")
 
         # two-port SRAMs: read and write in the same cycle
         # The activity holds each pin's toggle rate and time high alone. Reads and writes together are measured
@@ -337,7 +340,9 @@ def main():
                 loads = f"{100 * sum(enabled[gate] for gate, _ in gated) / len(gated):.2f}% of cycles by their gates"
             else:
                 loads = "none"
-            print(f"loads on {clock}: gated {len(gated)} flops, {loads}, {gated_power:.3f} mW of flops; "
+            gates = len({gate for gate, _ in gated})
+            print(f"loads on {clock}: gated {len(gated)} flops behind {gates} gates, {loads}, "
+                  f"{gated_power:.3f} mW of flops; "
                   f"ungated without a path to D {counts['load every cycle']} flops, "
                   f"every cycle, {powers['load every cycle']:.3f} mW; ungated with one "
                   f"{counts['hold or compute']} flops, output changes in {held} of cycles, loads not in the "
