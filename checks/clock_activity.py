@@ -125,12 +125,30 @@ def span(bounds):
     return f"{100 * low:.2f} to {100 * high:.2f}%"
 
 
+def read_port_counts(path, bank):
+    if not os.path.isfile(path):
+        raise netlist.NetlistError(f"missing port counts {path}")
+    pattern = re.compile(r"^SRAM_PORTS (\S+) cycles (\d+) reads (\d+) writes (\d+) both (\d+)$")
+    with open(path) as text:
+        for line in text:
+            if not line.startswith("SRAM_PORTS "):
+                continue
+            match = pattern.match(line.strip())
+            if not match:
+                raise netlist.NetlistError(f"{path}: unparsed line {line.strip()[:80]}")
+            if match.group(1) == f"{bank}.u_sram_ports":
+                return dict(zip(("cycles", "reads", "writes", "both"), (int(value) for value in match.groups()[1:])))
+    raise netlist.NetlistError(f"{path}: no port counts of {bank}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="the sign-off run's folder, with activity/activity.tcl")
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--clock", nargs="+", default=["clk"])
     parser.add_argument("--design", required=True, help="the level's design.json, for the clocks' periods")
+    parser.add_argument("--port-counts", help="log of the bench with checks/sram_ports.sv bound into each bank")
+    parser.add_argument("--port-bank", default="cwa_top_tb.dut.u_bank0", help="the bank that the power run measures")
     arguments = parser.parse_args()
 
     try:
@@ -145,6 +163,7 @@ def main():
         cells = netlist.read_liberty(netlist.platform_liberty())
         design = netlist.read_verilog(arguments.netlist)
         drivers, _ = netlist.connect(design, cells)
+        counts = read_port_counts(arguments.port_counts, arguments.port_bank) if arguments.port_counts else None
         networks = {}
         for clock in arguments.clock:
             if clock not in clocks:
@@ -211,8 +230,16 @@ def main():
 
         # two-port SRAMs: read and write in the same cycle
         # The activity holds each pin's toggle rate and time high alone. Reads and writes together are measured
-        # only where both enables come from one net, and are bounds otherwise.
+        # where both enables come from one net, or by the bench's port counts once their reads and writes equal
+        # the activity's, and are bounds otherwise.
         print()
+        if counts is not None:
+            cycles = workload_ns * 1e-9 * activity[arguments.clock[0]][0] / 2
+            if abs(counts["cycles"] - cycles) > 0.5:
+                raise netlist.NetlistError(f"the bench counts {counts['cycles']} cycles of {arguments.port_bank}, "
+                                           f"the activity {cycles:.1f}")
+            print(f"port counts of {arguments.port_bank} by the bench: {counts['cycles']} cycles, {counts['reads']} "
+                  f"reads, {counts['writes']} writes, {counts['both']} both")
         two_port = [name for name in memories if design["instances"][name]["master"] in PORTS]
         print(f"two-port SRAMs: {len(two_port)}, share of cycles with a read, a write, both and either, "
               f"from the enables' time high")
@@ -242,6 +269,13 @@ def main():
             if read["source"][0] == write["source"][0]:
                 same = read["source"][1] == write["source"][1]
             both, either = joint(read["share"], write["share"], same)
+            if counts is not None:
+                if abs(read["cycles"] - counts["reads"]) > 0.5 or abs(write["cycles"] - counts["writes"]) > 0.5:
+                    raise netlist.NetlistError(f"{name}: {read['cycles']:.1f} reads and {write['cycles']:.1f} writes "
+                                               f"in the activity, {counts['reads']} and {counts['writes']} by the bench")
+                share = counts["both"] / counts["cycles"]
+                both = (share, share)
+                either = (read["share"] + write["share"] - share,) * 2
             sources[name] = (read, write, same)
             print(f"  {name}: read {100 * read['share']:.2f}% ({read['cycles']:.0f} cycles), "
                   f"write {100 * write['share']:.2f}% ({write['cycles']:.0f} cycles), both {span(both)}, "
@@ -253,13 +287,22 @@ def main():
             writes = {write["source"]: write["share"] for _, write, _ in sources.values()}
             read_any = (max(reads.values()), min(1.0, sum(reads.values())))
             write_any = (max(writes.values()), min(1.0, sum(writes.values())))
-            if len(reads) == 1 and len(writes) == 1:
+            if counts is not None:
+                share = counts["both"] / counts["cycles"]
+                both = (share, share)
+                either = (counts["reads"] + counts["writes"] - counts["both"]) / counts["cycles"]
+                either = (either, either)
+            elif len(reads) == 1 and len(writes) == 1:
                 read, write, same = next(iter(sources.values()))
                 both, either = joint(read["share"], write["share"], same)
             else:
                 both = (0.0, min(read_any[1], write_any[1]))
                 either = (max(read_any[0], write_any[0]), min(1.0, read_any[1] + write_any[1]))
-            measured = "measured" if both[0] == both[1] else "bounds only, the activity gives each pin alone"
+            measured = "bounds only, the activity gives each pin alone"
+            if counts is not None:
+                measured = "both by the bench's port counts"
+            elif both[0] == both[1]:
+                measured = "measured"
             print(f"  level: read enables from {len(reads)} net, write enables from {len(writes)}; read {span(read_any)}, "
                   f"write {span(write_any)}, both {span(both)}, either {span(either)} ({measured})")
 
