@@ -33,6 +33,24 @@ $(eval $(call power_groups,cwa_top-final,signoff/final/cwa_top.toml,$(FINAL_TOP)
 $(POWER)/cwa_top.txt: $(POWER_RUNS)/cwa_bank/report.json $(POWER_RUNS)/cwa_codec/report.json
 $(POWER)/cwa_top-final.txt: $(POWER_RUNS)/cwa_bank-final/report.json $(POWER_RUNS)/cwa_codec-final/report.json
 
+# cycles with a read and a write together in each bank, from the bench on the RTL with a counter bound into every
+# bank; the activity check compares its reads and writes with those of the run's activity
+SRAM_PORTS_PLUSARGS ?= +test=workload +period_ns=0.888
+
+# $(call sram_ports,LOG,RTL FILES,BENCH ROOT)
+define sram_ports
+$(1): $(2) checks/sram_ports.sv
+	@mkdir -p $$(dir $$@)
+	@{ printf '%s\n' $(SIM_OPTIONS) $(2) checks/sram_ports.sv; sed 's|^|$(3)|' $(3)tb/cwa_top_tb.f; } > $$@.f
+	@timeout $(SIM_TIMEOUT) $$(call simulate,$$@.f,cwa_top_tb,$(SIM_SEED)) $(SRAM_PORTS_PLUSARGS) < /dev/null \
+		> $$@.new 2>&1 && grep -q "^BENCH PASS" $$@.new && ! grep -q "^BENCH FAIL" $$@.new || \
+		{ tail -20 $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(eval $(call sram_ports,$(POWER)/sram_ports.log,$(TOP_RTL) $(MACRO_MODELS) $(RTL_CELL_MODELS),))
+$(eval $(call sram_ports,$(POWER)/sram_ports-final.log,$(FINAL_PROBE_COUNT_RTL) $(RTL_CELL_MODELS),$(REVISION_FINAL)/))
+
 # SRAM accesses, clock gate enables and gated and ungated registers in the workload
 # $(call power_activity,RUN,LEVEL FOLDER,DESIGN,MORE OPTIONS)
 define power_activity
@@ -41,10 +59,13 @@ $(POWER)/$(1)_activity.txt: $(POWER_RUNS)/$(1)/activity/activity.tcl $(POWER_RUN
 	$$(call own_check,$$@,checks/clock_activity.py --run $(POWER_RUNS)/$(1) --netlist $(2)/$(FINAL).v --design $(3) $(4))
 endef
 
-$(eval $(call power_activity,cwa_bank,$(BANK),designs/cwa_bank.json))
+$(eval $(call power_activity,cwa_bank,$(BANK),designs/cwa_bank.json,--port-counts $(POWER)/sram_ports.log))
 $(eval $(call power_activity,cwa_codec,$(CODEC),designs/cwa_codec.json))
 $(eval $(call power_activity,cwa_top,$(TOP),designs/cwa_top.json,--clock clk hclk))
-$(eval $(call power_activity,cwa_bank-final,$(FINAL_BANK),designs/final/cwa_bank.json))
+$(eval $(call power_activity,cwa_bank-final,$(FINAL_BANK),designs/final/cwa_bank.json,\
+	--port-counts $(POWER)/sram_ports-final.log))
+$(POWER)/cwa_bank_activity.txt: $(POWER)/sram_ports.log
+$(POWER)/cwa_bank-final_activity.txt: $(POWER)/sram_ports-final.log
 $(eval $(call power_activity,cwa_codec-final,$(FINAL_CODEC),designs/final/cwa_codec.json))
 $(eval $(call power_activity,cwa_top-final,$(FINAL_TOP),designs/final/cwa_top.json,--clock clk hclk))
 
