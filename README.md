@@ -120,7 +120,7 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make bank-gds`, `make codec-gds`, `make top-gds` | one level from RTL to its filled, routed layout and GDS (the top builds the partitions and their views first) |
 | `make own-checks` | the own layout checks, the top's skew check and flat timing on the final layouts |
 | `make probe-count-sim`, `make final-probe-count-sim` | the run that takes PROBES past both carries of its upper half, on either revision's sources |
-| `make power-breakdown` | each level's workload power by group of cells, and the bank's SRAM accesses and clock gate enables, from whole or `--only power` sign-off runs made beforehand (run 025) |
+| `make power-breakdown` | each level's workload power by group of cells, the bank's SRAM accesses with its reads and writes in the same cycle, and every level's clock gate enables and gated and ungated registers, from whole or `--only power` sign-off runs made beforehand (run 025) |
 | `make handoff` | the hand-off views of every level of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, in `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of each file's view, corner, mode, maker, commit and SHA-256 (`doc/integration.rst`); `handoff-base` and `handoff-final` make one revision |
 | `make top-congestion` | global routes of the placed top, with and without the final revision's spine demand |
 | `make model` | the three Murphi protocol models, the final revision's forwarding model first (outside CI) |
