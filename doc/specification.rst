@@ -91,7 +91,12 @@ SRAMs are used only through wrappers (``cwa_rf64x64`` for
 ``cwa_ram256x32`` for ``fakeram7_256x32``). Synchronizers are used only
 through ``cwa_sync`` (two-flop data synchronizer) and ``cwa_reset_sync``
 (asynchronous assertion, release after two clock edges). Clock gates are
-inferred by synthesis, and the RTL contains no clock-gate cell.
+inferred by synthesis, except where the RTL gates a clock itself through
+``cwa_clock_gate``: each SRAM clock pin, and in the final revision the
+forwarding port flops. ``cwa_clock_gate`` is a latch that is open while the
+clock is low and an AND, written as an instance of the kit's integrated
+clock gate so that synthesis keeps it as one cell. Its test enable is
+``scan_en``.
 
 The kit's behavioural SRAM models are not used. The fakeram models OR new
 data into a row instead of replacing it, and the fakeregfile model does not
@@ -1522,6 +1527,73 @@ the slow and the fast corner (runs/017_top_clock_tree.rst).
 Clock gates are inferred by synthesis, with their test enable on
 ``scan_en``. ``hclk`` drives only the AHB-Lite registers and the fabric side
 of the two crossings, which are placed near its north pin.
+
+After routing, the top's tree is levelled on the extracted wires. Every leaf
+of ``clk`` whose registers lead the registers' mean by more than 10 ps gets
+one delay buffer (``BUFx2``) in front of its driver for each further 20 ps of
+lead, and the clock gates and these buffers are kept from later resizing.
+The tree builder's own wire model placed whole leaves 40 ps and more ahead
+of the rest once routed, and setup repair resized the clock gates after the
+tree was balanced (runs/029_top_clock_skew.rst).
+
+SRAM clock gates
+----------------
+
+Each SRAM clock pin is gated by its own port's enable, because the macros
+draw their clock-pin energy on every edge whatever their enables
+(1.345 pJ at ``rclk`` and at ``wclk`` of ``fakeregfile_64x64``), while a
+bank reads and writes its files in about 16% of cycles. The macros' own
+enables stay wired, so an edge that the test enable lets through does
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Gate
+     - Clock pin
+     - Enable
+     - Count
+   * - ``cwa_rf64x64.u_read_gate``
+     - ``rclk``
+     - ``read_enable``: ``ev_grant_q | read_busy_q``, and in the final
+       revision also the forwarding read
+     - 9 a bank
+   * - ``cwa_rf64x64.u_write_gate``
+     - ``wclk``
+     - ``write_enable``, the write stage's register
+     - 9 a bank
+   * - ``cwa_ram256x64.u_gate``
+     - ``clk``
+     - ``data_enable_q``
+     - 1 at the top
+   * - ``cwa_ram256x32.u_gate``
+     - ``clk``
+     - ``tag_enable_q``
+     - 1 at the top
+
+Every enable is a register or an OR of registers, so it meets the gate's
+setup with hundreds of picoseconds to spare (P6 of doc/design_review.rst).
+A macro clock pin loads 25 fF, which the x1 gate drives with over 300 ps of
+slew at SS. The tree stage therefore swaps these gates to
+``ICGx8DC_ASAP7_75t_R`` and stands each beside its pin, so no buffer follows
+the gate.
+
+The tree is balanced at the macro pin, not at the gate's input. Before the
+tree is built, the gates' clock pins leave the clock net, and the net from
+each gate to its pin stays as it is. Once the tree stands, each file gets a
+driver at its pins that clocks its two gates, and the drivers of a level
+hang on one trunk buffer. The trunk's feed is the level of the tree whose
+arrival at the macro pins comes closest to the registers' mean less the
+level's lead: 35 ps in the bank and none at the top. The bank leads because
+a file's 50 ps of hold and 8 ps of uncertainty exceed a write path's clock to
+output and one gate, while the writes into the files have over 200 ps of
+setup to spare at SS. At the top the SRAM pins' gates are levelled after
+routing with the other leaves.
+
+In ``shift`` mode ``scan_en`` opens every gate. The flow's constraints
+leave ``scan_en`` free, so shift timing reaches the macros through the same
+tree as in ``func``.
 
 
 Scan

@@ -86,3 +86,10 @@ set place_density 0.60
 set repair_setup_margin 20
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+# leaves of the core clock whose registers lead the mean by more than the tolerance on the extracted routes get
+# delay buffers ahead of their driver, one for each step of lead beyond the tolerance
+set leaf_balance_tolerance 10
+set leaf_buffer BUFx2_ASAP7_75t_R
+set leaf_step 20.0

@@ -57,6 +57,97 @@ if {$pass eq "global"} {
     puts [format "route: %s registers %.1f ps off the top's mean of %.1f ps after %d delay buffers" [$inst getName] \
       [expr {-$early}] $target $count]
   }
+
+  # leaves of the core clock levelled, on the extracted routes
+  # the tree builder reckons its levels on its own wire model, so once routed whole leaves of the top's tree lead
+  # the registers' mean by one or two buffer levels, and the SRAM pins' gates, fed on estimated wires, by more. Where a leaf's registers lead the mean by more than the
+  # tolerance, delay buffers go in front of the leaf's driver, a buffer or a clock gate, in one round sized by the
+  # lead; the gates and these buffers are then kept as they are, so that later repair leaves the levels.
+  if {[info exists leaf_balance_tolerance]} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+        set output [$inst findITerm GCLK]
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+      set flops {}
+      foreach load [[$output getNet] getITerms] {
+        set load_master [[[$load getInst] getMaster] getName]
+        set load_pin [[$load getMTerm] getName]
+        if {$load_pin eq "CLK" && ([string match DFF* $load_master] || [string match SDF* $load_master]) ||
+            $load_pin in {clk rclk wclk} && [string match fake* $load_master]} {
+          lappend flops [get_pins [[$load getInst] getName]/$load_pin]
+        }
+      }
+      if {![llength $flops]} continue
+
+      # core clock leaves only
+      set net [$input getNet]
+      set root ""
+      while {$net ne "NULL" && $root eq ""} {
+        foreach bterm [$net getBTerms] {
+          set root [$bterm getName]
+        }
+        set next NULL
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK} && [$pin getNet] ne "NULL"} {
+              set next [$pin getNet]
+            }
+          }
+        }
+        set net $next
+      }
+      if {$root ne $clock_port} continue
+      set sum 0
+      foreach pin $flops {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      }
+      dict set leaves $inst [list $input [llength $flops] [expr {$sum / [llength $flops]}]]
+    }
+
+    set total 0
+    set count_all 0
+    dict for {inst entry} $leaves {
+      lassign $entry input count mean
+      set total [expr {$total + $count * $mean}]
+      incr count_all $count
+    }
+    set target [expr {$total / $count_all}]
+    set moved 0
+    set leaf_buffers 0
+    dict for {inst entry} $leaves {
+      lassign $entry input count mean
+      set lead [expr {$target - $mean}]
+      if {$lead <= $leaf_balance_tolerance} continue
+      set buffers [expr {max(1, int(($lead - $leaf_balance_tolerance) / $leaf_step + 0.5))}]
+      lassign [$input getAvgXY] found x y
+      set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+      for {set i 0} {$i < $buffers} {incr i} {
+        insert_buffer -buffer_cell $leaf_buffer -load_pins $pin \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_level -net_name clknet_level
+        incr leaf_buffers
+      }
+      incr moved
+    }
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_level* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    incr added $leaf_buffers
+    puts [format "route: %d of %d leaves moved later by %d delay buffers, registers' mean %.1f ps" $moved \
+      [dict size $leaves] $leaf_buffers $target]
+  }
+
   detailed_placement
   global_route -end_incremental
   if {$added} {
@@ -75,8 +166,11 @@ if {$pass eq "global"} {
   read_constraints_again
   set cells_in [llength [$block getInsts]]
   global_route -start_incremental
-  # the last few setup misses on the extracted routes, at the slow corner only
+  # the last few slew and setup misses on the extracted routes, at the slow corner only
+  # a setup repair buffer that drives eight register file mask pins came out of routing 4% over the slew limit,
+  # where placement had estimated it within.
   if {$corner eq "SS"} {
+    repair_design -slew_margin 5
     set setup_margin 5
     if {[info exists repair_setup_margin]} {
       set setup_margin $repair_setup_margin
