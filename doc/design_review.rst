@@ -386,3 +386,80 @@ again in run 022, with and without the taps. F1, F2, F3 and F5 are covered by th
 four-state simulation of the final RTL. For F4, the final bank
 starts at 51.24%, below the 54.6% that the finding feared, and the final
 top's global route has no overflow (runs/019_final_layouts.rst).
+
+Release 1.1: SRAM clock gating
+------------------------------
+
+The clock gating of the SRAM pins and the rework of the top's clock were
+reviewed against the requirements before the change, with the built
+design's RTL, flow and run records for facts. Each finding stays open until
+its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 29 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An x1 clock gate cannot drive a macro clock pin. The pin loads 25 fF,
+       so the gate's output slew is 152 ps at FF, 224 ps at TT and 364 ps at
+       SS, beyond the sign-off clock slew limit, the gate's own 320 ps
+       ``max_transition`` and the macro's characterised 227 ps.
+     - high
+     - The tree stage swaps the 74 SRAM gates to ``ICGx8DC_ASAP7_75t_R`` and
+       stands each beside its pin (29 ps of slew at TT at 23 fF by the cell's
+       table).
+     - the sign-off command's electrical and clock checks at every level;
+       the own clock reports give the SRAM pins' latency at SS and FF
+   * - P2
+     - Balancing the gate's clock input puts each macro pin one gate delay
+       late, about 83 ps at FF. With 50 ps of macro hold and 8 ps of
+       uncertainty, 1,278 macro inputs a bank fail hold by about 80 ps
+       before repair.
+     - high
+     - The tree is balanced at the macro pin, and the gates are fed from the
+       trunk's level chosen by the arrival at the pins. The bank leads the
+       pins by 35 ps at SS.
+     - runs/028_sram_clock_gates.rst: pin arrival against the registers'
+       mean and hold buffers by step before and after; hold at FF in both
+       modes in the whole runs
+   * - P3
+     - The bank's tree script looked the files' leaves up by their pin nets
+       after the tree was built. A script that traces through the gate
+       would re-hang the pins on ungated nets and save nothing, with the
+       bench still passing.
+     - medium
+     - The gate's clock pin is the file's sink and the net from gate to pin
+       stays intact; ``checks/gated_macros.py`` counts the gated pins.
+     - ``make signoff`` of every level; the check seen to fail on a pin moved
+       to the clock port (CI step ``bank-gates-reject-ungated-file``)
+   * - P4
+     - Of the final return path's 1,728 ungated flops, 1,152 (``pair_data``,
+       ``pair_mask``) already have a load enable, and the other 576 gated on
+       "a line returns" would keep the line while ``fwd_valid`` is 0.
+     - medium
+     - The final netlist's registers were read first. ``fwd_data`` and
+       ``fwd_mask`` are clocked through a ``cwa_clock_gate`` enabled by
+       ``!rst_n | answer | fwd_valid``.
+     - the final bench with the return path's assertion that both are 0
+       whenever ``fwd_valid`` is 0; runs/030_return_gating.rst with the flop
+       counts before and after
+   * - P5
+     - The plan's power estimate of 215 mW in the base revision was loose:
+       397.9 less 183.8 is 214.1 mW, and the top's RAM gates save up to
+       6.1 mW more.
+     - low
+     - The estimate is 208 to 214 mW base and 212 to 218 mW final.
+     - ``make power-breakdown`` on the new layouts
+   * - P6
+     - The base read enable ``ev_grant_q | read_busy_q`` is not one
+       register, and making it one would put logic between the port
+       ``ev_grant`` and a flop, which the partition rule forbids.
+     - low
+     - The gate enable may be an OR of registers.
+     - setup at SS on the enable-to-gate paths in both modes, read at
+       placement and in the whole runs

@@ -64,11 +64,22 @@ Checks
      - Sinter-CWA requirements, Targets. Sinter-CWA specification,
        Floorplan
      - ``checks/routing_layers.py``, ``routing_layers.txt``
+   * - Gated SRAM clock pins
+     - Every SRAM clock pin sits behind a clock gate of its own: 18 in each
+       bank, 2 at the top.
+     - Sinter-CWA specification, SRAM clock gates
+     - ``checks/gated_macros.py``, ``gated_macros.txt``
    * - Clock latency and skew
      - Latency and skew are reported at SS and FF, and a group without a
        figure fails.
      - Sinter-CWA specification, Clock tree
      - ``flow/clock_report.tcl``, ``clock_SS.txt``, ``clock_FF.txt``
+   * - Power budget
+     - The design's power on the workload at TT must be at most 215 mW in
+       the base revision and 219 mW in the final one, and each bank's at
+       most 41.5 mW.
+     - Sinter-CWA specification, Power
+     - ``checks/power_budget.py``, ``cwa_top/checks/power_budget.txt``
    * - Top register skew
      - The skew over the top's registers at SS must be at most 60 ps.
      - Sinter-CWA specification, Clock tree
@@ -156,6 +167,35 @@ of every clock is appended to the report.
 The port budgets assume 30 ps of skew across a partition boundary (Sinter-CWA
 specification, Boundary budgets), which the figures can be compared against.
 
+Gated SRAM clock pins
+---------------------
+
+``checks/gated_macros.py`` reads the level's final netlist with the kit's
+and the macros' Liberty and follows each clock from its port through
+buffers, inverters and clock gates. Each clock pin of an SRAM (a Liberty cell
+with a ``memory`` group) must lie on a net of the clock behind a gate whose
+enable is not tied high, and no gate may clock two macro pins. The count of
+such pins must equal the level's (``GATED_MACRO_PINS_<level>`` in
+``mk/checks.mk``). A pin on an ungated net of the clock, a pin that the clock
+does not reach, a netlist that cannot be parsed or a wrong count fails. A
+gate re-hung on an ungated net by the tree stage would save nothing while the
+bench still passes, which is what the check is for. CI runs it on the placed
+bank, and on a copy whose first read clock is moved to the clock port, which
+must fail.
+
+Power budget
+------------
+
+``checks/power_budget.py`` reads the revision's whole sign-off runs of the
+top, the bank and the codec (``report.json`` and ``power/instances.tsv``).
+Each run's power check must have passed with a ``power_mw`` figure. A whole
+top run counts its partitions' runs into its figure, and a power run alone
+counts the top's own cells only, with the SRAMs' constant power. The script
+tells the two apart by the top's own instances and the partitions' sum,
+which differ by over 100 mW, and adds the four banks and the codec where the
+run left them out. It was seen to fail on release 1.0.1's runs (397.9 mW
+against 215 mW, the bank's 86.7 mW against 41.5 mW) and on a missing run.
+
 Top register skew
 -----------------
 
@@ -163,7 +203,9 @@ The specification bounds the skew over the top's registers at SS to 60 ps
 (Clock tree). ``checks/clock_skew.py`` reads the ``registers`` group of the
 top's ``clock_SS.txt`` and fails above that bound. A report of another
 corner, a missing group, a group without sinks or a line that cannot be
-parsed also fails. The partitions' registers against the top's mean, the
+parsed also fails. The ``registers`` group holds every edge-triggered clock pin of the core
+clock outside a block, which at the top includes the two SRAM clock pins. The
+partitions' registers against the top's mean, the
 table's last row, are not checked by a script. Their figures follow from
 the ``partition clock pins`` group and each partition's own register
 latency.
@@ -208,6 +250,12 @@ How each check was seen to fail
    * - Clock latency and skew
      - A run with a SPEF file that does not exist stops before any report
        is written.
+   * - Power budget
+     - The design's power on the workload at TT must be at most 215 mW in
+       the base revision and 219 mW in the final one, and each bank's at
+       most 41.5 mW.
+     - Sinter-CWA specification, Power
+     - ``checks/power_budget.py``, ``cwa_top/checks/power_budget.txt``
    * - Top register skew
      - The routed top of either revision fails it (75.9 ps base, 105.7 ps
        final, at commit 9377990's layouts), as does a report cut after its

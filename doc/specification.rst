@@ -1483,6 +1483,28 @@ cells).
      - 1 in the top
      - 4 mW
 
+The power on the workload (bench run ``test=workload``, mode ``func`` at
+TT) is budgeted as below. The design's figure is the top's own cells with
+four banks and the codec, each counted at its own sign-off run. Every SRAM
+figure rests on the macros' abstract Liberty, so these are estimates.
+
+.. list-table:: Power budget on the workload at TT
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Final revision
+   * - design
+     - at most 215 mW
+     - at most 219 mW
+   * - each bank
+     - at most 41.5 mW
+     - at most 41.5 mW
+
+Before the SRAM clock gates the design took 397.9 mW in the base revision,
+of which 183.8 mW fell at the banks' SRAM clock pins on edges whose port was
+neither read nor written (runs/025_power_breakdown.rst).
+
 
 Clock tree
 ==========

@@ -43,6 +43,9 @@ set scan_sync_pattern {*_sync.first*}
 set place_density 0.60
 set signal_layers M2-M6
 set clock_layers M4-M6
+# slew repair on the extracted routes at SS: a setup repair buffer that drives eight register file mask pins came
+# out of routing at 0.332 ns against the 0.32 ns limit, where placement had estimated it within
+set route_slew_margin 5
 
 # register files clocked ahead of the registers
 # a file's 50 ps of hold and 8 ps of uncertainty exceed a write data path's clock to output and one gate, so a

@@ -167,10 +167,12 @@ if {$pass eq "global"} {
   set cells_in [llength [$block getInsts]]
   global_route -start_incremental
   # the last few slew and setup misses on the extracted routes, at the slow corner only
-  # a setup repair buffer that drives eight register file mask pins came out of routing 4% over the slew limit,
-  # where placement had estimated it within.
+  # slew is repaired here only where the level asks for it: at the top it buffered 434 nets within the margin
+  # and cost 40 ps of setup once they were routed again.
   if {$corner eq "SS"} {
-    repair_design -slew_margin 5
+    if {[info exists route_slew_margin]} {
+      repair_design -slew_margin $route_slew_margin
+    }
     set setup_margin 5
     if {[info exists repair_setup_margin]} {
       set setup_margin $repair_setup_margin

@@ -61,6 +61,20 @@ $(BANK)/checks/gated_macros.txt: $(BANK)/$(FINAL).v $(GATED_MACRO_READERS)
 $(TOP)/checks/gated_macros.txt: $(TOP)/$(FINAL).v $(GATED_MACRO_READERS)
 	$(call own_check,$@,checks/gated_macros.py --netlist $< --clock clk hclk --expect $(GATED_MACRO_PINS_cwa_top))
 
+# power on the workload at TT against the specification's budget, from the whole sign-off runs of the
+# revision: the top's run, and the bank's and the codec's with their counts in the top
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+RUN_SUFFIX = $(if $(filter final,$(REVISION)),-final)
+POWER_LIMIT_MW_base = 215
+POWER_LIMIT_MW_final = 219
+BANK_POWER_LIMIT_MW = 41.5
+POWER_BUDGET_RUNS = $(addprefix $(SIGNOFF_RUNS)/,$(addsuffix $(RUN_SUFFIX),cwa_top cwa_bank cwa_codec))
+
+$(TOP)/checks/power_budget.txt: checks/power_budget.py $(addsuffix /report.json,$(POWER_BUDGET_RUNS))
+	$(call own_check,$@,checks/power_budget.py --top-run $(word 1,$(POWER_BUDGET_RUNS)) \
+		--partition-run $(word 2,$(POWER_BUDGET_RUNS))=4 $(word 3,$(POWER_BUDGET_RUNS))=1 \
+		--design-limit $(POWER_LIMIT_MW_$(REVISION)) --partition-limit $(word 2,$(POWER_BUDGET_RUNS))=$(BANK_POWER_LIMIT_MW))
+
 # skew over the top's registers at SS, held to the specification's clock tree target
 CLOCK_SKEW_LIMIT_PS = 60
 

@@ -73,6 +73,7 @@ final-bench: final-sources
 # final revision's layouts: the base flow, outlines, pins, macros and grid on the final sources, each level in its
 # own folder under build/final
 FINAL_LAYOUT = $(MAKE) --no-print-directory BUILD=$(REVISION_FINAL) REVISION_FINAL=$(REVISION_FINAL) REVISION=final \
+	SIGNOFF_RUNS=$(BUILD)/signoff \
 	BANK_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(REVISION_FINAL)/rtl/common/cwa_clock_gate.sv $$(REVISION_FINAL)/rtl/common/cwa_rf64x64.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/bank/*.sv))' \
 	CODEC_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(REVISION_FINAL)/rtl/codec/*.sv))' \
 	TOP_RTL='$$(REVISION_FINAL)/rtl/cwa_pkg.sv $$(sort $$(wildcard $$(addprefix $$(REVISION_FINAL)/rtl/,common/*.sv top/*.sv bank/*.sv codec/*.sv)))'
