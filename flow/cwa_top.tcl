@@ -93,3 +93,9 @@ set clock_layers M4-M7
 set leaf_balance_tolerance 10
 set leaf_buffer BUFx2_ASAP7_75t_R
 set leaf_step 20.0
+
+# hold margin on the extracted routes
+# the input budgets count from the register that the constraints take for the mean arrival, and sign-off's
+# extraction took one 7.8 ps later at FF than the flow's, so m_axi_rdata[63] missed hold by 1.3 ps at a margin
+# of 6 ps
+set route_hold_margin 10

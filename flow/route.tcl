@@ -179,7 +179,11 @@ if {$pass eq "global"} {
     }
     repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin 6
+  set hold_margin 6
+  if {[info exists route_hold_margin]} {
+    set hold_margin $route_hold_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
