@@ -1823,8 +1823,15 @@ The line's last 2:1 stands at the spine's west end and feeds the port flops
 directly, so only one 576-bit return crosses between the pairs. The port
 flops of ``fwd_data`` and ``fwd_mask`` load the selected line in the cycle in
 which ``fwd_valid``'s flop loads 1 and ``fwd_hit``'s loads 1, and load zero
-in every other cycle. Their synchronous reset on ``core_rst_n`` clears them
-at the first edge of a core reset. The bank's ``ev_`` flops keep their
+in the next cycle. Their synchronous reset on ``core_rst_n`` clears them at
+the first edge of a core reset. They are clocked through a
+``cwa_clock_gate`` that is open in reset, in the answer's cycle and while
+``fwd_valid`` is 1, so they hold zero in every other cycle without loading
+it. An enable on the answer alone would keep the line while ``fwd_valid`` is
+0. The pair registers' enable is the banks' ``fwd_valid``, pins of
+partitions that synthesis reads as black boxes without timing, so synthesis
+keeps their load multiplexers and they have no gate
+(runs/030_return_gating.rst). The bank's ``ev_`` flops keep their
 contents after a reset, so the top must never pass the bank's line on
 outside an answer (doc/design_review.rst, Final revision, F5).
 

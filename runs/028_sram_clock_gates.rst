@@ -144,6 +144,72 @@ in the final one. The bank's power on the workload at TT fell from
 86.66 mW to 41.44 mW (``signoff run signoff/cwa_bank.toml --only power``
 on this layout).
 
+Enables and slew
+----------------
+
+``checks/sram_gate_timing.tcl`` reads the setup slack at every SRAM gate's
+enable and, on the routed layout with its SPEF, the slew at every SRAM clock
+pin, in the flow's own timing (scan_en free, as in the flow's constraints).
+
+.. list-table:: Worst setup slack at an SRAM gate's enable, SS
+   :header-rows: 1
+
+   * - Level
+     - Placement, ideal clock
+     - After the tree, estimated wires
+     - Routed, extracted
+   * - ``cwa_bank``
+     - 453.5 ps
+     - 105.7 ps
+     - 123.0 ps
+   * - ``cwa_bank``, final
+     - 160.3 ps
+     - 58.0 ps
+     - 78.0 ps
+   * - ``cwa_top``
+     - 587.3 ps
+     - 352.3 ps
+     - 411.4 ps
+   * - ``cwa_top``, final
+     - 598.8 ps
+     - 436.3 ps
+     - 480.0 ps
+
+Every worst bank path ends at a read gate. The estimate of over 400 ps held
+at placement in the base revision only. The final bank's read enable adds
+the forwarding read, a compare of the write row with the forwarding row
+behind the read slot's registers, and in both revisions the gate's clock
+comes from the trunk at the clock port's level, about 110 ps ahead of the
+registers that launch the enable, so the slack after the tree is lower than
+at placement.
+
+.. list-table:: Worst slew at an SRAM clock pin, routed
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``cwa_bank``
+     - 40.0 ps
+     - 25.6 ps
+     - 18.1 ps
+   * - ``cwa_bank``, final
+     - 39.9 ps
+     - 25.4 ps
+     - 18.0 ps
+   * - ``cwa_top``
+     - 41.4 ps
+     - 26.7 ps
+     - 19.2 ps
+   * - ``cwa_top``, final
+     - 39.6 ps
+     - 25.1 ps
+     - 17.6 ps
+
+The clock slew limit is 60 ps at TT, and the macro's characterised range
+ends at 227 ps.
+
 Not done: the hold buffers were not taken back below release 1.0.1's
 count. A feed later than the clock port's net would need a gate and driver
 faster than the two cells that the trunk arrangement puts after the feed.

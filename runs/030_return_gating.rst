@@ -96,7 +96,9 @@ built before the SRAM clock gates.
 Open
 ----
 
-The layouts, the sign-off command and an equivalence proof of the new
-netlist were not run, so the effect on the 165 ps deeper clock tree is
-unknown. The one gate drives 576 flops, and layout has to build the tree
-behind it. ``pair_data`` and ``pair_mask`` (1,152 bits) remain ungated.
+No equivalence proof of the new netlist was run beyond the sign-off
+command's rtl check in the whole runs. The gate drives 576 flops, and layout
+builds the tree behind it. The final top's layout of release 1.1 and its
+register skew are in runs/029_top_clock_skew.rst and
+runs/033_clean_signoff.rst. ``pair_data`` and ``pair_mask`` (1,152 bits)
+remain ungated.
