@@ -463,3 +463,19 @@ its test or run exists and passes.
      - The gate enable may be an OR of registers.
      - setup at SS on the enable-to-gate paths in both modes, read at
        placement and in the whole runs
+
+Status
+~~~~~~
+
+P1, P3 and P6 are closed: the SRAM pins' slew is at most 41.4 ps at SS and
+26.7 ps at TT, the gate count is checked on every bank and top netlist and
+was seen to fail on a pin on an ungated net, and the worst enable setup
+slack is 78.0 ps (final bank, routed, SS; runs/028_sram_clock_gates.rst).
+The estimate of over 400 ps held at placement in the base revision only:
+the final bank's forwarding read makes its read enable 160.3 ps at
+placement. P2 is closed with the bank's pins 35 ps ahead of the registers
+at SS, which cost 428 hold buffers a bank in the base revision and 619 in
+the final one, not the 3,600 feared. P4 is closed by the port flops' gate
+and the final bench (runs/030_return_gating.rst); ``pair_data`` and
+``pair_mask`` stay ungated. P5 and the figures of the whole runs are in
+runs/032_power_breakdown_1_1.rst and runs/033_clean_signoff.rst.
