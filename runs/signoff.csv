@@ -3,34 +3,34 @@ cwa_bank,bench_block_cycles_2to1,4
 cwa_bank,bench_block_cycles_2to1_long,4.062
 cwa_bank,bench_block_cycles_raw,8
 cwa_bank,bench_codec_lanes,16
-cwa_bank,cell_area_um2,2718.22
+cwa_bank,cell_area_um2,2856.81
 cwa_bank,core_area_um2,6900.39
 cwa_bank,die_area_um2,7091.74
 cwa_bank,excepted_endpoints,0
 cwa_bank,exceptions,4
-cwa_bank,hold_slack_ns,0.011931
+cwa_bank,hold_slack_ns,0.010788
 cwa_bank,period_ns,0.888
-cwa_bank,power_mw,86.6597
-cwa_bank,setup_slack_ns,0.033243
-cwa_bank,synth_cells,13394
-cwa_bank,timed_endpoints,21252
-cwa_bank,wire_length_um,140918
+cwa_bank,power_mw,41.4413
+cwa_bank,setup_slack_ns,0.036495
+cwa_bank,synth_cells,13480
+cwa_bank,timed_endpoints,21288
+cwa_bank,wire_length_um,132720
 cwa_bank-final,bench_block_cycles_2to1,4
 cwa_bank-final,bench_block_cycles_2to1_long,4.062
 cwa_bank-final,bench_block_cycles_raw,8
 cwa_bank-final,bench_codec_lanes,16
-cwa_bank-final,cell_area_um2,2762.3
+cwa_bank-final,cell_area_um2,2832.27
 cwa_bank-final,core_area_um2,6900.39
 cwa_bank-final,die_area_um2,7091.74
 cwa_bank-final,excepted_endpoints,0
 cwa_bank-final,exceptions,4
-cwa_bank-final,hold_slack_ns,0.011252
+cwa_bank-final,hold_slack_ns,0.009361
 cwa_bank-final,period_ns,0.888
-cwa_bank-final,power_mw,86.7131
-cwa_bank-final,setup_slack_ns,0.034738
-cwa_bank-final,synth_cells,13704
-cwa_bank-final,timed_endpoints,22480
-cwa_bank-final,wire_length_um,134375
+cwa_bank-final,power_mw,40.6532
+cwa_bank-final,setup_slack_ns,0.017354
+cwa_bank-final,synth_cells,13709
+cwa_bank-final,timed_endpoints,22516
+cwa_bank-final,wire_length_um,139430
 cwa_codec,bench_block_cycles_2to1,4
 cwa_codec,bench_block_cycles_2to1_long,4.062
 cwa_codec,bench_block_cycles_raw,8
@@ -68,34 +68,34 @@ cwa_top,bench_block_cycles_2to1_long,4.062
 cwa_top,bench_block_cycles_raw,8
 cwa_top,bench_codec_lanes,16
 cwa_top,block_cycles_2to1_at_16_lanes,4
-cwa_top,cell_area_um2,8902.65
+cwa_top,cell_area_um2,9280.58
 cwa_top,core_area_um2,80660.1
 cwa_top,die_area_um2,83285.9
-cwa_top,excepted_endpoints,9623
+cwa_top,excepted_endpoints,9639
 cwa_top,exceptions,12
-cwa_top,hold_slack_ns,0.010024
+cwa_top,hold_slack_ns,0.011077
 cwa_top,max_delays_ns,0.888
 cwa_top,period_ns,0.888
-cwa_top,power_mw,397.911
-cwa_top,setup_slack_ns,0.012314
-cwa_top,synth_cells,31686
-cwa_top,timed_endpoints,58303
-cwa_top,wire_length_um,1.06208e+06
+cwa_top,power_mw,212.457
+cwa_top,setup_slack_ns,0.020835
+cwa_top,synth_cells,31942
+cwa_top,timed_endpoints,58323
+cwa_top,wire_length_um,1.07513e+06
 cwa_top-final,bench_block_cycles_2to1,4
 cwa_top-final,bench_block_cycles_2to1_long,4.062
 cwa_top-final,bench_block_cycles_raw,8
 cwa_top-final,bench_codec_lanes,16
 cwa_top-final,block_cycles_2to1_at_16_lanes,4
-cwa_top-final,cell_area_um2,10404.3
+cwa_top-final,cell_area_um2,10671.5
 cwa_top-final,core_area_um2,80660.1
 cwa_top-final,die_area_um2,83285.9
-cwa_top-final,excepted_endpoints,11369
+cwa_top-final,excepted_endpoints,11371
 cwa_top-final,exceptions,12
-cwa_top-final,hold_slack_ns,0.00891
+cwa_top-final,hold_slack_ns,0.011328
 cwa_top-final,max_delays_ns,0.888
 cwa_top-final,period_ns,0.888
-cwa_top-final,power_mw,401.533
-cwa_top-final,setup_slack_ns,0.018307
-cwa_top-final,synth_cells,37634
-cwa_top-final,timed_endpoints,65815
-cwa_top-final,wire_length_um,1.26815e+06
+cwa_top-final,power_mw,211.573
+cwa_top-final,setup_slack_ns,0.023218
+cwa_top-final,synth_cells,37633
+cwa_top-final,timed_endpoints,65821
+cwa_top-final,wire_length_um,1.27667e+06
