@@ -144,34 +144,34 @@ port registers.
      - Final, FF
    * - ``cwa_top``
      - input ports (1,800)
-     - 485.8 / 531.2 / 551.5
-     - 273.8 / 292.3 / 299.6
-     - 647.3 / 718.0 / 746.6
-     - 363.3 / 389.0 / 401.6
+     - 543.6 / 571.5 / 579.7
+     - 313.7 / 325.0 / 335.7
+     - 664.5 / 692.3 / 703.1
+     - 349.8 / 368.9 / 378.3
    * -
      - output ports (349 base, 925 final)
-     - 490.3 / 495.7 / 551.2
-     - 276.4 / 284.2 / 305.6
-     - 647.3 / 710.1 / 747.2
-     - 363.3 / 385.6 / 401.4
+     - 549.3 / 565.7 / 576.6
+     - 313.7 / 321.3 / 330.3
+     - 664.9 / 690.5 / 702.7
+     - 351.6 / 367.3 / 375.0
    * -
      - all (10,945 base, 12,675 final)
-     - 483.9 / 522.6 / 559.8
-     - 271.6 / 292.9 / 313.4
-     - 643.8 / 695.6 / 747.4
-     - 362.5 / 381.2 / 401.9
+     - 540.5 / 570.8 / 593.5
+     - 313.4 / 325.7 / 344.3
+     - 658.2 / 680.3 / 714.2
+     - 349.5 / 364.9 / 387.5
    * - ``cwa_bank``
      - input ports (1,221)
-     - 200.8 / 209.1 / 221.0
-     - 105.6 / 111.4 / 117.0
-     - 207.7 / 221.2 / 236.8
-     - 109.3 / 117.1 / 126.5
+     - 237.9 / 249.2 / 254.5
+     - 126.4 / 132.5 / 136.9
+     - 218.8 / 224.2 / 228.7
+     - 113.8 / 121.4 / 126.2
    * -
      - output ports (618)
-     - 202.0 / 209.0 / 216.7
-     - 105.7 / 111.1 / 115.2
-     - 212.2 / 221.5 / 238.8
-     - 108.4 / 117.2 / 127.7
+     - 239.5 / 249.9 / 254.3
+     - 126.8 / 132.7 / 136.8
+     - 221.4 / 225.1 / 229.0
+     - 116.8 / 121.9 / 126.4
    * - ``cwa_codec``
      - input ports (880)
      - 343.6 / 359.4 / 367.6
@@ -187,9 +187,11 @@ port registers.
 
 The figures are those of the clock report (``checks/clock_SS.txt`` and
 ``clock_FF.txt`` of each level), the late rising arrival at each register
-with extracted wires, on the layouts that run 021 signs off. The final top's
-tree is about 170 ps deeper at SS than the base's, because its return path
-adds 1,728 registers without clock gates. The clock report groups ``clk``
+with extracted wires, on the layouts of run 033 (release 1.1). The final
+top's tree is about 110 ps deeper at SS than the base's. The base bank's tree
+came out one buffer level deeper than the final bank's. The banks' SRAM
+clock pins are clocked 35 ps ahead of their registers at SS by design
+(specification.rst, SRAM clock gates). The clock report groups ``clk``
 only, so no latency of ``hclk`` to the AHB-Lite port registers is on record.
 The timing views carry the clock tree's delays in their arcs.
 
@@ -294,24 +296,24 @@ their drops add.
    * - ``cwa_top``
      - M9 pins to the partitions' pins and the top's cells
      - 2%
-     - 1.32% / 1.59%
-     - 1.32% / 1.59%
+     - 0.63% / 0.78%
+     - 0.74% / 0.74%
    * - ``cwa_bank``
      - M6 pins to cells
      - 1%
-     - 0.59% / 0.58%
-     - 0.59% / 0.58%
+     - 0.30% / 0.34%
+     - 0.26% / 0.32%
    * - ``cwa_codec``
      - M6 pins to cells
      - 1%
      - 0.45% / 0.37%
      - as base
 
-The figures are those of the whole sign-off runs of run 021. The top's run
-counts each bank and the codec at the power of their own runs (base 86.7 mW
-and 13.7 mW, final 86.7 mW and 13.7 mW), and puts the whole block at
-397.9 mW in the base revision and 401.5 mW in the final one, on the
-workload at TT. The SRAMs count at the specification's figures (3 mW a
+The figures are those of the whole sign-off runs of run 033. The top's run
+counts each bank and the codec at the power of their own runs (base
+41.4 mW and 13.7 mW, final 40.7 mW and 13.7 mW), and puts the whole block
+at 212.5 mW in the base revision and 211.6 mW in the final one, on the
+workload at TT, with every SRAM clock pin gated by its port's enable. The SRAMs count at the specification's figures (3 mW a
 ``fakeregfile_64x64``, 5 mW for ``fakeram_256x64`` and 4 mW for
 ``fakeram7_256x32``).
 
@@ -424,32 +426,28 @@ applied by ``make final-sources``, laid out by the base flow into
        frozen table against the base layout for the bank and the top; the
        codec is the base codec byte for byte
    * - starting utilization, measured (bank, codec)
-     - 50.07%, 49.80%
-     - 51.24%, 49.80%, below the targets, because the drop adds less
+     - 50.25%, 49.80%
+     - 51.31%, 49.80%, below the targets, because the drop adds less
        logic to the bank than planned (design review, F4) and none to the
        codec
    * - top's clock skew at SS
-     - 75.9 ps
-     - 105.7 ps
+     - 52.9 ps
+     - 55.9 ps
    * - parasitics in ``build/handoff``
      - the level's whole sign-off run
      - the level's whole sign-off run
 
-The sign-off command signs off every level of both revisions (runs 021
-and 027). The design is not signed off in full while the own checks listed
+The sign-off command signs off every level of both revisions (runs 033
+and 034). The design is not signed off in full while the own checks listed
 in ``signoff/pending`` miss their targets: the final revision's starting
-utilization and the top's clock skew below.
+utilization below.
 
 
 Open items
 ==========
 
-- The top's clock skew at SS (75.9 ps base, 105.7 ps final) misses the
-  specification's 60 ps target (specification.rst, Clock tree), and the
-  own check ``checks/clock_skew.py`` fails on it. The sign-off command's
-  port skew check passes at every level.
 - The final revision's starting utilization misses its targets of 54% for
-  the bank and 51% for the codec (51.24% and 49.80%), for the reasons in
+  the bank and 51% for the codec (51.31% and 49.80%), for the reasons in
   Revisions. The outlines stay as in the base revision.
 - The top's drop is analysed with each partition's current drawn at its
   centre line. A partition's real current, spread over its supply pins, is

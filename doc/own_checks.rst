@@ -231,8 +231,8 @@ How each check was seen to fail
    * - Check
      - Failing input
    * - Utilization
-     - The final revision's bank (51.24% against 54%) and codec (49.80%
-       against 51%) fail (run 026).
+     - The final revision's bank (51.31% against 54%) and codec (49.80%
+       against 51%) fail (runs 026 and 033).
    * - SLVT share
      - The routed bank (5.0%) with ``--limit 0.05``. The flat count fails
        when the codec's DEF is left out.

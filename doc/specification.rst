@@ -1152,7 +1152,7 @@ excluded, divided by the core area less the SRAMs.
    * - ``cwa_bank``
      - 50%
      - 54%
-     - 51.24%
+     - 51.31% (51.24% before the SRAM clock gates)
    * - ``cwa_codec``
      - 50%
      - 51%
@@ -1666,7 +1666,8 @@ top and the bank, tied low, so pins and outlines do not change. The drop was
 estimated at about 8% more logic, mostly in the banks and the return path,
 which the final utilization targets of 54% (bank) and 51% (codec) allow for.
 The measured netlist needs less: 2.3% more cell area in the bank and none in
-the codec, which start at 51.24% and 49.80% (Floorplan). The drop is built from the frozen base
+the codec, which start at 51.31% and 49.80% (Floorplan, with the SRAM
+clock gates of release 1.1). The drop is built from the frozen base
 database with its RTL change applied as a patch (``eco/final/``), and
 ``make final-sources`` assembles the patched sources in ``build/final/``.
 The patch leaves the codec's RTL as it is, so the final revision's codec is

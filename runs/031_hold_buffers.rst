@@ -7,7 +7,8 @@ the chain it delays, finds why the largest groups need them, and measures
 the codec's clock tree, whose insertion delay sets the top's. No design,
 flow or constraint file was changed.
 
-The layouts are the release layouts in ``/var/cache/cwa/clean-build``
+The layouts are release 1.0.1's, in the build folder of run 026's clone
+(``$RELEASE_BUILD`` below)
 (base: ``cwa_top``, ``cwa_bank``, ``cwa_codec``; final: the same under
 ``final/``), read in place. Every new file was written into this tree's
 build folder.
@@ -172,7 +173,7 @@ buffers and 2,211 of its 3,381 port path buffers.
 
 ::
 
-    level cwa_top, /var/cache/cwa/clean-build/cwa_top/6_final.v, 8684 hold buffers named holdN
+    level cwa_top, $RELEASE_BUILD/cwa_top/6_final.v, 8684 hold buffers named holdN
     inserted by the tree pass (4_1_cts_tree.log): 2660 (13 + 2647)
     ok 8684 hold buffers inserted by the logs, as many named in the netlist
     ok 0 hold buffers fit no class, at most 10 allowed
@@ -429,3 +430,106 @@ What stayed unchecked
 - Scan chains are recognized by the pin names ``SI`` and ``scan_*``.
 - The insertion delay of the timing views was read at a 20 ps clock slew.
   The views' tables change by about 8 ps (FF) between 10 and 40 ps.
+
+Release 1.1
+-----------
+
+The same classification on the layouts of run 033 (commit cf5d7f5), with
+the hold path table made at FF on each top. The SRAM pins' gates and the
+leaf levelling changed the counts as below.
+
+.. list-table:: Hold buffers by step
+   :header-rows: 1
+
+   * - Level
+     - Tree pass
+     - Hold pass, FF
+     - Route hold, FF
+     - Route hold, SS
+     - Total, 1.1
+     - Total, 1.0.1
+   * - ``cwa_bank``
+     - 4
+     - 1,485
+     - 396
+     - 330
+     - 2,215
+     - 1,787
+   * - ``cwa_bank-final``
+     - 10
+     - 1,507
+     - 397
+     - 285
+     - 2,199
+     - 1,580
+   * - ``cwa_codec``, both revisions
+     - 154
+     - 1,849
+     - 688
+     - 92
+     - 2,783
+     - 2,783
+   * - ``cwa_top``
+     - 3,533
+     - 4,690
+     - 4,823
+     - 92
+     - 13,138
+     - 8,684
+   * - ``cwa_top-final``
+     - 3,787
+     - 2,589
+     - 4,296
+     - 283
+     - 10,955
+     - 9,411
+
+.. list-table:: Top hold buffers by class, release 1.1
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - of them on scan
+     - Final
+     - of them on scan
+   * - top to partition
+     - 41
+     - 37
+     - 26
+     - 26
+   * - partition to top
+     - 3,005 (codec 2,089, ``u_bank3`` 902)
+     - 4
+     - 1,788 (codec 1,713)
+     - 0
+   * - within the top
+     - 6,056
+     - 4,799
+     - 5,270
+     - 4,493
+   * - port paths
+     - 4,036
+     - 6
+     - 3,871
+     - 17
+
+Three changes moved the top's counts. The route hold passes now repair at a
+10 ps margin, where 6 ps had left ``m_axi_rdata[63]`` 1.3 ps short in the
+command's slack check (runs/029_top_clock_skew.rst); the route hold pass at
+FF inserted 4,823 and 4,296 buffers against 3,080 and 3,403. The levelling
+delays 251 and 290 leaves by one buffer after routing, so scan paths from a
+leaf that was not moved into one that was need hold buffers, and the
+largest class is now the scan shift paths within the top (4,799 and 4,493).
+The base top's tree also came out deeper than release 1.0.1's (the tree
+builder's latency 504.8 to 526.3 ps against 466.9 to 484.3 ps), which
+widens the derate spread on every port path.
+
+The largest class was not mended at its cause. Scan chains are stitched by
+location after global placement, before the tree exists, so a chain crosses
+leaves with no regard to their arrival. Ordering each chain by its flops'
+clock arrival after the levelling, or stitching within leaves, is the fix
+that the cause points to, and it is open. The shallower codec tree was not
+taken: it saves about 2 ps of derate spread at FF for 309 more clock
+buffers in a partition whose tree is already 43% of its power. The hold
+buffers take 0.790 mW of the base top's 32.990 mW of own power and 0.718 mW
+of the final top's 35.274 mW (runs/032_power_breakdown_1_1.rst).

@@ -1,5 +1,197 @@
-Reads and writes together, and register loads
-=============================================
+Power breakdown of release 1.1
+==============================
+
+Release 1.1 gates each SRAM clock pin with its port's enable and the final
+top's forwarding port flops with their own gate. This record gives the power
+of every level on the workload at TT before and after, by group of cells,
+from ``make power-breakdown`` on the whole sign-off runs of run 033 (the
+layouts of commit cf5d7f5) against run 026's (release 1.0.1), and it adds
+two figures that run 025 left out: the cycles in which a bank's files are
+read and written together, and the split of the codec's and the top's
+registers into gated and ungated.
+
+Power by level
+--------------
+
+.. list-table:: Workload power at TT, mW
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0.1 (run 026)
+     - Release 1.1 (run 033)
+     - Budget
+   * - ``cwa_bank``
+     - 86.660
+     - 41.441
+     - 41.5
+   * - ``cwa_codec``
+     - 13.702
+     - 13.702
+     -
+   * - ``cwa_top``, own cells
+     - 37.571
+     - 32.990
+     -
+   * - design, base revision
+     - 397.911
+     - 212.457
+     - 215
+   * - ``cwa_bank-final``
+     - 86.713
+     - 40.653
+     - 41.5
+   * - ``cwa_codec-final``
+     - 13.686
+     - 13.686
+     -
+   * - ``cwa_top-final``, own cells
+     - 40.995
+     - 35.274
+     -
+   * - design, final revision
+     - 401.533
+     - 211.573
+     - 219
+
+The design's figure is the top's whole run, which counts each bank at the
+bank's run and the codec at the codec's. The review's estimate was 208 to
+214 mW in the base revision and 212 to 218 mW in the final one (P5), and
+both figures fall within it or below. The own check
+``checks/power_budget.py`` holds them to the budget in ``make signoff``.
+Every SRAM figure rests on the macros' abstract Liberty, so all of these are
+estimates.
+
+.. list-table:: Groups of the bank, mW
+   :header-rows: 1
+
+   * - Group
+     - Base, 1.0.1
+     - Base, 1.1
+     - Final, 1.0.1
+     - Final, 1.1
+   * - SRAM macros (with 27 mW of ``power.macro_mw``)
+     - 82.722
+     - 36.765
+     - 82.723
+     - 36.759
+   * - registers
+     - 1.742
+     - 1.738
+     - 1.752
+     - 1.777
+   * - clock tree
+     - 1.850
+     - 2.569
+     - 1.861
+     - 1.722
+   * - combinational logic
+     - 0.275
+     - 0.280
+     - 0.316
+     - 0.313
+   * - hold buffers
+     - 0.071
+     - 0.090
+     - 0.062
+     - 0.082
+   * - total
+     - 86.660
+     - 41.441
+     - 86.713
+     - 40.653
+
+Each file's clock pins now toggle in 15.7% of cycles at each port, as its
+enables do, and take 0.952 mW of the instance's 1.085 mW from the Liberty
+beside the 3 mW constant. The bank's clock tree holds 238 gates (the 220
+inferred ones and the 18 of the SRAM pins) and, in the base revision, 162
+buffers against 122 in the final one: the base bank's tree came out one
+level deeper (register mean at SS 249.4 ps against 224.4 ps), which costs it
+0.85 mW and leaves it 0.06 mW under its budget.
+
+.. list-table:: Groups of the top, own cells, mW
+   :header-rows: 1
+
+   * - Group
+     - Base, 1.0.1
+     - Base, 1.1
+     - Final, 1.0.1
+     - Final, 1.1
+   * - SRAM macros (with 9 mW of ``power.macro_mw``)
+     - 15.333
+     - 10.188
+     - 15.336
+     - 10.186
+   * - registers
+     - 10.046
+     - 9.791
+     - 12.013
+     - 11.325
+   * - clock tree
+     - 5.841
+     - 6.448
+     - 6.753
+     - 6.907
+   * - combinational logic
+     - 5.784
+     - 5.774
+     - 6.023
+     - 6.139
+   * - hold buffers
+     - 0.568
+     - 0.790
+     - 0.870
+     - 0.718
+
+The top's two RAMs saved 5.1 mW. In the final revision the port flops'
+gate took 0.7 mW off the registers. The top's clock tree grew by the 255 and
+294 delay buffers that level its leaves (runs/029_top_clock_skew.rst), and
+its hold buffers are 13,138 and 10,955 against 8,684 and 9,411
+(runs/031_hold_buffers.rst). The codec is unchanged.
+
+Registers by clock gate, release 1.1
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Gated flops, gates, share of cycles loaded
+     - Ungated, loading every cycle
+     - Ungated, holding or computing
+   * - ``cwa_bank``
+     - 3,484, 220, 11.09%
+     - 59
+     - 708
+   * - ``cwa_codec``
+     - 13,104, 833, 7.16%
+     - 887
+     - 94
+   * - ``cwa_top``, ``clk``
+     - 6,456, 421, 21.11%
+     - 733
+     - 3,754
+   * - ``cwa_top``, ``hclk``
+     - none
+     - 46
+     - 276
+   * - ``cwa_top-final``, ``clk``
+     - 7,032, 422, 19.40%
+     - 734
+     - 4,907
+   * - ``cwa_top-final``, ``hclk``
+     - none
+     - 46
+     - 276
+
+The SRAM pins' gates drive macro pins, not flops, and are not among these
+counts. The share for the ungated flops that hold or compute is only what
+their outputs show, because the activity does not record when they load.
+
+The rest of this record gives the same additions on the release 1.0.1
+layouts, with the method.
+
+Release 1.0.1 layouts
+---------------------
 
 Each ``cwa_bank`` holds nine ``fakeregfile_64x64`` register files, the eight
 lines and the valid array, and all nine share one read enable and one write
@@ -10,14 +202,14 @@ section adds both, for every level of both revisions, on the release 1.0.1
 layouts.
 
 The figures come from the release runs of run 027 and their layouts, read in
-place in the release build (``/var/cache/cwa/clean-build``): each run's
+place in the build folder of run 026's clone (``$RELEASE_BUILD`` below): each run's
 ``signoff/<run>/activity/activity.tcl``, ``power/instances.tsv`` and
 ``report.json``, with ``<level>/6_final.v`` for the base revision and
 ``final/<level>/6_final.v`` for the final one. The scripts are those of
 commit 72afcac. The reports were written to a folder of their own::
 
-    make -j 2 power-breakdown BUILD=/var/cache/cwa/clean-build \
-        POWER=/var/cache/cwa/wt-power/power-101 POWER_RUNS=/var/cache/cwa/clean-build/signoff
+    make -j 2 power-breakdown BUILD=$RELEASE_BUILD \
+        POWER=build/power-101 POWER_RUNS=$RELEASE_BUILD/signoff
 
 Every report passed. The power of every level came out as in run 025, and
 the bank's ports are again enabled in 15.72% and 15.71% of cycles.
