@@ -120,5 +120,4 @@ test of the gate's clock edges exists yet. It stands as a survivor, as #25
 (the PROBES counter's upper half) does, and the top's score is 26 of 30
 against the bar of 26.
 
-Not run here: the record and release runs of the release commit, in
-runs/034_release_1_1.rst.
+The release runs of the release commit are in runs/034_release_1_1.rst.

@@ -4,7 +4,7 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026 and 027 hold
+on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026, 027, 033 and 034 hold
 the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
@@ -424,6 +424,156 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 10,404 (sign-off)
+   * - ``028_sram_clock_gates.rst``
+     - 12efcab
+     - ``cwa_bank``
+     - clock tree, kept arrangement (flow, SS)
+     - +29.8
+     - 0
+     - +13.6
+     - n/a
+     - n/a
+     - n/a
+   * - ``029_top_clock_skew.rst``
+     - 8299f51
+     - ``cwa_top``
+     - routed, partial sign-off (slack, electrical)
+     - +20.8
+     - 0
+     - +11.1 (FF)
+     - 0
+     - n/a
+     - n/a
+   * - ``029_top_clock_skew.rst``
+     - 8299f51
+     - ``cwa_top-final``
+     - routed, partial sign-off (slack, electrical)
+     - +23.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - n/a
+     - n/a
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_bank``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +36.5
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 2,857 (sign-off)
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_codec``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_top``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +20.8
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 9,281 (sign-off)
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_bank-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +17.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,832 (sign-off)
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_codec-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``033_clean_signoff.rst``
+     - cf5d7f5
+     - ``cwa_top-final``
+     - whole run of ``make signoff`` (``--record``), PASS
+     - +23.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 10,671 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_bank``
+     - release run (whole, ``--release``), PASS
+     - +36.5
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 2,857 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_codec``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_top``
+     - release run (whole, ``--release``), PASS
+     - +20.8
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 9,281 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_bank-final``
+     - release run (whole, ``--release``), PASS
+     - +17.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,832 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_codec-final``
+     - release run (whole, ``--release``), PASS
+     - +24.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 8,953 (sign-off)
+   * - ``034_release_1_1.rst``
+     - bc266bd
+     - ``cwa_top-final``
+     - release run (whole, ``--release``), PASS
+     - +23.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 10,671 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
@@ -443,4 +593,8 @@ past both carries of its upper half and catches top mutant #25. Run 024
 (``024_stop_compare_point.rst``) explains the bank's one compare point that
 the sign-off command's rtl check leaves to random cycles. Run 025
 (``025_power_breakdown.rst``) splits each level's workload power by group of
-cells, as the baseline of later power and area work.
+cells, as the baseline of later power and area work. Run 030 (``030_return_gating.rst``) reads the final top's register
+record and gates its forwarding port flops, with bench runs and register
+counts and no layout. Runs 031 (``031_hold_buffers.rst``) and 032
+(``032_power_breakdown_1_1.rst``) classify the hold buffers and break the
+power down by group on the layouts of release 1.0.1 and of run 033.

@@ -26,7 +26,7 @@ list only). Every level of both revisions ends SIGNOFF PASS, and the own
 checks fail only on the two rows of `signoff/pending`: the final bank's and
 codec's starting utilization (51.31% and 49.80% against 54% and 51%), which
 no logic is added to reach. The design is therefore not signed off in full.
-The release runs (`--release`) on bc266bd are in run 034.
+The release runs (`--release`) of all six levels end SIGNOFF PASS on bc266bd, with every record check passing (run 034).
 
 Release 1.0.1 (commit c2e54db) stays buildable from its commit.
 
@@ -37,7 +37,8 @@ patches of `eco/final/`, laid out anew in the base revision's outlines.
 ## Targets and results
 
 Every figure comes from run 033, the whole runs and own checks of one
-`make signoff`, on the layouts that the release runs of run 034 read.
+`make signoff`, on the layouts that the release runs of run 034 read, whose
+record checks find the same figures.
 
 | Target (specification) | Limit | Base revision | Final revision |
 |---|---|---|---|
@@ -59,7 +60,7 @@ Every figure comes from run 033, the whole runs and own checks of one
 | coverage, lines / branches | 90% / 90% | bank 100 / 100, codec 98.7 / 98.5, top 99.6 / 98.9 | bank 100 / 100, codec as base, top 99.6 / 99.1 |
 | mutants caught, all / control | 85% / 70% | bank 27/30, 17/20; codec 28/30, 18/20; top 26/30, 19/20 | bank 28/30, 19/20; codec as base; top 26/30, 19/20 |
 | DRC, LVS | no error beyond a stock block's | PASS at every level | PASS at every level |
-| whole sign-off run | SIGNOFF PASS | PASS at every level | PASS at every level |
+| whole sign-off run | SIGNOFF PASS | PASS at every level, with `--release` | PASS at every level, with `--release` |
 | own checks of `make signoff` | every one passes | PASS | fail only on the rows of `signoff/pending` |
 
 ## Status
@@ -75,6 +76,7 @@ Closed in release 1.1:
 - the top's hold buffers placed by class, cause and step at every level before and after (runs/031)
 - a slew repair on the routed bank at SS, where a setup repair buffer had come out of routing at 0.332 ns against 0.32 ns, and a 10 ps hold margin on the top's routes, where the input budgets' reference register differs by 7.8 ps between the flow's and sign-off's extraction
 - one `make signoff` from a fresh clone in 2 h 0 min (run 033)
+- CI: a dry run of commit bc266bd on a clean clone with an empty HOME passed 19 of 19 checks; the one before it, of cf5d7f5, failed the bank's own equivalence run on the gate cell, which 4c2e019 mends
 
 Open:
 
