@@ -2,6 +2,8 @@ module cwa_ahb_regs (
   input  logic hclk,
   input  logic fabric_rst_n,
   input  logic core_seen_rst_n,
+  input  logic fabric_run,
+  input  logic core_seen_run,
 
   input  logic ahb_sel,
   input  logic [31:0] ahb_addr,
@@ -22,6 +24,7 @@ module cwa_ahb_regs (
   output logic [15:0] timeout,
   output logic [39:3] meta_base,
   output logic [4:0] clear,
+  output logic [4:0] written,
   output logic send,
   input  logic launch,
 
@@ -82,8 +85,9 @@ module cwa_ahb_regs (
     endcase
   end
 
-  // core registers answer ERROR while the core is seen in reset
-  assign refuse = ahb_size != 3'b010 || !(config_offset || core_offset) || (core_offset && !core_seen_rst_n);
+  // core registers answer ERROR while the core is seen in reset, judged on the copy of that reset that changes
+  // only at an hclk edge, so that the response registers, which the core reset does not clear, never split
+  assign refuse = ahb_size != 3'b010 || !(config_offset || core_offset) || (core_offset && !core_seen_run);
 
   // data phase of a write
   logic write_q;
@@ -137,8 +141,11 @@ module cwa_ahb_regs (
 
   assign write_error = write_q && write_offset_q == OFFSET_ERROR;
 
+  // the configuration, the registers written since the last transfer and the pending flags take the fabric reset
+  // from its copy that changes only at an hclk edge: they clear at the same edge at which launch falls, so no
+  // transfer can start from a partly cleared configuration
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_run) begin
       enable <= RESET_ENABLE;
       drain <= 1'b0;
       threshold <= RESET_THRESHOLD;
@@ -153,17 +160,44 @@ module cwa_ahb_regs (
     end
   end
 
-  // send to the core after a write, and after every core reset
+  // send to the core after a write, and after every core reset; a transfer carries only the registers written
+  // since the last one, except after a core reset, when it carries them all
+  localparam int WRITTEN_CTRL = 0;
+  localparam int WRITTEN_THRESHOLD = 1;
+  localparam int WRITTEN_TIMEOUT = 2;
+  localparam int WRITTEN_META_BASE_LO = 3;
+  localparam int WRITTEN_META_BASE_HI = 4;
+
   logic write_pending;
   logic core_unconfigured;
+  logic [4:0] written_q;
+  logic [4:0] write_field;
 
-  always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= (write_pending && !launch) || write_config_q || write_error;
+  always_comb begin
+    write_field = '0;
+    if (write_q) begin
+      case (write_offset_q)
+        OFFSET_CTRL: write_field[WRITTEN_CTRL] = 1'b1;
+        OFFSET_THRESHOLD: write_field[WRITTEN_THRESHOLD] = 1'b1;
+        OFFSET_TIMEOUT: write_field[WRITTEN_TIMEOUT] = 1'b1;
+        OFFSET_META_BASE_LO: write_field[WRITTEN_META_BASE_LO] = 1'b1;
+        OFFSET_META_BASE_HI: write_field[WRITTEN_META_BASE_HI] = 1'b1;
+        default: ;
+      endcase
     end
   end
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_run) begin
+      write_pending <= 1'b0;
+      written_q <= '0;
+    end else begin
+      write_pending <= (write_pending && !launch) || write_config_q || write_error;
+      written_q <= (launch ? 5'd0 : written_q) | write_field;
+    end
+  end
+
+  assign written = core_unconfigured ? 5'b11111 : written_q;
 
   // hresetn must not clear this, or a core reset that ends inside a fabric
   // reset (as at power-up) would leave the core without its configuration
@@ -179,7 +213,7 @@ module cwa_ahb_regs (
 
   // error bits to clear, dropped while the core is in reset
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n || !core_seen_rst_n) begin
+    if (!fabric_run || !core_seen_rst_n) begin
       clear <= '0;
     end else begin
       clear <= (launch ? 5'd0 : clear) | (write_error ? ahb_wdata[4:0] : 5'd0);

@@ -313,8 +313,9 @@ module cwa_axi_master (
   logic r_last_q;
   logic [255:0] r_data_q;
 
-  assign b_fire = m_axi_bvalid && m_axi_bready;
-  assign r_fire = m_axi_rvalid && m_axi_rready;
+  // taken on the ready flops: the reset that gates the ready ports is no term of r_data_q, which it does not clear
+  assign b_fire = m_axi_bvalid && bready_q;
+  assign r_fire = m_axi_rvalid && rready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

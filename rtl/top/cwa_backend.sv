@@ -108,6 +108,16 @@ module cwa_backend (
     .rst_n_out(core_seen_rst_n)
   );
 
+  // copies of the two hclk resets that change only at an hclk edge. A synchronizer output falls at any point of a
+  // cycle, so it is a term only of registers that it also clears; registers that it does not clear take these.
+  logic fabric_run;
+  logic core_seen_run;
+
+  always_ff @(posedge hclk) begin
+    fabric_run <= fabric_rst_n;
+    core_seen_run <= core_seen_rst_n;
+  end
+
   // update queue
   logic apply_valid;
   logic [31:0] apply_block;
@@ -319,6 +329,7 @@ module cwa_backend (
   logic [15:0] reg_timeout;
   logic [39:3] reg_meta_base;
   logic [4:0] reg_clear;
+  logic [4:0] reg_written;
   logic send;
   logic launch;
 
@@ -326,6 +337,8 @@ module cwa_backend (
     .hclk(hclk),
     .fabric_rst_n(fabric_rst_n),
     .core_seen_rst_n(core_seen_rst_n),
+    .fabric_run(fabric_run),
+    .core_seen_run(core_seen_run),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
     .ahb_trans(ahb_trans),
@@ -344,6 +357,7 @@ module cwa_backend (
     .timeout(reg_timeout),
     .meta_base(reg_meta_base),
     .clear(reg_clear),
+    .written(reg_written),
     .send(send),
     .launch(launch),
     .status_busy(status_busy),
@@ -357,8 +371,8 @@ module cwa_backend (
   // configuration to clk
   cwa_config_cdc u_config_cdc (
     .hclk(hclk),
-    .fabric_rst_n(fabric_rst_n),
     .core_seen_rst_n(core_seen_rst_n),
+    .fabric_run(fabric_run),
     .send(send),
     .launch(launch),
     .enable_in(reg_enable),
@@ -367,6 +381,7 @@ module cwa_backend (
     .timeout_in(reg_timeout),
     .meta_base_in(reg_meta_base),
     .clear_in(reg_clear),
+    .written_in(reg_written),
     .clk(clk),
     .rst_n(core_rst_n),
     .cfg_enable(cfg_enable),

@@ -1,7 +1,7 @@
 module cwa_config_cdc (
   input  logic hclk,
-  input  logic fabric_rst_n,
   input  logic core_seen_rst_n,
+  input  logic fabric_run,
   input  logic send,
   output logic launch,
   input  logic enable_in,
@@ -10,6 +10,7 @@ module cwa_config_cdc (
   input  logic [15:0] timeout_in,
   input  logic [39:3] meta_base_in,
   input  logic [4:0] clear_in,
+  input  logic [4:0] written_in,
 
   input  logic clk,
   input  logic rst_n,
@@ -41,11 +42,15 @@ module cwa_config_cdc (
   logic [15:0] hold_timeout_q;
   logic [39:3] hold_meta_base_q;
   logic [4:0] hold_clear_q;
+  logic [4:0] hold_written_q;
 
   // four-phase request, a new transfer only after the acknowledge has fallen.
   // A core that has taken nothing since its reset asks for a transfer itself, because in test mode an rst_n
   // pulse between two hclk edges resets the core and never reaches the fabric side's view of it.
-  assign launch = (send || !configured_sync) && !request_q && !acknowledge_sync && fabric_rst_n && core_seen_rst_n;
+  // The fabric reset enters through its copy that changes only at an hclk edge, because the held words, which
+  // no reset clears, load under launch. The core reset needs no term: it clears request_q, so a launch in it
+  // starts no transfer, and core_unconfigured makes the first transfer after it carry every register.
+  assign launch = (send || !configured_sync) && !request_q && !acknowledge_sync && fabric_run;
 
   // hresetn leaves the handshake alone, so a transfer under way completes and
   // no launch can follow a request that the core may still capture
@@ -68,6 +73,8 @@ module cwa_config_cdc (
       hold_timeout_q <= timeout_in;
       hold_meta_base_q <= meta_base_in;
       hold_clear_q <= clear_in;
+      // a core that asks for a transfer itself takes every register
+      hold_written_q <= configured_sync ? written_in : 5'b11111;
     end
   end
 
@@ -108,13 +115,25 @@ module cwa_config_cdc (
     end else begin
       request_seen_q <= request_sync;
       error_clear <= capture ? hold_clear_q : 5'd0;
+      // a transfer changes only the registers it carries
       if (capture) begin
         configured_q <= 1'b1;
-        cfg_enable <= hold_enable_q;
-        cfg_drain <= hold_drain_q;
-        cfg_threshold <= hold_threshold_q;
-        cfg_timeout <= hold_timeout_q;
-        cfg_meta_base <= hold_meta_base_q;
+        if (hold_written_q[0]) begin
+          cfg_enable <= hold_enable_q;
+          cfg_drain <= hold_drain_q;
+        end
+        if (hold_written_q[1]) begin
+          cfg_threshold <= hold_threshold_q;
+        end
+        if (hold_written_q[2]) begin
+          cfg_timeout <= hold_timeout_q;
+        end
+        if (hold_written_q[3]) begin
+          cfg_meta_base[31:3] <= hold_meta_base_q[31:3];
+        end
+        if (hold_written_q[4]) begin
+          cfg_meta_base[39:32] <= hold_meta_base_q[39:32];
+        end
       end
     end
   end
@@ -131,7 +150,7 @@ module cwa_config_cdc (
   end
 
   // checks
-  assert property (@(posedge hclk) disable iff (!reset_seen) (request_q || acknowledge_sync) |=> $stable({hold_enable_q, hold_drain_q, hold_threshold_q, hold_timeout_q, hold_meta_base_q, hold_clear_q}));
+  assert property (@(posedge hclk) disable iff (!reset_seen) (request_q || acknowledge_sync) |=> $stable({hold_enable_q, hold_drain_q, hold_threshold_q, hold_timeout_q, hold_meta_base_q, hold_clear_q, hold_written_q}));
   assert property (@(posedge hclk) disable iff (!reset_seen) launch |-> !request_q && !acknowledge_sync);
 
 endmodule

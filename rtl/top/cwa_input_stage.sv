@@ -63,10 +63,13 @@ module cwa_input_stage (
   logic         probe_outstanding_next;
 
   // handshakes
+  // the ports fall with the asynchronously asserted reset; inside, a handshake is taken on the ready flops, so
+  // that the reset is no term of the slot and probe fields, which it does not clear (the flags that it clears
+  // drop whatever is taken in it)
   assign cw_ready = cw_ready_reg & rst_n;
   assign cr_ready = cr_ready_reg & rst_n;
-  assign cw_fire = cw_valid & cw_ready;
-  assign cr_fire = cr_valid & cr_ready;
+  assign cw_fire = cw_valid & cw_ready_reg;
+  assign cr_fire = cr_valid & cr_ready_reg;
 
   // one-hot banks, so in_stop meets them in a single and-or
   always_comb begin
