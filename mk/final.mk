@@ -42,21 +42,23 @@ FINAL_DESIGN = designs/final/cwa_top.json
 
 .PHONY: final-bench
 
-final-bench: final-sources
-	@mkdir -p $(FINAL_BENCH)
+# the bench runs of a revision: $(call run_bench,SOURCES,FOLDER,DESIGN,NAME); BENCH_TESTS picks runs by a pattern
+BENCH_TESTS ?= .
+define run_bench
+	@mkdir -p $(2)
 	@{ printf '%s\n' $(SIM_OPTIONS); \
-	  ls $(REVISION_FINAL)/rtl/cwa_pkg.sv $(REVISION_FINAL)/rtl/common/*.sv $(REVISION_FINAL)/rtl/bank/*.sv \
-	    $(REVISION_FINAL)/rtl/codec/*.sv $(REVISION_FINAL)/rtl/top/*.sv $(REVISION_FINAL)/rtl/macros/*.sv \
+	  ls $(1)/rtl/cwa_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/bank/*.sv \
+	    $(1)/rtl/codec/*.sv $(1)/rtl/top/*.sv $(1)/rtl/macros/*.sv \
 	    $(RTL_CELL_MODELS); \
-	  sed 's|^|$(REVISION_FINAL)/|' $(REVISION_FINAL)/tb/cwa_top_tb.f; } > $(FINAL_BENCH)/bench.f
+	  sed 's|^|$(1)/|' $(1)/tb/cwa_top_tb.f; } > $(2)/bench.f
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		$(FINAL_DESIGN) > $(FINAL_BENCH)/runs.txt
+		$(3) | grep -E -- '$(BENCH_TESTS)' > $(2)/runs.txt
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); \
-	  log=$(FINAL_BENCH)/$$name.log; \
+	  log=$(2)/$$name.log; \
 	  start=$$(date +%s); \
-	  timeout $(SIM_TIMEOUT) $(call simulate,$(FINAL_BENCH)/bench.f,cwa_top_tb,$(SIM_SEED)) $$plusargs < /dev/null > $$log 2>&1; \
+	  timeout $(SIM_TIMEOUT) $(call simulate,$(2)/bench.f,cwa_top_tb,$(SIM_SEED)) $$plusargs < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ]; then \
@@ -66,9 +68,18 @@ final-bench: final-sources
 	    grep -m 3 '^ERROR\|^FATAL' $$log | sed 's/^/    /'; \
 	  fi; \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
-	done < $(FINAL_BENCH)/runs.txt; \
-	echo "final-bench: $$passed passed, $$failed failed"; \
+	done < $(2)/runs.txt; \
+	echo "$(4): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+final-bench: final-sources
+	$(call run_bench,$(REVISION_FINAL),$(FINAL_BENCH),$(FINAL_DESIGN),final-bench)
+
+# the base revision's bench, outside the sign-off command's own bench check
+.PHONY: bench
+bench:
+	$(call run_bench,.,$(BUILD)/bench,designs/cwa_top.json,bench)
 
 # final revision's layouts: the base flow, outlines, pins, macros and grid on the final sources, each level in its
 # own folder under build/final
