@@ -592,7 +592,7 @@ index a0b3e1d..5baa30d 100644
      end else if (age_wanted) begin
        victim = oldest;
 diff --git a/rtl/top/cwa_input_stage.sv b/rtl/top/cwa_input_stage.sv
-index 1af0de2..7a76d7a 100644
+index b6888d0..742c9ae 100644
 --- a/rtl/top/cwa_input_stage.sv
 +++ b/rtl/top/cwa_input_stage.sv
 @@ -40,6 +40,7 @@ module cwa_input_stage (
@@ -603,7 +603,7 @@ index 1af0de2..7a76d7a 100644
  
    logic         cw_ready_reg;
    logic         cr_ready_reg;
-@@ -103,29 +104,32 @@ module cwa_input_stage (
+@@ -106,29 +107,32 @@ module cwa_input_stage (
      end
    end
  
@@ -644,7 +644,7 @@ index 1af0de2..7a76d7a 100644
      end
    end
  
-@@ -185,9 +189,11 @@ module cwa_input_stage (
+@@ -188,9 +192,11 @@ module cwa_input_stage (
      if (!rst_n) begin
        probe_pending <= 1'b0;
        probe_outstanding <= 1'b0;
@@ -656,7 +656,7 @@ index 1af0de2..7a76d7a 100644
      end
    end
  
-@@ -216,7 +222,7 @@ module cwa_input_stage (
+@@ -219,7 +225,7 @@ module cwa_input_stage (
      end
    end
  
@@ -665,7 +665,7 @@ index 1af0de2..7a76d7a 100644
  
    // checks
    logic [1:0] slot_probe_bank;
-@@ -249,6 +255,7 @@ module cwa_input_stage (
+@@ -252,6 +258,7 @@ module cwa_input_stage (
        assert (!(|(issue_slot & slot_after_probe & slot_probe_bank)));
        assert (write_issue == |issue_slot);
        assert (slots_full == &slot_valid_next);
@@ -673,7 +673,7 @@ index 1af0de2..7a76d7a 100644
      end
    end
  
-@@ -257,7 +264,7 @@ module cwa_input_stage (
+@@ -260,7 +267,7 @@ module cwa_input_stage (
    for (genvar s = 0; s < 2; s++) begin : g_pass
      logic clear_path;
  
@@ -834,7 +834,7 @@ index 376857e..437a170 100644
    end
  
 diff --git a/rtl/top/cwa_top.sv b/rtl/top/cwa_top.sv
-index 2d1500c..81c9a39 100644
+index 10cb841..83cc7fb 100644
 --- a/rtl/top/cwa_top.sv
 +++ b/rtl/top/cwa_top.sv
 @@ -113,12 +113,10 @@ module cwa_top (
@@ -860,9 +860,9 @@ index 2d1500c..81c9a39 100644
 -  assign fwd_mask = '0;
 -
    // resets
-   cwa_reset_sync u_core_reset_sync (
-     .clk       (clk),
-@@ -342,8 +337,8 @@ module cwa_top (
+   // no register of the clk side that the core reset leaves alone reads it, so its edge copy is left unused
+   logic unused_core_rst_n_edge;
+@@ -346,8 +341,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[0]),
      .fwd_hit       (bank_fwd_hit[0]),
@@ -873,7 +873,7 @@ index 2d1500c..81c9a39 100644
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -381,8 +376,8 @@ module cwa_top (
+@@ -385,8 +380,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[1]),
      .fwd_hit       (bank_fwd_hit[1]),
@@ -884,7 +884,7 @@ index 2d1500c..81c9a39 100644
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -420,8 +415,8 @@ module cwa_top (
+@@ -424,8 +419,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[2]),
      .fwd_hit       (bank_fwd_hit[2]),
@@ -895,7 +895,7 @@ index 2d1500c..81c9a39 100644
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -459,8 +454,8 @@ module cwa_top (
+@@ -463,8 +458,8 @@ module cwa_top (
      .ret_entry     (bank_ret_entry),
      .fwd_valid     (bank_fwd_valid[3]),
      .fwd_hit       (bank_fwd_hit[3]),
@@ -906,7 +906,7 @@ index 2d1500c..81c9a39 100644
      .cfg_threshold (cfg_threshold),
      .cfg_timeout   (cfg_timeout),
      .cfg_drain     (cfg_drain),
-@@ -580,16 +575,21 @@ module cwa_top (
+@@ -584,16 +579,21 @@ module cwa_top (
    cwa_probe_return u_probe_return (
      .clk            (clk),
      .rst_n          (core_rst_n),

@@ -2,7 +2,8 @@ module cwa_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_edge
 );
 
   logic first;
@@ -29,5 +30,12 @@ module cwa_reset_sync (
   assign functional_term = !test_mode && second;
   assign test_term = test_mode && rst_n_in;
   assign rst_n_out = functional_term || test_term;
+
+  // the same reset asserted at the first edge after rst_n_out falls, and released with it, for the terms of
+  // registers that it does not clear: rst_n_out falls at any point of a cycle, and its fall near an edge would
+  // reach such a register's bits through paths of different delay
+  always_ff @(posedge clk) begin
+    rst_n_edge <= test_mode ? rst_n_in : first;
+  end
 
 endmodule

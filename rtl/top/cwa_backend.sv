@@ -90,33 +90,27 @@ module cwa_backend (
   input  logic front_busy
 );
 
-  // hclk resets of the fabric and of the core
+  // hclk resets of the fabric and of the core, each also as a copy that changes only at an hclk edge
   logic fabric_rst_n;
   logic core_seen_rst_n;
+  logic fabric_run;
+  logic core_seen_run;
 
   cwa_reset_sync u_fabric_reset_sync (
     .clk(hclk),
     .rst_n_in(hresetn),
     .test_mode(test_mode),
-    .rst_n_out(fabric_rst_n)
+    .rst_n_out(fabric_rst_n),
+    .rst_n_edge(fabric_run)
   );
 
   cwa_reset_sync u_core_seen_reset_sync (
     .clk(hclk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_seen_rst_n)
+    .rst_n_out(core_seen_rst_n),
+    .rst_n_edge(core_seen_run)
   );
-
-  // copies of the two hclk resets that change only at an hclk edge. A synchronizer output falls at any point of a
-  // cycle, so it is a term only of registers that it also clears; registers that it does not clear take these.
-  logic fabric_run;
-  logic core_seen_run;
-
-  always_ff @(posedge hclk) begin
-    fabric_run <= fabric_rst_n;
-    core_seen_run <= core_seen_rst_n;
-  end
 
   // update queue
   logic apply_valid;

@@ -205,11 +205,15 @@ module cwa_top (
   assign fwd_mask = '0;
 
   // resets
+  // no register of the clk side that the core reset leaves alone reads it, so its edge copy is left unused
+  logic unused_core_rst_n_edge;
+
   cwa_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_edge (unused_core_rst_n_edge)
   );
 
   cwa_partition_reset u_bank0_reset (
