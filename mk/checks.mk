@@ -61,6 +61,12 @@ $(BANK)/checks/gated_macros.txt: $(BANK)/$(FINAL).v $(GATED_MACRO_READERS)
 $(TOP)/checks/gated_macros.txt: $(TOP)/$(FINAL).v $(GATED_MACRO_READERS)
 	$(call own_check,$@,checks/gated_macros.py --netlist $< --clock clk hclk --expect $(GATED_MACRO_PINS_cwa_top))
 
+# registers that read a reset synchronizer's output without being cleared by it, on the top's synthesized netlist
+RESET_SOURCES_cwa_top = 3
+
+$(TOP)/checks/reset_terms.txt: $(TOP)/1_synth.v checks/reset_terms.py checks/netlist.py
+	$(call own_check,$@,checks/reset_terms.py --netlist $< --expect-sources $(RESET_SOURCES_cwa_top))
+
 # power on the workload at TT against the specification's budget, from the whole sign-off runs of the
 # revision: the top's run, and the bank's and the codec's with their counts in the top
 SIGNOFF_RUNS ?= $(BUILD)/signoff
@@ -104,7 +110,7 @@ bank-own-checks: $(addprefix $(BANK)/checks/,utilization.txt slvt.txt routing_la
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
 codec-own-checks: $(addprefix $(CODEC)/checks/,utilization.txt slvt.txt routing_layers.txt m6_band.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt))
-top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt gated_macros.txt \
+top-own-checks: $(addprefix $(TOP)/checks/,utilization.txt slvt.txt routing_layers.txt channels.txt gated_macros.txt reset_terms.txt \
 	$(foreach corner,$(CHECK_CORNERS),clock_$(corner).txt) clock_skew.txt)
 flat-checks: $(FLAT)/slvt.txt $(FLAT_REPORTS)
 

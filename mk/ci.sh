@@ -80,6 +80,46 @@ ungated_macro() {
   fi
 }
 
+# the reset-term check must reject the top's netlist with one held configuration bit fed through an OR with the
+# fabric reset synchronizer's output
+reset_term_added() {
+  local good=build/cwa_top/1_synth.v
+  local bad=build/ci/reset_term.v
+  local report=build/ci/reset_term.txt
+  python3 checks/reset_terms.py --netlist "$good" --expect-sources 3 > build/ci/reset_terms.txt \
+    || { cat build/ci/reset_terms.txt; return 1; }
+  python3 - "$good" "$bad" <<'EDIT' || return 1
+import re
+import sys
+source = open(sys.argv[1]).read()
+pattern = re.compile(r"(\\u_backend\.u_config_cdc\.hold_threshold_q\[0\]\S*\s*\((?:[^;]*?))\.D\((\S+)\)")
+match = pattern.search(source)
+if not match:
+    sys.exit("no hold_threshold_q[0] register with a D pin in the netlist")
+net = match.group(2)
+source = source[:match.start()] + match.group(1) + ".D(ci_reset_term)" + source[match.end():]
+extra = ("  wire ci_reset_term;\n"
+         "  OR2x2_ASAP7_75t_R ci_reset_or (\n"
+         "    .A(\\u_backend.u_fabric_reset_sync.functional_term ),\n"
+         f"    .B({net}),\n"
+         "    .Y(ci_reset_term)\n"
+         "  );\n")
+source = source.replace("endmodule", extra + "endmodule", 1)
+open(sys.argv[2], "w").write(source)
+EDIT
+  python3 checks/reset_terms.py --netlist "$bad" --expect-sources 3 > "$report"
+  local status=$?
+  grep -v '^  port' "$report" | grep -v '^ok'
+  if [ "$status" -ne 1 ]; then
+    echo "the check ended with status $status, not 1"
+    return 1
+  fi
+  if ! grep -q '^  FAIL u_backend.u_config_cdc.hold_threshold_q\[0\]' "$report"; then
+    echo "the check did not list the held bit"
+    return 1
+  fi
+}
+
 mkdir -p build/ci
 
 for level in cwa_top cwa_bank cwa_codec; do
@@ -99,6 +139,7 @@ step codec-flow make codec-ci THREADS="$threads"
 step codec-equivalence make codec-equiv THREADS="$threads"
 step codec-early signoff_step build/ci/codec-early signoff/cwa_codec.toml --early build/cwa_codec/3_3_place.def --out build/signoff/early-cwa_codec -j "$threads"
 step top-flow make top-check bank-abstract codec-abstract THREADS="$threads"
+step top-reset-terms-reject-added-term reset_term_added
 step partition-own-checks make -k bank-own-checks codec-own-checks THREADS="$threads"
 step scan-shift-bank make scan-shift-sim LEVEL=cwa_bank THREADS="$threads"
 step scan-shift-codec make scan-shift-sim LEVEL=cwa_codec THREADS="$threads"

@@ -86,12 +86,13 @@ signoff-run-final-cwa_codec:
 signoff-run-final-cwa_top:
 	$(call signoff_level,final/cwa_top,cwa_top-final)
 
-# own checks of a level, by name: utilization, Vt share, layers, bands or channels, the gated SRAM clock pins,
+# own checks of a level, by name: utilization, Vt share, layers, bands or channels, the gated SRAM clock pins, the
+# reset terms,
 # clock reports and the top's skew, the scan shift, at the top the power budget, the flat checks, the four-state
 # simulation and the long probe count, and for the final codec its identity with the base codec
 OWN_CHECKS_cwa_bank = utilization slvt routing_layers m6_band gated_macros clock_SS clock_FF scan_shift
 OWN_CHECKS_cwa_codec = utilization slvt routing_layers m6_band clock_SS clock_FF scan_shift
-OWN_CHECKS_cwa_top = utilization slvt routing_layers channels gated_macros clock_SS clock_FF clock_skew power_budget scan_shift \
+OWN_CHECKS_cwa_top = utilization slvt routing_layers channels gated_macros reset_terms clock_SS clock_FF clock_skew power_budget scan_shift \
 	flat_slvt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),flat_timing_$(mode)_$(corner))) \
 	four_state probe_count
 OWN_CHECKS_base_cwa_bank = $(OWN_CHECKS_cwa_bank)

@@ -97,4 +97,4 @@ reason = "held configuration and status words, loaded only with the request and 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "hresetn"]
-reason = "both resets enter through cwa_reset_sync chains, asserted asynchronously and released on the second edge of their clock"
+reason = "both resets enter through cwa_reset_sync chains, asserted asynchronously and released on the second edge of their clock; a chain's output is a term only of registers that it clears, and registers that it does not clear read its copy asserted at a clock edge (own check reset_terms)"
