@@ -356,7 +356,8 @@ Write channel
 =============
 
 A write transfers when ``cw_valid`` and ``cw_ready`` are both high at a
-rising edge of ``clk``. Byte i of ``cw_data`` is written to byte i of the
+rising edge of ``clk``. ``cw_valid`` can fall again before the handshake.
+Byte i of ``cw_data`` is written to byte i of the
 line when ``cw_strb[i]`` is 1. A write with a strobe of zeros is accepted,
 counted in ``WRITES`` and can open an entry, but it changes no byte.
 ``cw_ready`` comes from a flop and is high when the input stage can take a
@@ -382,7 +383,8 @@ Read probe and forwarding response
 ==================================
 
 A probe transfers when ``cr_valid`` and ``cr_ready`` are both high at a
-rising edge of ``clk``. ``cr_addr[39:8]`` names the block. ``cr_ready`` is low
+rising edge of ``clk``. ``cr_valid`` can fall again before the handshake.
+``cr_addr[39:8]`` names the block. ``cr_ready`` is low
 from the cycle after a probe is accepted up to and including the cycle in
 which its answer is on ``fwd_valid``, so one probe is outstanding at a time.
 ``cr_ready`` is also low while ``CTRL.ENABLE`` is 0, while the core is in
@@ -413,8 +415,9 @@ finish its current operation and to write the row back. The write-back waits
 for the sector writes of every block whose new code the cache holds (see
 Ordering).
 
-An entry that a later write opens for the block is not waited for. A later
-write that merges into the drained entry before its eviction decision is
+An entry that a later write opens for the block is not waited for. Memory can
+then hold that entry's sectors under the block's older code when
+``fwd_valid`` is 1. A later write that merges into the drained entry before its eviction decision is
 written with it. A probe hit on a partial block causes a fill. ``fwd_data``
 and ``fwd_mask`` are 0 in the base revision.
 
@@ -847,7 +850,9 @@ THRESHOLD (0x04)
      - A bank evicts its oldest open entry, one per cycle, while its open
        entries (in-flight ones not counted) number THRESHOLD or more. With
        0 or 1 nearly every block is evicted partial and filled. Values 17 to
-       31 never cause an eviction, because a bank has 16 entries.
+       31 never cause an eviction, because a bank has 16 entries. From 12
+       up, the number of open entries that a stopped bank leaves is not
+       fixed, and it evicts the oldest first.
 
 TIMEOUT (0x08)
 --------------
@@ -895,6 +900,9 @@ META_BASE_LO (0x0C) and META_BASE_HI (0x10)
      - RW
      - 0
      - upper address bits
+
+Change META_BASE only while STATUS.BUSY reads 0 with DRAIN at 1, and only to
+a table that holds the same codes, because the metadata cache keeps its rows.
 
 STATUS (0x14)
 -------------
@@ -989,18 +997,24 @@ When values take effect
 
 CTRL, THRESHOLD, TIMEOUT and the two META_BASE registers are held on
 ``hclk`` and read back from there. A write to any of them, or to ERROR,
-sends the whole configuration to the core, together with the bits to clear
-in ERROR, through a four-phase handshake. The core takes a new configuration
-within 12 ``hclk`` cycles of the end of the write's data phase. A read
-straight after a write returns the written value, and the value in effect in
-the core can lag it by up to that time. The whole configuration is also sent
-after every core reset (see Reset).
+starts a transfer to the core through a four-phase handshake. The transfer
+carries every configuration register written since the last transfer,
+together with the bits to clear in ERROR, and the core updates only the
+registers that it carries. The core takes a written value within 12 ``hclk``
+cycles of the end of the write's data phase. A read straight after a write
+returns the written value, and the value in effect in the core can lag it by
+up to that time. After every core reset a transfer carries every
+configuration register (see Reset).
 
 STATUS, ERROR and the counters are copies on ``hclk`` of a snapshot that the
-core sends repeatedly. A value read is at most 16 ``hclk`` cycles old. A
-write of 1 to an ERROR bit clears it in the core when the core takes the
-configuration transfer, within 12 ``hclk`` cycles, and reads can show the
-bit set for up to 16 ``hclk`` cycles after that.
+core sends repeatedly. A value read is at most 16 ``hclk`` cycles older than
+the ``hclk`` edge that samples the read's address phase. A write of 1 to an
+ERROR bit clears it in the core when the core takes the configuration
+transfer, within 12 ``hclk`` cycles, and reads can show the bit set for up to
+16 ``hclk`` cycles after that.
+
+The bounds in ``hclk`` cycles hold with both clocks at their nominal periods,
+in any phase.
 
 
 Reset
@@ -1093,17 +1107,27 @@ Core reset alone
      - keep their values and can be read and written with OKAY
      - sent again to the core (see below)
    * - STATUS, ERROR, counters
-     - every access gets ERROR
+     - every access gets ERROR from the second ``hclk`` edge
      - ERROR up to and including the second ``hclk`` edge, then OKAY. The
        core values start at their reset values (0).
 
+A core reset drops every open and in-flight block and the metadata cache. A
+block written since the last completed drain (STATUS.BUSY read 0 with DRAIN
+at 1) can then read from memory as neither its old nor its new content,
+because its new sectors can be in memory under its old code. Drain before a
+core reset to keep memory consistent.
+
 An access to a core-domain register gets ERROR when its address phase is
-sampled at an ``hclk`` rising edge from the first one after ``rst_n`` falls
-up to and including the second one after ``rst_n`` rises. Such an access,
-a write of ERROR included, has no effect. An access whose address phase was
-sampled before ``rst_n`` fell completes with OKAY. The first access sampled
-at the third ``hclk`` edge after ``rst_n`` rises gets OKAY and reads 0 or a
-value the core has reached since.
+sampled at an ``hclk`` rising edge from the second one after ``rst_n`` falls
+(the third when ``rst_n`` falls within a setup time of the first) up to and
+including the second one after ``rst_n`` rises. Such an access, a write of
+ERROR included, has no effect. An access whose address phase is sampled
+before that completes with OKAY, and one sampled at the first edge after
+``rst_n`` falls reads the value from before the reset. A write of ERROR
+sampled at that edge has no effect. The first access sampled at the third
+``hclk`` edge after ``rst_n`` rises gets OKAY and reads 0 or a value the core
+has reached since. In ``test_mode`` an access gets ERROR when ``rst_n`` was
+low at the previous ``hclk`` edge.
 
 The core's copy of the configuration is reset to ENABLE = 0, DRAIN = 0,
 THRESHOLD = 8, TIMEOUT = 1024 and META_BASE = 0, and every ERROR bit and
@@ -1144,8 +1168,8 @@ Fabric reset alone
      - read their reset values
    * - configuration in the core
      - unchanged
-     - unchanged until the next write of a configuration register or of
-       ERROR, or the next core reset
+     - each register unchanged until it is written, or until the next core
+       reset
    * - STATUS, ERROR, counters
      - ``hclk`` copies cleared. The core's values are kept.
      - read 0 until the core's next snapshot arrives, at most 16 ``hclk``
@@ -1157,13 +1181,14 @@ Fabric reset alone
 The AHB-Lite master is reset by the same ``hresetn`` and must issue only IDLE
 transfers until the third ``hclk`` edge after ``hresetn`` rises. Because the
 core keeps its configuration, the values in effect can differ from the
-read-back values after a fabric reset. The next write of any configuration
-register or of ERROR sends every configuration register, so software must
-write all of them again, ``META_BASE`` included, before relying on them. A
-configuration transfer that has started when ``hresetn`` asserts completes
-with the values being sent, and a pending one that has not started is
-dropped. The core takes neither a partial configuration nor the reset values
-from a fabric reset alone.
+read-back values after a fabric reset. A write changes in the core only the
+register written, so the core keeps its values from before the fabric reset
+until software writes each register again. The read-back values are those in
+effect once every configuration register, both halves of ``META_BASE``
+included, has been written again. A configuration transfer that has started
+when ``hresetn`` asserts completes with the values being sent, and a pending
+one that has not started is dropped. The core takes neither a partial
+configuration nor the reset values from a fabric reset alone.
 
 
 Ordering and collisions

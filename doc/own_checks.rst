@@ -69,6 +69,11 @@ Checks
        bank, 2 at the top.
      - Sinter-CWA specification, SRAM clock gates
      - ``checks/gated_macros.py``, ``gated_macros.txt``
+   * - Reset terms
+     - No register reads the output of a reset synchronizer that does not
+       clear it, in its next value or its clock gate's enable.
+     - Sinter-CWA specification, AXI4 master and registers
+     - ``checks/reset_terms.py``, ``cwa_top/checks/reset_terms.txt``
    * - Clock latency and skew
      - Latency and skew are reported at SS and FF, and a group without a
        figure fails.
@@ -182,6 +187,28 @@ gate re-hung on an ungated net by the tree stage would save nothing while the
 bench still passes, which is what the check is for. CI runs it on the placed
 bank, and on a copy whose first read clock is moved to the clock port, which
 must fail.
+
+Reset terms
+-----------
+
+``checks/reset_terms.py`` reads the top's synthesized netlist with the
+kit's Liberty. A synchronizer output is the kept net ``functional_term`` of
+each ``cwa_reset_sync``, and the netlist must hold exactly three. For each
+output in turn, the script sets that net to 0, ``test_mode`` and ``scan_en``
+to 0, and every other input and register output to unknown, and propagates
+constants through the logic. A register whose data pins lie in the output's
+fanout, or whose clock gate's enable does, passes only if its next value is
+then a constant (and its gate is open). A clear or preset that is then
+asserted also passes. A partition pin in the fanout fails, because the
+partition's logic is not read, and the output ports in the fanout are
+listed. The propagation is three-valued, so a constant that needs logic
+reasoning beyond it (such as a term and its inverse) is taken as unknown and
+fails. The first stage of a synchronizer, which feeds its ``rst_n_edge``
+copy, is not judged. On the netlist of release 1.1 the check listed 1,685
+registers (the held configuration words and ``request_q``, the AHB-Lite
+response registers, the skid and probe fields and ``r_data_q``). CI feeds one
+held configuration bit through an OR with the fabric synchronizer's output,
+which must fail.
 
 Power budget
 ------------

@@ -593,8 +593,10 @@ code read by a lookup is returned as code 0 and sets ``RESERVED_CODE``.
 
 Two more operations write a dirty row back without a miss and leave it valid
 and clean in the cache. Without them the code of a retired block could stay
-in the cache alone, and memory, a later core reset or any other reader of the
-table would see the block's old code.
+in the cache alone, and memory or any other reader of the table would see the
+block's old code. A core reset drops the cache, so its rows reach memory
+across a core reset only through a drain that completes before it
+(interface.rst, Core reset alone).
 
 * A probe answer is held in the top until the probed block's row is clean in
   memory. When the bank answers, hit or miss, the top passes the block
@@ -636,10 +638,15 @@ four event counters, all listed in interface.rst (Registers). The
 configuration crosses to ``clk`` as a held snapshot with a four-phase request
 and acknowledge, captured by the core only on the rising edge of its
 synchronized request. The snapshot is ENABLE, DRAIN, THRESHOLD, TIMEOUT,
-META_BASE and the error-clear mask. The holds load only at a launch, which
-needs both the request and the synchronized acknowledge low, and they have
-no reset. A write to a configuration register or to ERROR marks a transfer
-pending, and the next transfer sends the current values.
+META_BASE, the error-clear mask and a mask of the registers that it carries.
+The holds load only at a launch, which needs both the request and the
+synchronized acknowledge low, and they have no reset. A write to a
+configuration register or to ERROR marks a transfer pending. A write to a
+configuration register also sets that register's bit in the carried mask,
+which the launch clears, and the core updates only the registers whose bits
+are set (CTRL, THRESHOLD, TIMEOUT, META_BASE_LO and META_BASE_HI, one bit
+each). A transfer after a core reset, and one that the core asks for itself,
+carries every register.
 
 A second flag on ``hclk`` asks for a transfer after every core reset. It is
 set while the fabric side sees the core in reset, cleared by the launch and
@@ -652,6 +659,23 @@ complete, and the acknowledge that the next launch waits for is the core's
 and not a reset value. The core's copy of ENABLE resets to 0, which keeps
 ``cw_ready`` and ``cr_ready`` low after a core reset until the first transfer
 has been captured (interface.rst, Reset).
+
+The output of a ``cwa_reset_sync`` falls at any point of a cycle, so it is a
+term only of registers that it also clears. Each synchronizer also gives
+``rst_n_edge``, which is sampled from its first stage (from the reset itself
+in ``test_mode``). It falls at the first edge after the reset asserts and
+rises at the same edge as the synchronizer's output. On ``hclk`` the
+registers that a reset does not clear read these copies. Launch takes the
+fabric reset's copy, so the held words never load in a cycle that starts at
+an edge near the fabric reset's fall. The configuration registers, the
+carried mask and the pending flags clear on that copy, at the edge at which
+launch falls. The core reset needs no term in launch, because it clears the
+request flop. The ERROR answer of the core-domain registers takes the core
+reset's copy, so the AHB-Lite response registers, which the core reset does
+not clear, always give a whole response. On ``clk`` the cache and R port
+handshakes are taken on the ready flops inside the core, and the ports alone
+fall with the reset. The own check ``reset_terms`` holds this on the
+synthesized netlist (own_checks.rst).
 
 The core also keeps a flag of its own that its reset clears and a captured
 transfer sets. The flag crosses to ``hclk`` through ``cwa_sync``, reset by
