@@ -186,7 +186,8 @@ simulator only.
      - a core reset, a fabric reset and both, each asserted with
        ``test_mode`` high; after both are released ``test_mode`` falls
      - no write or probe is taken in the core reset, core-domain registers
-       answer ERROR, the AHB-Lite outputs stay idle in the fabric reset, the
+       answer ERROR exactly when ``rst_n`` was low at the previous ``hclk``
+       edge, the AHB-Lite outputs stay idle in the fabric reset, the
        registers read their reset values after it while the core keeps its
        ``META_BASE``; after ``test_mode`` falls, the reset values and the
        traffic of a normal start; white-box, the ports stay low until the
@@ -204,6 +205,16 @@ simulator only.
        traffic, in ``func`` and in ``test_mode``
      - the first read at the third ``hclk`` edge gets the reset value, and a
        new block's metadata address shows that the core kept ``META_BASE``
+   * - ``fabric_reset``, ``fabric_rewrite``
+     - META_BASE 0x40_1234_5000, THRESHOLD 31 and TIMEOUT 5, twelve full
+       8-bit-delta blocks of one metadata row retired by the timeout, then
+       ``hresetn`` low for three ``hclk`` cycles, CTRL written, a probe of
+       block 0x123A1353 one ``hclk`` cycle later, and the other registers
+       written again back to back
+     - every metadata read and write-back goes to the row at
+       0x40_1B51_59A0, the probe's row is written back, the retired blocks
+       decode from memory; white-box, the core holds the programmed
+       configuration at every ``clk`` cycle from the fabric reset on
    * - ``workload``
      - the long 2:1 stream starts with a dirty row in every metadata set,
        left by blocks that time out instead of drain all
@@ -220,6 +231,12 @@ simulator only.
        decision in one cycle at each of the 16 queue tails (32 in all, at
        bench seeds 1 to 13)
 
+In every run the bench also holds the form of each ERROR response on the
+AHB-Lite port, sampled at the falling edge of ``hclk`` outside the fabric
+reset: ``ahb_readyout`` is 0 only in the first of exactly two cycles, both
+with ``ahb_resp`` at 1. It was seen to fail on forced faults of
+``ahb_resp`` and ``ahb_readyout``.
+
 Each case was seen to fail on a copy of the RTL with one change. A reset
 synchronizer whose test term ignores ``test_mode`` held the design in reset
 whenever ``test_mode`` was high, and the ``test_mode`` part failed on its
@@ -232,7 +249,10 @@ found. Before the core had its own flag, the ``test_mode`` pulse of
 ``short_pulse`` between two ``hclk`` edges left the core without a
 configuration, and no write was taken in 200 cycles. With drain all put
 back before the long stream, the workload run saw 9 write-backs for 4,232
-blocks and failed. The requeue part failed on 32 copies of
+blocks and failed. With every transfer carrying the whole configuration, as
+before the transfer mask, ``fabric_rewrite`` saw the core on META_BASE 0,
+THRESHOLD 8 and TIMEOUT 1024 for 34 ``clk`` cycles and metadata accesses
+at 0x00_091D_09A0, and failed in both revisions. The requeue part failed on 32 copies of
 ``cwa_bank_stream.sv``, two for each queue slot. In one, bit 1 of
 ``tail_q`` was inverted in the slot's compare with ``tail_q + 1``. In the
 other, the slot took the second entry on a requeue without an eviction
