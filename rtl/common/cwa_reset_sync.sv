@@ -31,11 +31,12 @@ module cwa_reset_sync (
   assign test_term = test_mode && rst_n_in;
   assign rst_n_out = functional_term || test_term;
 
-  // the same reset asserted at the first edge after rst_n_out falls, and released with it, for the terms of
-  // registers that it does not clear: rst_n_out falls at any point of a cycle, and its fall near an edge would
-  // reach such a register's bits through paths of different delay
+  // the same reset asserted at the first edge after rst_n_out falls and released one edge after it, for the terms
+  // of registers that the reset does not clear: rst_n_out falls at any point of a cycle, and its fall near an
+  // edge would reach such a register's bits through paths of different delay. It samples rst_n_out, because
+  // the first stage may feed the second alone.
   always_ff @(posedge clk) begin
-    rst_n_edge <= test_mode ? rst_n_in : first;
+    rst_n_edge <= rst_n_out;
   end
 
 endmodule
