@@ -4,6 +4,7 @@ set stage_in [dict get {tree 3_3_place hold 4_1_cts_tree report 4_1_cts} $pass]
 set sdc_later 1
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/partitions.tcl
+source [file dirname [info script]]/port_buffers.tcl
 
 # clock wires on M5, not the platform's average layer
 set_wire_rc -clock -layer M5
@@ -258,15 +259,18 @@ if {[info exists repair_setup_margin]} {
   set setup_margin $repair_setup_margin
 }
 set hold_margin 6
+set buffered [buffered_ports]
 if {$pass eq "tree"} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  restore_port_buffers $buffered BUFx2_ASAP7_75t_R
   detailed_placement
   check_placement
   estimate_parasitics -placement
   save_stage 4_1_cts_tree
 } elseif {$pass eq "hold"} {
   repair_timing -hold -hold_margin $hold_margin
+  restore_port_buffers $buffered BUFx2_ASAP7_75t_R
   detailed_placement
   check_placement
   estimate_parasitics -placement

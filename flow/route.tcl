@@ -3,6 +3,7 @@ set stage_in [dict get {global 4_1_cts detail 5_1_global_route balance 5_2_route
 set sdc_later 1
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/partitions.tcl
+source [file dirname [info script]]/port_buffers.tcl
 
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -165,6 +166,7 @@ if {$pass eq "global"} {
   read_spef $results/5_2_route_$pass.spef
   read_constraints_again
   set cells_in [llength [$block getInsts]]
+  set buffered [buffered_ports]
   global_route -start_incremental
   # the last few slew and setup misses on the extracted routes, at the slow corner only
   # slew is repaired here only where the level asks for it: at the top it buffered 434 nets within the margin
@@ -184,6 +186,7 @@ if {$pass eq "global"} {
     set hold_margin $route_hold_margin
   }
   repair_timing -hold -hold_margin $hold_margin
+  restore_port_buffers $buffered BUFx2_ASAP7_75t_R
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
