@@ -1108,7 +1108,7 @@ Core reset alone
      - sent again to the core (see below)
    * - STATUS, ERROR, counters
      - every access gets ERROR from the second ``hclk`` edge
-     - ERROR up to and including the second ``hclk`` edge, then OKAY. The
+     - ERROR up to and including the third ``hclk`` edge, then OKAY. The
        core values start at their reset values (0).
 
 A core reset drops every open and in-flight block and the metadata cache. A
@@ -1120,11 +1120,11 @@ core reset to keep memory consistent.
 An access to a core-domain register gets ERROR when its address phase is
 sampled at an ``hclk`` rising edge from the second one after ``rst_n`` falls
 (the third when ``rst_n`` falls within a setup time of the first) up to and
-including the second one after ``rst_n`` rises. Such an access, a write of
+including the third one after ``rst_n`` rises. Such an access, a write of
 ERROR included, has no effect. An access whose address phase is sampled
 before that completes with OKAY, and one sampled at the first edge after
 ``rst_n`` falls reads the value from before the reset. A write of ERROR
-sampled at that edge has no effect. The first access sampled at the third
+sampled at that edge has no effect. The first access sampled at the fourth
 ``hclk`` edge after ``rst_n`` rises gets OKAY and reads 0 or a value the core
 has reached since. In ``test_mode`` an access gets ERROR when ``rst_n`` was
 low at the previous ``hclk`` edge.
@@ -1145,7 +1145,8 @@ to 0 the ready ports stay low.
 
 When the core reset ends while ``hresetn`` is low, as it can at power-up, the
 transfer waits for the fabric reset. It then carries the registers' reset
-values, and the timing above counts from ``hresetn`` rising instead.
+values, and the timing above counts from the first ``hclk`` edge after
+``hresetn`` rises instead.
 
 Fabric reset alone
 ------------------

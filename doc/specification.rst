@@ -662,9 +662,9 @@ has been captured (interface.rst, Reset).
 
 The output of a ``cwa_reset_sync`` falls at any point of a cycle, so it is a
 term only of registers that it also clears. Each synchronizer also gives
-``rst_n_edge``, which is sampled from its first stage (from the reset itself
-in ``test_mode``). It falls at the first edge after the reset asserts and
-rises at the same edge as the synchronizer's output. On ``hclk`` the
+``rst_n_edge``, a flop behind its output. It falls at the first edge after
+the reset asserts and rises one edge after the output (the first stage may
+feed only the second, so the copy cannot be taken beside the output). On ``hclk`` the
 registers that a reset does not clear read these copies. Launch takes the
 fabric reset's copy, so the held words never load in a cycle that starts at
 an edge near the fabric reset's fall. The configuration registers, the
