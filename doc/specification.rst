@@ -664,18 +664,18 @@ The output of a ``cwa_reset_sync`` falls at any point of a cycle, so it is a
 term only of registers that it also clears. Each synchronizer also gives
 ``rst_n_edge``, a flop behind its output. It falls at the first edge after
 the reset asserts and rises one edge after the output (the first stage may
-feed only the second, so the copy cannot be taken beside the output). On ``hclk`` the
-registers that a reset does not clear read these copies. Launch takes the
-fabric reset's copy, so the held words never load in a cycle that starts at
-an edge near the fabric reset's fall. The configuration registers, the
-carried mask and the pending flags clear on that copy, at the edge at which
-launch falls. The core reset needs no term in launch, because it clears the
-request flop. The ERROR answer of the core-domain registers takes the core
-reset's copy, so the AHB-Lite response registers, which the core reset does
-not clear, always give a whole response. On ``clk`` the cache and R port
-handshakes are taken on the ready flops inside the core, and the ports alone
-fall with the reset. The own check ``reset_terms`` holds this on the
-synthesized netlist (own_checks.rst).
+feed only the second, so the copy cannot be taken beside the output). On
+``hclk`` the registers that a reset does not clear read these copies. Launch
+takes the fabric reset's copy, so the held words never load in a cycle that
+starts at an edge near the fabric reset's fall. The configuration registers,
+the carried mask and the pending flags clear on that copy, at the edge at
+which launch falls. The core reset needs no term in launch, because it
+clears the request flop. The ERROR answer of the core-domain registers takes
+the core reset's copy, so the AHB-Lite response registers, which the core
+reset does not clear, always give a whole response. On ``clk`` the cache and
+R port handshakes are taken on the ready flops inside the core, and the
+ports alone fall with the reset. The own check ``reset_terms`` holds this on
+the synthesized netlist (own_checks.rst).
 
 The core also keeps a flag of its own that its reset clears and a captured
 transfer sets. The flag crosses to ``hclk`` through ``cwa_sync``, reset by
