@@ -597,4 +597,7 @@ cells, as the baseline of later power and area work. Run 030 (``030_return_gatin
 record and gates its forwarding port flops, with bench runs and register
 counts and no layout. Runs 031 (``031_hold_buffers.rst``) and 032
 (``032_power_breakdown_1_1.rst``) classify the hold buffers and break the
-power down by group on the layouts of release 1.0.1 and of run 033.
+power down by group on the layouts of release 1.0.1 and of run 033. Run 035 (``035_reset_terms.rst``) records the
+configuration mask after a fabric reset, the reset-term check on both tops
+before and after the mend, the bench parts and the ``--only`` runs of the new
+tops.
