@@ -4,7 +4,7 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026, 027, 033 and 034 hold
+on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026, 027, 033, 034 and 036 hold
 the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
@@ -574,6 +574,26 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 10,671 (sign-off)
+   * - ``036_clean_signoff.rst``
+     - 8c62f5d
+     - ``cwa_top``
+     - whole sign-off run, PASS
+     - +24.0
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 8,863 (sign-off)
+   * - ``036_clean_signoff.rst``
+     - 8c62f5d
+     - ``cwa_top``, final
+     - whole sign-off run, PASS; skew 60.2 ps missed
+     - +22.4
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 10,539 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
@@ -600,4 +620,6 @@ counts and no layout. Runs 031 (``031_hold_buffers.rst``) and 032
 power down by group on the layouts of release 1.0.1 and of run 033. Run 035 (``035_reset_terms.rst``) records the
 configuration mask after a fabric reset, the reset-term check on both tops
 before and after the mend, the bench parts and the ``--only`` runs of the new
-tops.
+tops. Run 036 (``036_clean_signoff.rst``) is one ``make signoff`` after that
+mend; its partitions' figures are release 1.1's, and it records the final
+top's skew miss with a trial of the levelling's step that was not taken.
