@@ -342,7 +342,10 @@ nominal clocks. When ``rst_n`` rises while ``hresetn`` is still low, the transfe
 waits for the fabric reset. In ``test_mode`` the synchronizers pass both
 resets straight through, and the tester holds them. What each port shows
 during and after a reset of one domain alone is given in interface.rst,
-Reset.
+Reset. A core reset drops the blocks in flight and the metadata cache, so
+software drains the block (DRAIN at 1 until STATUS.BUSY reads 0) before a
+core reset to keep memory consistent. After a fabric reset alone the core
+keeps each configuration register until software writes it again.
 
 
 Estimates
