@@ -89,10 +89,10 @@ set clock_layers M4-M7
 
 # clock tree
 # leaves of the core clock whose registers lead the mean by more than the tolerance on the extracted routes get
-# delay buffers ahead of their driver, one for each step of lead beyond the tolerance
+# delay buffers ahead of their driver, each in the size of the list that brings the leaf nearest the mean
 set leaf_balance_tolerance 10
-set leaf_buffer BUFx2_ASAP7_75t_R
-set leaf_step 20.0
+set leaf_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set leaf_buffer_limit 4
 
 # hold margin on the extracted routes
 # the input budgets count from the register that the constraints take for the mean arrival, and sign-off's

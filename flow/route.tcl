@@ -61,9 +61,10 @@ if {$pass eq "global"} {
 
   # leaves of the core clock levelled, on the extracted routes
   # the tree builder reckons its levels on its own wire model, so once routed whole leaves of the top's tree lead
-  # the registers' mean by one or two buffer levels, and the SRAM pins' gates, fed on estimated wires, by more. Where a leaf's registers lead the mean by more than the
-  # tolerance, delay buffers go in front of the leaf's driver, a buffer or a clock gate, in one round sized by the
-  # lead; the gates and these buffers are then kept as they are, so that later repair leaves the levels.
+  # the registers' mean by one or two buffer levels, and the SRAM pins' gates, fed on estimated wires, by more.
+  # Where a leaf's registers lead the mean by more than the tolerance, delay buffers go in front of the leaf's
+  # driver, a buffer or a clock gate, one at a time, each timed in every size of the list; the gates and these
+  # buffers are then kept as they are, so that later repair leaves the levels.
   if {[info exists leaf_balance_tolerance]} {
     set leaves {}
     foreach inst [$block getInsts] {
@@ -112,7 +113,7 @@ if {$pass eq "global"} {
       foreach pin $flops {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
       }
-      dict set leaves $inst [list $input [llength $flops] [expr {$sum / [llength $flops]}]]
+      dict set leaves $inst [list $input [llength $flops] [expr {$sum / [llength $flops]}] $flops]
     }
 
     set total 0
@@ -125,19 +126,62 @@ if {$pass eq "global"} {
     set target [expr {$total / $count_all}]
     set moved 0
     set leaf_buffers 0
+    set db [ord::get_db]
+    # each delay buffer is tried in every size of the list, timed, and kept in the size that brings the leaf nearest
+    # the target; one that would leave the leaf further off than it was goes out again. A buffer's delay depends on
+    # the pin it drives: a fixed step per buffer put a leaf 11 ps early 34 ps late at SS.
     dict for {inst entry} $leaves {
-      lassign $entry input count mean
+      lassign $entry input count mean flops
       set lead [expr {$target - $mean}]
       if {$lead <= $leaf_balance_tolerance} continue
-      set buffers [expr {max(1, int(($lead - $leaf_balance_tolerance) / $leaf_step + 0.5))}]
       lassign [$input getAvgXY] found x y
       set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-      for {set i 0} {$i < $buffers} {incr i} {
-        insert_buffer -buffer_cell $leaf_buffer -load_pins $pin \
+      set inserted 0
+      while {$lead > $leaf_balance_tolerance && $inserted < $leaf_buffer_limit} {
+        set feed [$input getNet]
+        insert_buffer -buffer_cell [lindex $leaf_buffer_sizes 0] -load_pins $pin \
           -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_level -net_name clknet_level
+        set buffer NULL
+        foreach iterm [[$input getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+          }
+        }
+        if {$buffer eq "NULL" || [$input getNet] eq $feed} {
+          error "route: no delay buffer in front of [$inst getName]"
+        }
+        set best ""
+        foreach size $leaf_buffer_sizes {
+          $buffer swapMaster [$db findMaster $size]
+          set sum 0
+          foreach flop $flops {
+            set sum [expr {$sum + [get_property $flop arrival_max_rise]}]
+          }
+          set left [expr {$target - $sum / [llength $flops]}]
+          if {$best eq "" || abs($left) < abs($best_left)} {
+            set best $size
+            set best_left $left
+          }
+        }
+        if {abs($best_left) >= $lead} {
+          # the buffer out again, the leaf on its feed as before
+          set inner [$input getNet]
+          set outer [[$buffer findITerm A] getNet]
+          $input disconnect
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $inner
+          $input connect $outer
+          break
+        }
+        $buffer swapMaster [$db findMaster $best]
+        set lead $best_left
+        incr inserted
         incr leaf_buffers
       }
-      incr moved
+      if {$inserted} {
+        incr moved
+      }
     }
     foreach inst [$block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_level* [$inst getName]]} {
