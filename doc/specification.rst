@@ -1576,8 +1576,10 @@ of the two crossings, which are placed near its north pin.
 
 After routing, the top's tree is levelled on the extracted wires. Every leaf
 of ``clk`` whose registers lead the registers' mean by more than 10 ps gets
-one delay buffer (``BUFx2``) in front of its driver for each further 20 ps of
-lead, and the clock gates and these buffers are kept from later resizing.
+at most four delay buffers in front of its driver, one at a time, each timed in every
+size from ``BUFx2`` to ``BUFx12`` and kept in the size that brings the leaf
+nearest the mean, or taken out where every size would leave it further off;
+the clock gates and these buffers are kept from later resizing.
 The tree builder's own wire model placed whole leaves 40 ps and more ahead
 of the rest once routed, and setup repair resized the clock gates after the
 tree was balanced (runs/029_top_clock_skew.rst).
