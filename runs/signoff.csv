@@ -68,34 +68,34 @@ cwa_top,bench_block_cycles_2to1_long,4.062
 cwa_top,bench_block_cycles_raw,8
 cwa_top,bench_codec_lanes,16
 cwa_top,block_cycles_2to1_at_16_lanes,4
-cwa_top,cell_area_um2,8862.72
+cwa_top,cell_area_um2,8851.98
 cwa_top,core_area_um2,80660.1
 cwa_top,die_area_um2,83285.9
 cwa_top,excepted_endpoints,6238
 cwa_top,exceptions,12
-cwa_top,hold_slack_ns,0.00773
+cwa_top,hold_slack_ns,0.008867
 cwa_top,max_delays_ns,0.888
 cwa_top,period_ns,0.888
-cwa_top,power_mw,210.149
-cwa_top,setup_slack_ns,0.023969
+cwa_top,power_mw,210.599
+cwa_top,setup_slack_ns,0.019494
 cwa_top,synth_cells,29519
 cwa_top,timed_endpoints,57057
-cwa_top,wire_length_um,1.0172e+06
+cwa_top,wire_length_um,1.01735e+06
 cwa_top-final,bench_block_cycles_2to1,4
 cwa_top-final,bench_block_cycles_2to1_long,4.062
 cwa_top-final,bench_block_cycles_raw,8
 cwa_top-final,bench_codec_lanes,16
 cwa_top-final,block_cycles_2to1_at_16_lanes,4
-cwa_top-final,cell_area_um2,10538.9
+cwa_top-final,cell_area_um2,10528.1
 cwa_top-final,core_area_um2,80660.1
 cwa_top-final,die_area_um2,83285.9
 cwa_top-final,excepted_endpoints,7970
 cwa_top-final,exceptions,12
-cwa_top-final,hold_slack_ns,0.005816
+cwa_top-final,hold_slack_ns,0.004504
 cwa_top-final,max_delays_ns,0.888
 cwa_top-final,period_ns,0.888
-cwa_top-final,power_mw,211.735
-cwa_top-final,setup_slack_ns,0.022365
+cwa_top-final,power_mw,212.037
+cwa_top-final,setup_slack_ns,0.025455
 cwa_top-final,synth_cells,35163
 cwa_top-final,timed_endpoints,64555
-cwa_top-final,wire_length_um,1.26614e+06
+cwa_top-final,wire_length_um,1.26582e+06
