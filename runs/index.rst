@@ -4,7 +4,7 @@ Runs
 Every run below was made with the flow's own make targets. Runs 003 to 005
 are timed at SS with ideal clocks, and runs 009 to 011 with the clock tree
 and routes (run 009 on estimated wires, see its correction; runs 010 and 011
-on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026, 027, 033, 034 and 036 hold
+on extracted ones). These slack figures are the flow's. Runs 012, 014, 020, 021, 026, 027, 033, 034, 036 and 037 hold
 the sign-off command's whole runs, whose figures are in ``runs/signoff.csv``.
 Areas are standard-cell areas without fill.
 
@@ -594,6 +594,26 @@ Areas are standard-cell areas without fill.
      - 0
      - 0
      - 10,539 (sign-off)
+   * - ``037_levelling.rst``
+     - d619378
+     - ``cwa_top``
+     - whole sign-off run, PASS
+     - +19.5
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,852 (sign-off)
+   * - ``037_levelling.rst``
+     - d619378
+     - ``cwa_top``, final
+     - whole sign-off run, PASS; skew 36.3 ps
+     - +25.5
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,528 (sign-off)
 
 Run 002 (``002_codec_buffers.rst``) is a throughput study of the codec's own
 testbench and has no layout figures. Run 007 (``007_workload.rst``) records
@@ -622,4 +642,6 @@ configuration mask after a fabric reset, the reset-term check on both tops
 before and after the mend, the bench parts and the ``--only`` runs of the new
 tops. Run 036 (``036_clean_signoff.rst``) is one ``make signoff`` after that
 mend; its partitions' figures are release 1.1's, and it records the final
-top's skew miss with a trial of the levelling's step that was not taken.
+top's skew miss with a trial of the levelling's step that was not taken. Run 037 (``037_levelling.rst``) records the
+route stage's levelling by timed delay buffers and one ``make signoff`` of
+it, in which the final top's register skew met its limit.

@@ -11,22 +11,24 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
-Release 1.2 is commit 7415b26. After a fabric reset the core keeps its
+Release 1.2 is commit 5983b78. After a fabric reset the core keeps its
 configuration until each register is written again, because a configuration
 transfer now carries only the registers written since the last one. The
 outputs of the reset synchronizers are terms only of registers that they
 also clear, held by a new own check on the top's synthesized netlist
 (`checks/reset_terms.py`), and the interface documents seven more rules
-that were open (runs/035).
+that were open (runs/035). The route stage's leaf levelling times each
+delay buffer in every size and keeps the nearest, which brings the final
+top's register skew at SS from 60.2 ps to 36.3 ps (runs/037).
 
-One `make signoff` of both revisions ran from a fresh clone of 8c62f5d
-with an empty build folder in 1 h 42 min (run 036; 8c62f5d differs from
-7415b26 in its records and pending list only). Every level of both revisions ends SIGNOFF PASS.
-The own checks fail on the final bank's and codec's starting utilization
-(51.31% and 49.80% against 54% and 51%), as in release 1.1, and on the final
-top's register skew at SS, 60.2 ps against 60 ps. Each has its row in
-`signoff/pending`, so the design is not signed off in full. The release
-runs (`--release`) of all six levels on 7415b26 are recorded in run 037.
+One `make signoff` of both revisions ran from a fresh clone of d619378
+with an empty build folder in 2 h 30 min (run 037; 5983b78 adds its
+figures and the pending list). Every level of both revisions ends SIGNOFF PASS.
+The own checks fail only on the final bank's and codec's starting
+utilization (51.31% and 49.80% against 54% and 51%), as in release 1.1;
+each has its row in `signoff/pending`, so the design is not signed off in
+full.
+The release runs (`--release`) of release 1.2 have not been run.
 
 Release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
 buildable from their commits.
@@ -37,17 +39,19 @@ patches of `eco/final/`, laid out anew in the base revision's outlines.
 
 ## Targets and results
 
-Every figure comes from run 036, the whole runs and own checks of one
-`make signoff` of 8c62f5d. The partitions' layouts and figures are those of
-release 1.1 (run 033), since their RTL and flow did not change.
+Every figure comes from run 037, the whole runs and own checks of one
+`make signoff` of d619378, except the power, flat timing, IR, coverage and
+mutant figures of the tops, which are run 036's and were not re-read for
+run 037 (its top power is in runs/037). The partitions' layouts and figures
+are those of release 1.1 (run 033), since their RTL and flow did not change.
 
 | Target (specification) | Limit | Base revision | Final revision |
 |---|---|---|---|
 | workload power at TT, design (own check, estimate) | at most 215 / 219 mW | 210.1 mW (212.5 in 1.1) | 211.7 mW (211.6 in 1.1) |
 | workload power at TT, each bank (own check, estimate) | at most 41.5 mW | 41.44 mW (86.66) | 40.65 mW (86.71) |
-| skew over the top's registers at SS (own check) | at most 60 ps | 35.1 ps (52.9 in 1.1) | 60.2 ps (55.9 in 1.1), **missed**, in `signoff/pending` |
-| core clock 888 ps at SS, 5% OCV, 3% setup uncertainty | setup slack >= 0 | bank +36.5 ps, codec +24.3 ps, top +24.0 ps | bank +17.4 ps, codec +24.3 ps, top +22.4 ps |
-| hold at SS and FF, both modes | hold slack >= 0 | bank +10.8 ps, codec +5.6 ps, top +7.7 ps (FF) | bank +9.4 ps, codec +5.6 ps, top +5.8 ps (FF) |
+| skew over the top's registers at SS (own check) | at most 60 ps | 37.6 ps (35.1 in run 036) | 36.3 ps (60.2 in run 036) |
+| core clock 888 ps at SS, 5% OCV, 3% setup uncertainty | setup slack >= 0 | bank +36.5 ps, codec +24.3 ps, top +19.5 ps | bank +17.4 ps, codec +24.3 ps, top +25.5 ps |
+| hold at SS and FF, both modes | hold slack >= 0 | bank +10.8 ps, codec +5.6 ps, top +8.9 ps (FF) | bank +9.4 ps, codec +5.6 ps, top +4.5 ps (FF) |
 | flat timing over the hierarchy (own check) | slack >= 0 | setup +12.3 ps at SS, hold +6.2 ps at FF | setup +8.3 ps at SS, hold +6.2 ps at FF |
 | SRAM clock pins behind their own gate (own check) | 18 a bank, 2 at the top | 18 and 2 | 18 and 2 |
 | reset synchronizer outputs as terms of registers they do not clear (own check) | none | none (1,685 in 1.1) | none |
@@ -63,7 +67,7 @@ release 1.1 (run 033), since their RTL and flow did not change.
 | mutants caught, all / control | 85% / 70% | bank 27/30, 17/20; codec 28/30, 18/20; top 26/30, 19/20 | bank 28/30, 19/20; codec as base; top 26/30, 19/20 |
 | DRC, LVS | no error beyond a stock block's | PASS at every level | PASS at every level |
 | whole sign-off run | SIGNOFF PASS | PASS at every level | PASS at every level |
-| own checks of `make signoff` | every one passes | PASS | fail only on the rows of `signoff/pending` (utilization, top skew) |
+| own checks of `make signoff` | every one passes | PASS | fail only on the rows of `signoff/pending` (utilization) |
 
 ## Status
 
@@ -75,14 +79,16 @@ Closed in release 1.2:
 - the interface now says what a core reset does to memory, that `cw_valid` and `cr_valid` can fall before the handshake, what memory holds at a base probe answer when a later write opened an entry, that the bounds in `hclk` cycles hold at the nominal periods in any phase, from which edge a read value's age counts, that from THRESHOLD 12 up the number of open entries left is not fixed, and when META_BASE can change
 - the tree and route stages put back a port buffer that their repairs took out (the top's `rst_n` lost its own at the tree stage)
 - `make bench` runs the base revision's bench, with a pattern to pick runs
-- one `make signoff` from a fresh clone in 1 h 42 min (run 036)
-- CI: a dry run of commit 8c62f5d on a clean clone with an empty HOME passed 20 of 20 checks; later commits change records and documents only
+- the final top's register skew at SS, 60.2 ps in run 036, is 36.3 ps: the route stage's levelling times each delay buffer in BUFx2 to BUFx12 and keeps the size nearest the mean (runs/037)
+- one `make signoff` from a fresh clone in 2 h 30 min beside a CI run (run 037); a repeat of run 036 on 8b8f748 reproduced its `runs/signoff.csv` exactly
+- CI: a dry run of commit d619378 on a clean clone with an empty HOME passed 20 of 20 checks; later commits change records and documents only
 
 Release 1.1 closed the SRAM clock gates, the top's register skew, the power budget check and the hold buffer classes (runs/028 to runs/034).
 
 Open:
 
-- the three rows of `signoff/pending`: the final revision's starting utilization in the bank and the codec, and the final top's register skew at SS, 60.2 ps against 60 ps; the levelling at the route stage sizes its delay buffers at 20 ps where they delay 30 to 47 ps at SS, so one leaf ended 29 ps after the mean, and a trial with measured steps gave 58.1 ps on the final top but 61.2 ps on the base top, where a leaf drifted some 30 ps after the levelling for a cause not yet found (runs/036)
+- the two rows of `signoff/pending`: the final revision's starting utilization in the bank and the codec
+- the release runs (`--release`) of release 1.2 were not run
 - the reset-term check judges the synchronizers' outputs, not their first stages or the reset ports, and zero-delay simulation cannot show a split register, so that fault class rests on the check alone
 - every simulator log of the top bench carries a warning on the input stage's issue loop (`cwa_input_stage.sv`, the `issue_valid` loop) that values may differ from run to run; it was there before this release and is not followed up
 - the top's hold buffers grew from 8,684 to 13,138 (base) and from 9,411 to 10,955 (final); the largest class is now the scan shift paths within the top, whose chains are stitched before the tree and cross leaves that the levelling moved apart; ordering the chains by clock arrival is the fix the cause points to and is not done (runs/031); the shallower codec tree was tried and not taken
