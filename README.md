@@ -28,7 +28,8 @@ The own checks fail only on the final bank's and codec's starting
 utilization (51.31% and 49.80% against 54% and 51%), as in release 1.1;
 each has its row in `signoff/pending`, so the design is not signed off in
 full.
-The release runs (`--release`) of release 1.2 have not been run.
+The release runs (`--release`) of release 1.2 have not been run, and the
+top picture above is run 036's layout, not renewed from run 037.
 
 Release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
 buildable from their commits.
