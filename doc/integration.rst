@@ -338,8 +338,9 @@ response while ``rst_n`` is low. The AHB-Lite master must be reset with
 
 After ``rst_n`` rises, ``cw_ready`` and ``cr_ready`` stay low until the core
 has taken its configuration from the fabric side, at most about 12 ns at the
-nominal clocks. When ``rst_n`` rises while ``hresetn`` is still low, the transfer
-waits for the fabric reset. In ``test_mode`` the synchronizers pass both
+nominal clocks. When ``rst_n`` rises while ``hresetn`` is still low, or after
+``hresetn`` rises but before the next ``hclk`` edge, as it can at power-up,
+the transfer waits for the fabric reset. In ``test_mode`` the synchronizers pass both
 resets straight through, and the tester holds them. What each port shows
 during and after a reset of one domain alone is given in interface.rst,
 Reset. A core reset drops the blocks in flight and the metadata cache, so

@@ -1143,8 +1143,9 @@ is accepted before the configuration has arrived, and from then on the
 configuration in effect equals the read-back values. With ENABLE programmed
 to 0 the ready ports stay low.
 
-When the core reset ends while ``hresetn`` is low, as it can at power-up, the
-transfer waits for the fabric reset. It then carries the registers' reset
+When the core reset ends while ``hresetn`` is low, or after ``hresetn`` rises
+but before the next ``hclk`` edge, as it can at power-up, the transfer waits
+for the fabric reset. It then carries the registers' reset
 values, and the timing above counts from the first ``hclk`` edge after
 ``hresetn`` rises instead.
 
@@ -1187,8 +1188,9 @@ register written, so the core keeps its values from before the fabric reset
 until software writes each register again. The read-back values are those in
 effect once every configuration register, both halves of ``META_BASE``
 included, has been written again. A configuration transfer that has started
-when ``hresetn`` asserts completes with the values being sent, and a pending
-one that has not started is dropped. The core takes neither a partial
+by the first ``hclk`` edge after ``hresetn`` falls (the second when
+``hresetn`` falls within a setup time of the first) completes with the values
+being sent, and one still pending then is dropped. The core takes neither a partial
 configuration nor the reset values from a fabric reset alone.
 
 
@@ -1257,10 +1259,11 @@ under Forwarding response, final revision (Collisions).
      - The new value applies from when the core takes it (see When values
        take effect). Operations before that use the old value.
    * - an access in the first cycle after each reset
-     - See Reset. Core ports accept from the fourth ``clk`` edge after
-       ``rst_n`` rises. AHB-Lite transfers are served from the third
-       ``hclk`` edge after ``hresetn`` rises, and core-domain registers
-       answer OKAY from the third ``hclk`` edge after ``rst_n`` rises.
+     - See Reset. Core ports accept from the ``clk`` edge after the core
+       has taken the configuration sent after ``rst_n`` rises. AHB-Lite
+       transfers are served from the third ``hclk`` edge after ``hresetn``
+       rises, and core-domain registers answer OKAY from the fourth ``hclk``
+       edge after ``rst_n`` rises.
 
 
 Throughput
