@@ -11,6 +11,13 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
+Release 1.3 is commit a5831d6. It changes the interface and integration
+documents alone: they now give the configuration transfer's timing around a
+fabric reset as the reset synchronizers' edge copies set it, and the
+Collisions table gives the core-domain registers' first OKAY edge after a
+core reset as the Reset section does. The RTL, bench, constraints, flow and
+layouts are release 1.2's, so every figure below is still run 037's.
+
 Release 1.2 is commit 5983b78. After a fabric reset the core keeps its
 configuration until each register is written again, because a configuration
 transfer now carries only the registers written since the last one. The
@@ -31,7 +38,7 @@ full.
 The release runs (`--release`) of release 1.2 have not been run, and the
 top picture above is run 036's layout, not renewed from run 037.
 
-Release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
+Release 1.2 (commit 5983b78), release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
 buildable from their commits.
 
 The final revision returns a probe hit's buffered line on the forwarding bus
@@ -72,6 +79,13 @@ are those of release 1.1 (run 033), since their RTL and flow did not change.
 
 ## Status
 
+Closed in release 1.3:
+
+- interface.rst (Reset, Fabric reset alone): a configuration transfer that has started by the first `hclk` edge after `hresetn` falls (the second when `hresetn` falls within a setup time of the first) completes with the values being sent, and one still pending then is dropped; the sentence had said that a transfer not started when `hresetn` asserts is dropped
+- interface.rst (Reset, Core reset alone) and integration.rst (Reset and power-up): a core reset that ends after `hresetn` rises but before the next `hclk` edge, as at power-up, also waits for the fabric reset; the request then rises one `hclk` edge later than the third after `rst_n` rises
+- interface.rst (Collisions): core-domain registers answer OKAY from the fourth `hclk` edge after `rst_n` rises, and core ports accept from the `clk` edge after the core has taken its configuration; the row had said the third `hclk` edge and the fourth `clk` edge
+- CI: a dry run of commit a5831d6 on a clean clone with an empty HOME passed 20 of 20 checks (37 min); later commits change this README only
+
 Closed in release 1.2:
 
 - after a fabric reset, a write changes in the core only the register written, because a configuration transfer carries a mask of the registers written since the last one (every register after a core reset); the bench part `fabric_rewrite` programs the registers, retires a metadata row's blocks, resets the fabric side and writes the registers again around a probe, and fails on release 1.1's RTL in both revisions (the core on META_BASE 0 for 34 cycles) and passes now (runs/035)
@@ -89,7 +103,7 @@ Release 1.1 closed the SRAM clock gates, the top's register skew, the power budg
 Open:
 
 - the two rows of `signoff/pending`: the final revision's starting utilization in the bank and the codec
-- the release runs (`--release`) of release 1.2 were not run
+- the release runs (`--release`) of releases 1.2 and 1.3 were not run
 - the reset-term check judges the synchronizers' outputs, not their first stages or the reset ports, and zero-delay simulation cannot show a split register, so that fault class rests on the check alone
 - every simulator log of the top bench carries a warning on the input stage's issue loop (`cwa_input_stage.sv`, the `issue_valid` loop) that values may differ from run to run; it was there before this release and is not followed up
 - the top's hold buffers grew from 8,684 to 13,138 (base) and from 9,411 to 10,955 (final); the largest class is now the scan shift paths within the top, whose chains are stitched before the tree and cross leaves that the levelling moved apart; ordering the chains by clock arrival is the fix the cause points to and is not done (runs/031); the shallower codec tree was tried and not taken
