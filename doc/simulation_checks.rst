@@ -317,6 +317,55 @@ fault gives the right value again (0x0002_0000), so only the reads between
 the two carries find it.
 
 
+Bench at 8 codec lanes
+======================
+
+The RTL supports 8 and 16 codec lanes (specification.rst, Units), and the
+layouts are built at 16. At 8 lanes the codec reads each
+full block from its buffer through ``cwa_codec_slicer``, 8 words a cycle,
+and that module is not part of the 16-lane design, so no run at 16 lanes,
+no layout and no mutant check drawn on it can reach it. Two targets run the
+twelve runs of each revision's list at 8 lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Target
+     - Sources
+     - Logs
+   * - ``lanes8-bench``
+     - a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/lanes8``, runs
+       of ``designs/cwa_top.json``
+     - ``build/lanes8/bench/``
+   * - ``final-lanes8-bench``
+     - a copy of ``build/final`` after ``make final-sources`` in
+       ``build/final/lanes8``, runs of ``designs/final/cwa_top.json``
+     - ``build/final/lanes8/bench/``
+
+Each target makes its copy anew and sets ``CODEC_LANES`` to 8 in
+``rtl/cwa_pkg.sv``, the one edit the specification gives for it. It fails
+when that line is not found or another line changed, and when any run does
+not end in ``BENCH PASS``. The bench takes its rates from the package: the
+2:1 stream must take at most 64/L + 0.1 cycles a block, the long stream on
+dirty rows at most 64/L x 65/64, and both at most 64/L + 0.5, which is 4.5
+at 16 lanes. At 8 lanes the workload run measured 8.000 cycles a block at
+2:1 and on dirty rows in both revisions, and 8.000 (base) and 7.958 (final)
+raw (runs/038_codec_lanes8.rst). Every run took 2 s or less in the
+simulator. CI runs both targets, and ``make signoff`` runs them among the
+tops' own checks (``lanes8``).
+
+CI also sees the final target's runs fail on a copy of its 8-lane sources in
+which the slicer's last slice is written as ``SLICE_BITS'(SLICES - 0)``
+(``make tree-bench``, step ``lanes8-bench-rejects-slicer-fault``). At 8
+lanes that index is 0 in three bits, so every full block ends after its
+first slice. All twelve runs failed on their watchdogs, the merge run
+with no sector written in 40,000 cycles, and the evict, fabric reset and
+in-flight runs failed checks of their own before that.
+The step fails unless the fault changed exactly one line, the bench failed,
+and at least one log holds an error from a check of the bench.
+
+
 Final revision's testbench
 ==========================
 

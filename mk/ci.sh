@@ -120,6 +120,38 @@ EDIT
   fi
 }
 
+# the final revision's 8-lane bench must fail on a copy of its sources whose slicer ends each block at slice 0
+# (the last slice's index written as SLICES - 0), a fault that no 16-lane run can reach
+slicer_fault() {
+  local good=build/final/lanes8
+  local tree=build/ci/slicer_fault
+  local file=rtl/codec/cwa_codec_slicer.sv
+  local log=build/ci/slicer_fault.txt
+  if [ ! -f "$good/$file" ]; then
+    echo "no 8-lane copy of the final sources in $good"
+    return 1
+  fi
+  rm -rf "$tree" && mkdir -p "$tree" && cp -r "$good/rtl" "$good/tb" "$good/model" "$tree/" || return 1
+  sed -i "s/slice_q == SLICE_BITS'(SLICES - 1);/slice_q == SLICE_BITS'(SLICES - 0);/" "$tree/$file"
+  local changed
+  changed=$(diff "$good/$file" "$tree/$file" | grep -c '^[<>]')
+  if [ "$changed" != 2 ]; then
+    echo "the fault changed $changed lines of $file, not one"
+    return 1
+  fi
+  make --no-print-directory tree-bench TREE="$tree" TREE_DESIGN=designs/final/cwa_top.json THREADS="$threads" > "$log" 2>&1
+  local status=$?
+  grep '^tree-bench:\|^FAIL\|^PASS' "$log"
+  if [ "$status" -eq 0 ]; then
+    echo "the bench passed with the fault"
+    return 1
+  fi
+  if ! grep -q '^tree-bench: [0-9]* passed, [1-9][0-9]* failed$' "$log" || ! grep -q '^ERROR: cycle' "$tree"/bench/*.log; then
+    echo "the bench did not fail on a check of its own"
+    return 1
+  fi
+}
+
 mkdir -p build/ci
 
 for level in cwa_top cwa_bank cwa_codec; do
@@ -146,6 +178,8 @@ step scan-shift-codec make scan-shift-sim LEVEL=cwa_codec THREADS="$threads"
 step four-state make four-state-sim THREADS="$threads"
 step final-bench make final-bench THREADS="$threads"
 step probe-count make probe-count-sim final-probe-count-sim THREADS="$threads"
+step lanes8-bench make lanes8-bench final-lanes8-bench THREADS="$threads"
+step lanes8-bench-rejects-slicer-fault slicer_fault
 step top-early signoff_step build/ci/top-early signoff/cwa_top.toml --early build/cwa_top/3_3_place.def --out build/signoff/early-cwa_top -j "$threads"
 
 echo "ci: $passed passed, $failed failed"

@@ -81,6 +81,42 @@ final-bench: final-sources
 bench:
 	$(call run_bench,.,$(BUILD)/bench,designs/cwa_top.json,bench)
 
+# both revisions' bench runs at 8 codec lanes, where the codec reads its block buffers through the slicer: a copy
+# of the revision's rtl/, tb/ and model/ with the package's lane count set to 8, the one edit the specification
+# gives for it. The copy is made anew at each run.
+LANES8 = $(BUILD)/lanes8
+FINAL_LANES8 = $(REVISION_FINAL)/lanes8
+LANES_LINE = ^  localparam int CODEC_LANES = 16;$$
+
+.PHONY: lanes8-bench final-lanes8-bench
+
+# $(call lanes8_sources,SOURCES,COPY): fails unless exactly the lane count's line changed
+define lanes8_sources
+	@rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/rtl $(1)/tb $(1)/model $(2)/
+	@sed -i 's/$(LANES_LINE)/  localparam int CODEC_LANES = 8;/' $(2)/rtl/cwa_pkg.sv
+	@changed=$$(diff $(1)/rtl/cwa_pkg.sv $(2)/rtl/cwa_pkg.sv | grep -c '^[<>]'); \
+	if [ "$$changed" != 2 ] || ! grep -q '^  localparam int CODEC_LANES = 8;$$' $(2)/rtl/cwa_pkg.sv; then \
+	  echo "$(2)/rtl/cwa_pkg.sv: the lane count's line was not set to 8 ($$changed lines changed)"; exit 1; \
+	fi
+endef
+
+lanes8-bench:
+	$(call lanes8_sources,.,$(LANES8))
+	$(call run_bench,$(LANES8),$(LANES8)/bench,designs/cwa_top.json,lanes8-bench)
+
+final-lanes8-bench: final-sources
+	$(call lanes8_sources,$(REVISION_FINAL),$(FINAL_LANES8))
+	$(call run_bench,$(FINAL_LANES8),$(FINAL_LANES8)/bench,$(FINAL_DESIGN),final-lanes8-bench)
+
+# the bench runs of a source tree made elsewhere (make tree-bench TREE=DIR TREE_DESIGN=FILE), which CI uses to see
+# a run fail on a copy with a fault
+TREE_DESIGN ?= $(FINAL_DESIGN)
+
+.PHONY: tree-bench
+tree-bench:
+	@[ -n "$(TREE)" ] && [ -f "$(TREE)/rtl/cwa_pkg.sv" ] || { echo "tree-bench: TREE=$(TREE) holds no rtl/cwa_pkg.sv"; exit 1; }
+	$(call run_bench,$(TREE),$(TREE)/bench,$(TREE_DESIGN),tree-bench)
+
 # final revision's layouts: the base flow, outlines, pins, macros and grid on the final sources, each level in its
 # own folder under build/final
 FINAL_LAYOUT = $(MAKE) --no-print-directory BUILD=$(REVISION_FINAL) REVISION_FINAL=$(REVISION_FINAL) REVISION=final \

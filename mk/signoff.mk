@@ -89,12 +89,13 @@ signoff-run-final-cwa_top:
 # own checks of a level, by name: utilization, Vt share, layers, bands or channels, the gated SRAM clock pins, the
 # reset terms,
 # clock reports and the top's skew, the scan shift, at the top the power budget, the flat checks, the four-state
-# simulation and the long probe count, and for the final codec its identity with the base codec
+# simulation, the long probe count and the bench at 8 codec lanes, and for the final codec its identity with the
+# base codec
 OWN_CHECKS_cwa_bank = utilization slvt routing_layers m6_band gated_macros clock_SS clock_FF scan_shift
 OWN_CHECKS_cwa_codec = utilization slvt routing_layers m6_band clock_SS clock_FF scan_shift
 OWN_CHECKS_cwa_top = utilization slvt routing_layers channels gated_macros reset_terms clock_SS clock_FF clock_skew power_budget scan_shift \
 	flat_slvt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),flat_timing_$(mode)_$(corner))) \
-	four_state probe_count
+	four_state probe_count lanes8
 OWN_CHECKS_base_cwa_bank = $(OWN_CHECKS_cwa_bank)
 OWN_CHECKS_base_cwa_codec = $(OWN_CHECKS_cwa_codec)
 OWN_CHECKS_base_cwa_top = $(OWN_CHECKS_cwa_top)
@@ -107,19 +108,22 @@ own_check_target = $(strip \
 	$(if $(filter scan_shift,$(3)),scan-shift-sim LEVEL=$(2),\
 	$(if $(filter four_state,$(3)),four-state-sim,\
 	$(if $(filter probe_count,$(3)),probe-count-sim,\
+	$(if $(filter lanes8,$(3)),lanes8-bench,\
 	$(if $(filter flat_slvt,$(3)),$(1)/flat/slvt.txt,\
 	$(if $(filter flat_timing_%,$(3)),$(1)/flat/$(3).txt,\
-	$(1)/$(2)/checks/$(3).txt))))))
+	$(1)/$(2)/checks/$(3).txt)))))))
 
 # $(call own_check_rule,REVISION,LEVEL,NAME): own-check-REVISION-LEVEL-NAME makes one own check. The final codec's
-# identity and the final probe count are targets of the base build, which reads both revisions.
+# identity, the final probe count and the final 8-lane bench are targets of the base build, which reads both
+# revisions.
 define own_check_rule
 .PHONY: own-check-$(1)-$(2)-$(3)
 own-check-$(1)-$(2)-$(3):
 	$(if $(filter unchanged,$(3)),$(MAKE) --no-print-directory final-codec-unchanged,\
 	$(if $(filter final-probe_count,$(1)-$(3)),$(MAKE) --no-print-directory final-probe-count-sim,\
+	$(if $(filter final-lanes8,$(1)-$(3)),$(MAKE) --no-print-directory final-lanes8-bench,\
 	$(if $(filter base,$(1)),$(MAKE) --no-print-directory $(call own_check_target,$(BUILD),$(2),$(3)),\
-	$(FINAL_LAYOUT) $(call own_check_target,$(REVISION_FINAL),$(2),$(3)))))
+	$(FINAL_LAYOUT) $(call own_check_target,$(REVISION_FINAL),$(2),$(3))))))
 endef
 
 $(foreach revision,base final,$(foreach level,$(SIGNOFF_LEVELS),$(foreach check,$(OWN_CHECKS_$(revision)_$(level)),\
