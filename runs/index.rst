@@ -644,4 +644,7 @@ tops. Run 036 (``036_clean_signoff.rst``) is one ``make signoff`` after that
 mend; its partitions' figures are release 1.1's, and it records the final
 top's skew miss with a trial of the levelling's step that was not taken. Run 037 (``037_levelling.rst``) records the
 route stage's levelling by timed delay buffers and one ``make signoff`` of
-it, in which the final top's register skew met its limit.
+it, in which the final top's register skew met its limit. Run 038
+(``038_codec_lanes8.rst``) runs both revisions' bench at 8 codec lanes and
+sees it fail on a fault of the slicer, which the 16-lane design does not
+hold; it has no layout.

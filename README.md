@@ -11,6 +11,16 @@ with AHB-Lite registers on a 400 MHz fabric clock, as one hierarchical block:
 
 ![cwa_top routed, banks and codec as macros](doc/images/cwa_top_routed.png)
 
+Release 1.4 is commit 96f367c. It adds the bench at 8 codec lanes: each
+revision's twelve runs on a copy of its sources with `CODEC_LANES` set to 8,
+where the codec reads its block buffers through a slicer that the 16-lane
+design does not hold. CI runs them and sees the final revision's runs fail
+on a slicer that ends each block at its first slice, and `make signoff` runs
+them among the tops' own checks (runs/038). The workload run's bound on the
+2:1 streams now follows the lane count (64/L + 0.5, 4.5 at 16 lanes as
+before). The RTL, constraints, flow and layouts are release 1.2's, so every
+figure below is still run 037's.
+
 Release 1.3 is commit a5831d6. It changes the interface and integration
 documents alone: they now give the configuration transfer's timing around a
 fabric reset as the reset synchronizers' edge copies set it, and the
@@ -35,10 +45,10 @@ The own checks fail only on the final bank's and codec's starting
 utilization (51.31% and 49.80% against 54% and 51%), as in release 1.1;
 each has its row in `signoff/pending`, so the design is not signed off in
 full.
-The release runs (`--release`) of release 1.2 have not been run, and the
-top picture above is run 036's layout, not renewed from run 037.
+The release runs (`--release`) of releases 1.2 to 1.4 have not been run, and
+the top picture above is run 036's layout, not renewed from run 037.
 
-Release 1.2 (commit 5983b78), release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
+Release 1.3 (commit a5831d6), release 1.2 (commit 5983b78), release 1.1 (commit bc266bd) and release 1.0.1 (commit c2e54db) stay
 buildable from their commits.
 
 The final revision returns a probe hit's buffered line on the forwarding bus
@@ -79,6 +89,12 @@ are those of release 1.1 (run 033), since their RTL and flow did not change.
 
 ## Status
 
+Closed in release 1.4:
+
+- both revisions' bench runs at 8 codec lanes (`make lanes8-bench`, `make final-lanes8-bench`): 12 of 12 pass on each, with the 2:1 stream at 8.000 cycles a block, and CI sees the final revision's runs fail, all twelve on their watchdogs, on a copy whose slicer writes its last slice's index as `SLICES - 0` (runs/038)
+- the workload run's bound on both 2:1 streams is 64/L + 0.5 cycles a block instead of a fixed 4.5, which the 8-lane runs would miss at the specification's rate of 64/L
+- CI: a dry run of commit 96f367c on a clean clone with an empty HOME passed 22 of 22 checks (23 min); later commits change records and documents only
+
 Closed in release 1.3:
 
 - interface.rst (Reset, Fabric reset alone): a configuration transfer that has started by the first `hclk` edge after `hresetn` falls (the second when `hresetn` falls within a setup time of the first) completes with the values being sent, and one still pending then is dropped; the sentence had said that a transfer not started when `hresetn` asserts is dropped
@@ -103,7 +119,8 @@ Release 1.1 closed the SRAM clock gates, the top's register skew, the power budg
 Open:
 
 - the two rows of `signoff/pending`: the final revision's starting utilization in the bank and the codec
-- the release runs (`--release`) of releases 1.2 and 1.3 were not run
+- the release runs (`--release`) of releases 1.2, 1.3 and 1.4 were not run, nor a whole `make signoff` since run 037; the new own check `lanes8` was run alone on both revisions
+- the sign-off command's bench, coverage and mutant checks build the design at 16 lanes, so the slicer has no coverage or mutant figure, and the 8-lane build has no synthesis or layout
 - the reset-term check judges the synchronizers' outputs, not their first stages or the reset ports, and zero-delay simulation cannot show a split register, so that fault class rests on the check alone
 - every simulator log of the top bench carries a warning on the input stage's issue loop (`cwa_input_stage.sv`, the `issue_valid` loop) that values may differ from run to run; it was there before this release and is not followed up
 - the top's hold buffers grew from 8,684 to 13,138 (base) and from 9,411 to 10,955 (final); the largest class is now the scan shift paths within the top, whose chains are stitched before the tree and cross leaves that the levelling moved apart; ordering the chains by clock arrival is the fix the cause points to and is not done (runs/031); the shallower codec tree was tried and not taken
@@ -147,8 +164,8 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; both partitions routed to their abstracts, with their own checks and scan shift simulations; the reset-term check shown to reject a held bit fed through a synchronizer output; the four-state simulation; the final revision's twelve bench runs on its patched sources; the probe count on both revisions' sources; the top's placement with its check and early sign-off |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then the whole sign-off runs (figures into `runs/signoff.csv`) with the partitions of both revisions side by side and then the two tops, each run followed by its level's own checks (layout checks, the gated SRAM pins, the top's reset terms, clock reports and the top's skew, the top's power budget, scan shift, at the top the flat checks, the four-state simulation and the probe count, and for the final codec its identity with the base codec); ends with one verdict line a revision and level (`build/signoff/verdicts.txt`) that names the failed own checks, compares them with `signoff/pending`, and fails if any run or check failed |
+| `make ci` | the test command (`mk/ci.sh`, which ends on a line `ci: N passed, N failed`): sign-off lock, design and bench at every level with mutants at the top; the bank and the codec through detailed placement with their constraint and floorplan checks, their equivalence with the RTL and their early sign-off; the floorplan check shown to reject a flipped register file; both partitions routed to their abstracts, with their own checks and scan shift simulations; the reset-term check shown to reject a held bit fed through a synchronizer output; the four-state simulation; the final revision's twelve bench runs on its patched sources; the probe count on both revisions' sources; both revisions' bench runs at 8 codec lanes, and the final one shown to fail on a slicer that ends each block at its first slice; the top's placement with its check and early sign-off |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then the whole sign-off runs (figures into `runs/signoff.csv`) with the partitions of both revisions side by side and then the two tops, each run followed by its level's own checks (layout checks, the gated SRAM pins, the top's reset terms, clock reports and the top's skew, the top's power budget, scan shift, at the top the flat checks, the four-state simulation, the probe count and the bench at 8 codec lanes, and for the final codec its identity with the base codec); ends with one verdict line a revision and level (`build/signoff/verdicts.txt`) that names the failed own checks, compares them with `signoff/pending`, and fails if any run or check failed |
 | `make bank-gds`, `make codec-gds`, `make top-gds` | one level from RTL to its filled, routed layout and GDS (the top builds the partitions and their views first) |
 | `make own-checks` | the own layout checks, the top's skew check and flat timing on the final layouts |
 | `make probe-count-sim`, `make final-probe-count-sim` | the run that takes PROBES past both carries of its upper half, on either revision's sources |
@@ -159,6 +176,7 @@ Verilator, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts
 | `make bench` | the base revision's bench runs of `designs/cwa_top.json` (`BENCH_TESTS` picks runs by a pattern) |
 | `make final-sources` | the final revision's sources in `build/final/`: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/final/` applied |
 | `make final-bench` | the final revision's twelve bench runs on its patched sources |
+| `make lanes8-bench`, `make final-lanes8-bench` | either revision's twelve bench runs on a copy of its sources with `CODEC_LANES` set to 8 (`doc/simulation_checks.rst`, Bench at 8 codec lanes) |
 | `make final-codec-unchanged` | the final codec's synthesised netlist, DEF, netlist and parasitics compared with the base codec's |
 | `make final-layouts`, `make final-own-checks` | every level of the final revision laid out in `build/final/` with the base flow and outlines, and its own checks against the final targets |
 
